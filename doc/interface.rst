@@ -1,0 +1,293 @@
+npa interface
+=============
+
+The block has two clock domains. ``clk`` (800 MHz) runs the detector input, the
+adaptation pipeline and the tap output. ``pclk`` (100 MHz, asynchronous to ``clk``)
+runs the APB register file. Configuration, commands and readback data cross between
+them through four-phase level handshakes.
+
+Everything a testbench can observe is defined here. The arithmetic that produces
+the tap values is defined in the specification (sections "Arithmetic" and
+"Step-up conversion").
+
+Ports
+-----
+
+Pins are listed in the LEF's order along each edge: west and east from south to
+north, north from west to east, south from west to east. Bus bits go LSB first.
+
+=================  ====  =====  ======  ==================================================
+port               dir   width  edge    function
+=================  ====  =====  ======  ==================================================
+``det_valid``      in    1      west    delivery valid, ``clk``
+``det_noise``      in    32     west    four signed 8-bit noise samples, sample 0 oldest in
+                                        bits 7:0, sample 3 newest in bits 31:24
+``det_nrz``        in    4      west    tentative NRZ decisions, bit i belongs to sample i
+``det_set``        in    5      west    set number (head and zone band)
+``tap_valid``      out   1      east    tap update valid, ``clk``
+``tap_data``       out   46     east    {tap3, tap2, tap1, context}: tap1 in bits 21:10,
+                                        tap2 in 33:22, tap3 in 45:34, context in 9:0
+``apb_psel``       in    1      north   APB3 select, ``pclk``
+``apb_penable``    in    1      north   APB3 enable
+``apb_pwrite``     in    1      north   APB3 write
+``apb_paddr``      in    12     north   byte address, bits 1:0 ignored
+``apb_pwdata``     in    32     north   write data
+``apb_prdata``     out   32     north   read data
+``apb_pready``     out   1      north   transfer ready
+``apb_pslverr``    out   1      north   transfer error
+``pclk``           in    1      north   APB clock, 100 MHz
+``presetn``        in    1      north   APB reset, active low, asynchronous assertion
+``rst_n``          in    1      south   core reset, active low, asynchronous assertion
+``scan_en``        in    1      south   scan shift enable, 0 in functional mode
+``test_mode``      in    1      south   test mode, bypasses the reset synchronizers, 0 in
+                                        functional mode
+``scan_in``        in    8      south   scan chain inputs
+``clk``            in    1      south   core clock, 800 MHz
+``scan_out``       out   8      south   scan chain outputs, 0 until the chains are stitched
+=================  ====  =====  ======  ==================================================
+
+Port timing in functional mode, counted from the mean clock arrival at the block's
+registers:
+
+==================  =====  =========================  =======================
+ports               clock  external delay (max/min)   electrical
+==================  =====  =========================  =======================
+``det_*``           clk    input 560 ps / 0 ps        driven by BUFx2
+``tap_*``           clk    output 625 ps / 0 ps       10 fF load
+``apb_*``           pclk   input and output 4.0 ns    BUFx2 driver, 20 fF load
+==================  =====  =========================  =======================
+
+Detector input
+--------------
+
+A delivery is the value of ``det_*`` captured at a ``clk`` edge with ``det_valid``
+high. A delivery is accepted when the core is ready (``STATUS.READY``); deliveries
+captured while the core is not ready are discarded as if ``det_valid`` were low.
+
+The four samples of consecutive accepted deliveries form one sample stream, sample 0
+before sample 3. The phase counts accepted deliveries modulo 4 and is 0 for the first
+accepted delivery after ``rst_n``. Gaps do not reset the phase. A delivery with phase
+``p`` adapts on its own sample ``p``, which we call x(n). The window is x(n), x(n-1),
+x(n-2), x(n-3), and the condition is built from the decisions a(n-4) to a(n):
+
+* condition bit k is a(n-4+k), so bit 4 is the selected sample's own decision;
+* context = {set, condition}: ``det_set`` of the current delivery in bits 9:5 and the
+  condition in bits 4:0.
+
+Samples n-1 to n-4 always reach back into the previous delivery, so a delivery
+adapts only when the delivery captured one cycle earlier was also accepted. The first
+delivery after a reset, after ``READY`` rises or after a cycle with ``det_valid`` low
+therefore adapts nothing, whatever its phase.
+
+Example: deliveries D0 (phase 0) and D1 (phase 1) in consecutive cycles. D1 adapts on
+D1 sample 1: x(n) = D1[1], x(n-1) = D1[0], x(n-2) = D0[3], x(n-3) = D0[2], and the
+condition is {D1 nrz 1, D1 nrz 0, D0 nrz 3, D0 nrz 2, D0 nrz 1}.
+
+Slots
+-----
+
+Every ``clk`` cycle carries at most one slot, and a slot is one of:
+
+* an adaptation of one context, from the delivery captured at edge t;
+* a readback of one context, from a command;
+* an initialization of one context, from a command.
+
+We number a slot by the edge t that captured its delivery (for a command slot, the
+edge whose delivery it replaces). An adaptation slot for the delivery captured at edge
+t exists when the delivery adapts (see above), ``CTRL.ENABLE`` is 1 in the core, the
+delivery's set is not frozen, and no command slot takes that cycle. Command slots are
+issued whatever ``ENABLE`` and ``FREEZE`` say.
+
+Each context holds one word per lattice stage m = 1, 2, 3: a reflection coefficient
+k_m and forward and backward error powers Pf_m and Pb_m. The effect of slot t on a
+context C is defined with two views of the store:
+
+* ``read(t, C)``: C after the writes of every slot up to t-14;
+* ``latest(t, C)``: C after the writes of every slot up to t-1.
+
+An adaptation slot writes, for each stage, ``merge(latest, step(read, window))`` as
+defined in the specification, and then sends a tap update. If an initialization of C
+was issued in one of the slots t-13 to t-1, the adaptation writes ``latest`` unchanged
+(no step is added) and still sends a tap update. An initialization slot writes
+k = 0 and Pf = Pb = ``INIT_POWER`` in all three stages. A readback slot writes nothing
+and returns ``latest(t, C)``.
+
+Tap update timing
+-----------------
+
+The tap update of the adaptation slot t appears on ``tap_*`` after edge t+20, so the
+receiver captures it at edge t+21: the latency is 21 cycles from the edge that
+captured ``det_*``. ``tap_valid`` is high for exactly one cycle per adaptation slot.
+With every delivery valid and nothing frozen, one update leaves every cycle.
+``tap_data`` holds the last update while ``tap_valid`` is low and is 0 after
+``rst_n``.
+
+The read of slot t happens at the macro edge t+4 and its write at edge t+17, so reads
+and writes of one context are exactly 13 edges apart. A read returns the contents
+before any write at the same edge.
+
+APB registers
+-------------
+
+APB3 transfers are zero-wait-state, except for ``COMMAND`` writes. ``apb_pready``,
+``apb_prdata`` and ``apb_pslverr`` are driven in the access phase
+(``apb_psel`` and ``apb_penable`` high). ``apb_prdata`` is 0 outside the access phase
+of a read, and ``apb_pslverr`` is 0 unless ``apb_pready`` is high. Addresses that
+are not listed read 0 and ignore writes, with OKAY. Writes to read-only registers are
+ignored, with OKAY.
+
+=======  ==============  ======  ==========  ============================================
+offset   name            access  reset       fields
+=======  ==============  ======  ==========  ============================================
+0x000    ``CTRL``        rw      0x00000000  bit 0 ``ENABLE``: issue adaptation slots
+0x004    ``STEP``        rw      0x00006666  3:0 ``MU1``, 7:4 ``MU2``, 11:8 ``MU3``,
+                                             15:12 ``LAMBDA``
+0x008    ``FREEZE``      rw      0x00000000  bit s freezes set s
+0x00C    ``INIT_POWER``  rw      0x00000400  19:0 power written by initialization
+0x010    ``COMMAND``     wo      (reads 0)   17:16 ``OP``, 9:0 ``CONTEXT``
+0x014    ``STATUS``      ro      see below   bit 0 ``READY``, bit 1 ``CFG_PENDING``,
+                                             bit 2 ``CORE_RESET``
+0x020    ``RB1_LO``      ro      0           stage 1 word bits 31:0
+0x024    ``RB1_HI``      ro      0           stage 1 word bits 57:32 in 25:0
+0x028    ``RB2_LO``      ro      0           stage 2 word bits 31:0
+0x02C    ``RB2_HI``      ro      0           stage 2 word bits 57:32 in 25:0
+0x030    ``RB3_LO``      ro      0           stage 3 word bits 31:0
+0x034    ``RB3_HI``      ro      0           stage 3 word bits 57:32 in 25:0
+=======  ==============  ======  ==========  ============================================
+
+Unused bits read 0. A stage word holds k in bits 17:0 (signed), Pf in 37:18 and Pb in
+57:38 (unsigned).
+
+``STEP``: each field is a shift, so the step size is 2^-MU and the power averaging
+weight is 2^-LAMBDA. A write with any field below 4 is refused: the transfer ends with
+``apb_pslverr`` high and the register keeps its value. The reason is the stability
+bound derived in the specification.
+
+``INIT_POWER``: a write of 0 is refused in the same way, because powers are kept at
+1 or more.
+
+``STATUS``: ``CORE_RESET`` is the core reset as seen in the ``pclk`` domain.
+``CFG_PENDING`` is 1 from an accepted configuration write (or a reset of either side)
+until the core has taken the new configuration. ``READY`` is 1 when the core is out
+of reset and holds a configuration. After ``presetn`` the register reads 0x2 or 0x6
+until the first transfer completes.
+
+Configuration transfer
+~~~~~~~~~~~~~~~~~~~~~~
+
+The core works on its own copy of ``CTRL``, ``STEP``, ``FREEZE`` and
+``INIT_POWER``. An accepted write to any of them marks the configuration pending.
+When a configuration is pending, the handshake is idle and the core is out of reset,
+the APB side takes a snapshot of all four registers, holds it and raises the
+request. The core loads the snapshot into its copy at one ``clk`` edge and
+acknowledges, the APB side drops the request, and the core drops the acknowledge.
+Writes during a transfer are carried by the next one. A change takes effect for the
+slots that pass the arbitration (edge t+2) after that edge. Slots in flight keep
+running. A change of ``STEP`` or ``INIT_POWER`` while slots are in flight may be seen
+by some of them in some stages and not in others, so software changes them with
+``ENABLE`` low or with no traffic.
+
+Commands
+~~~~~~~~
+
+======  ================  ===================================================
+``OP``  command           slots
+======  ================  ===================================================
+0       none              refused with ``apb_pslverr``
+1       readback          one readback slot of ``CONTEXT``
+2       initialize set    32 slots, contexts {s, 0} to {s, 31}, s = CONTEXT[9:5]
+3       initialize all    1,024 slots, contexts 0 to 1,023 in order
+======  ================  ===================================================
+
+A ``COMMAND`` write holds ``apb_pready`` low until the command is done:
+
+1. The APB side waits until no configuration transfer is pending or in flight and the
+   command handshake is idle. A command therefore always sees every earlier
+   configuration write.
+2. It raises the command request with ``OP`` and ``CONTEXT`` held.
+3. The core issues the command's slots at consecutive edges, starting with the first
+   arbitration edge after the request is seen through its synchronizer. Each slot
+   drops that cycle's adaptation, if there is one. The exact edge depends on the
+   synchronizer (two or three ``clk`` cycles after the request's ``pclk`` edge).
+4. The core acknowledges once its last slot is issued (initialization) or once the
+   readback word has been captured at the merge stage (readback, 14 cycles after its
+   slot is issued).
+5. The APB side copies the readback word into ``RB*`` (readback only), completes the
+   transfer with OKAY and drops the request. The core then drops the acknowledge.
+
+A command write completes with ``apb_pslverr`` high and does nothing if ``OP`` is 0 or
+``STATUS.CORE_RESET`` is 1. If the core enters reset before acknowledging, the write
+completes with ``apb_pslverr`` high, ``RB*`` keep their values, and slots already
+issued complete unless the reset clears them. An initialize-all transfer therefore
+takes about 1,030 ``clk`` cycles plus the synchronizers.
+
+Where requests meet
+-------------------
+
+=========================================  ==============================================
+case                                       outcome
+=========================================  ==============================================
+two adaptations of C, d = 1 to 13 apart    the second adds its step to the first one's
+                                           write; its step is computed from a read that
+                                           does not contain the first one's write
+two adaptations of C, d = 14 or more       the second's read contains the first one's
+                                           write
+read and write of C at the same edge       (d = 13) the read returns C before the write
+every slot on one context                  each write adds its step to the previous
+                                           cycle's write, steps come from reads 14
+                                           slots old
+initialization, then adaptation of C       d = 1 to 13: no step, the adaptation
+                                           rewrites the initial word and sends taps from
+                                           it; d = 14 or more: a normal step from the
+                                           initial word
+adaptation, then initialization of C       the initialization overwrites, whatever d
+initialization or adaptation, then         the readback returns the word after every
+readback of C                              earlier slot, including the previous cycle's
+readback, then adaptation of C             the adaptation is unaffected
+freeze or unfreeze of set s                slots already past arbitration complete and
+                                           send their taps; the new mask acts from the
+                                           edge at which the core loads it
+command while adaptations stream           the command's slots replace those cycles'
+                                           adaptations, which are lost
+configuration write, then command          the command sees the new configuration
+``det_valid`` low for g cycles             the first delivery after the gap adapts
+                                           nothing, later ones adapt normally; the phase
+                                           continues
+=========================================  ==============================================
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop synchronizer in
+each domain. Logic behind a port does not accept a transfer while it is in reset: the
+core discards ``det_*`` until ``READY``, ``tap_valid`` is 0 in reset, and
+``apb_pready`` stays low until ``presetn`` has been released through its synchronizer
+(two ``pclk`` edges after it rises).
+
+``rst_n`` alone:
+
+* clears every slot in flight, the phase, the sample and decision histories, the core
+  copy of the configuration, the command sequencer and the tap output registers;
+* keeps the memory contents. A write due at the first ``clk`` edge after ``rst_n``
+  falls still lands, because the macros sample the write enable registered before
+  that edge; later writes of slots in flight are dropped;
+* is seen by the APB side as ``CORE_RESET``: a command waiting for the core ends with
+  ``apb_pslverr``, and the configuration is marked pending;
+* after release, the APB side sends the configuration, the core sets ``READY`` once
+  it is loaded and issues no slot before that.
+
+``presetn`` alone:
+
+* returns every APB register to its reset value and ends any transfer in progress;
+* is seen by the core, which drops its half of both handshakes and issues no further
+  slot of a command in progress (slots already issued complete);
+* the defaults then reach the core through the configuration transfer. Until then
+  the core keeps working with its old copy.
+
+Macro instances
+---------------
+
+The context store has eight ``fakeregfile_128x64`` macros per lattice stage. The
+macro of stage m and bank b is ``u_store/g_stage[m-1].g_bank[b].u_ram/u_macro``.
+Bank b holds the contexts whose bits 9:7 equal b, at word address context[6:0].
+The read-to-write distance is probed on ``u_store/g_stage[0].g_bank[0].u_ram/u_macro``.

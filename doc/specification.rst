@@ -1,0 +1,347 @@
+npa specification
+=================
+
+npa adapts the pattern-dependent noise predictors of one read channel. Every core
+clock it takes one noise sample out of the four that the detector delivers, looks up
+the predictor context that the sample's set and NRZ pattern select, runs that
+context's order-3 lattice over the last four samples, updates the reflection
+coefficients and error powers with a normalized stochastic-gradient step, and sends
+new whitening taps to the detector. The SoC has two read channels, one per actuator,
+and one npa in each.
+
+The context store was planned on a 256-word by 64-bit two-port macro, which the new
+memory release withdraws. It now uses the listed 128 x 64 two-port macro
+(``fakeregfile_128x64``), eight per lattice stage and 24 in all, with no added cycle.
+Each stage's bank therefore needs an 8:1 read mux where the old banking had 4:1.
+
+What is visible at the ports and registers is in the interface document. This
+document covers the algorithm, the arithmetic, the pipeline and the physical plan.
+
+Algorithm
+---------
+
+The update is the stochastic-gradient lattice of "A Pipelined Adaptive Lattice Filter
+Architecture", Section IV-A, equations (4.1) to (4.4), with separate forward and
+backward powers. For stage m with inputs ef = ef(n|m-1) and eb = eb(n-1|m-1)::
+
+    dk  = mu * (2*ef*eb - k*(ef^2 + eb^2)) / (Pf + Pb)
+    dPf = (ef^2 - Pf) * 2^-lambda
+    dPb = (eb^2 - Pb) * 2^-lambda
+
+and the order update::
+
+    ef(n|m) = ef(n|m-1) - k_m * eb(n-1|m-1)
+    eb(n|m) = eb(n-1|m-1) - k_m * ef(n|m-1)
+
+All terms use the context as read 13 cycles before the write, and the write adds its
+step to the latest value written for the same context. This is the delay relaxation
+of "Pipelined Adaptive IIR Filter Architectures Using Scattered and Relaxed Look-Ahead
+Transformations", Section II-B and II-C, equation (2.10) with D1 = 13 and D2 = 1.
+The interface document states it per slot: a slot reads the context after every
+write up to 14 slots back and merges onto the write of the slot before it.
+
+Step-size ranges
+~~~~~~~~~~~~~~~~
+
+The bound (2.11) of the IIR paper has no real solution at K = 13 for a single
+coefficient, so we derive the range from the recursion as built. Take one context that
+is hit in every slot (the worst case) and linearize the coefficient update around its
+optimum. With the normalization, the loop gain of the gradient term is
+mu * (ef^2 + eb^2) / (Pf + Pb), whose mean is mu once the powers have settled. The
+error x(t) = k(t) - k_opt then follows::
+
+    x(t) = x(t-1) - beta * x(t-14)
+
+whose characteristic polynomial is z^14 - z^13 + beta. Its roots stay inside the unit
+circle for 0 < beta < 2 sin(pi / 54) = 0.1163 (largest root 0.968 at beta = 0.0625,
+1.0038 at beta = 0.125). The power update has the same form with beta = 2^-lambda.
+The step register holds shifts, so the largest stable step is 2^-4 = 0.0625, which
+leaves a factor of 1.86 for the spread of (ef^2 + eb^2) / (Pf + Pb) around its mean.
+``MU1`` to ``MU3`` and ``LAMBDA`` therefore accept 4 to 15, and the APB side refuses
+0 to 3. The upper end is the field width. Contexts that are hit less often see a
+longer effective delay only in wall-clock time, not in slots of their own, so the
+bound holds for them too.
+
+Arithmetic
+----------
+
+All values are two's complement integers. Two helpers are used throughout:
+
+* ``rnd(v, s)`` = floor((v + 2^(s-1)) / 2^s) for s >= 1, which rounds half up (an
+  arithmetic right shift after adding half an LSB);
+* ``sat_w(v)`` clamps v to [-2^(w-1), 2^(w-1) - 1].
+
+Coefficients k are 18-bit signed fractions (k / 2^17, so -1 <= k < 1). Powers are
+20-bit unsigned and never below 1.
+
+Stage formats
+~~~~~~~~~~~~~
+
+Each stage has its own binary points, chosen so that the squares of its inputs fit
+the 20-bit powers with the most fraction bits that still fit.
+
+=====  ============================  =====  ===============  ==================
+stage  inputs ef, eb                 width  fraction bits F  power scale G
+=====  ============================  =====  ===============  ==================
+1      x(n), x(n-1)                  8      0                5
+2      ef(n|1), eb(n-1|1)            10     1                1
+3      ef(n|2), eb(n-1|2)            10     1                1
+=====  ============================  =====  ===============  ==================
+
+A power P of stage m stands for P / 2^G squared input units, so ef^2 * 2^G is the
+power target. Stage 1 squares reach 2^14 and stages 2 and 3 reach 2^18, so every
+target is at most 2^19.
+
+Lattice evaluator
+~~~~~~~~~~~~~~~~~
+
+From the window x0 = x(n), x1 = x(n-1), x2 = x(n-2), x3 = x(n-3) (signed 8-bit) and
+the read coefficients k1 and k2::
+
+    q1a = rnd(k1 * x1, 16)
+    q1b = rnd(k1 * x2, 16)
+    ef2 = 2*x0 - q1a        ef(n|1)      stage 2 input
+    eb2 = 2*x2 - q1a        eb(n-1|1)    stage 2 input
+    f1m = 2*x1 - q1b        ef(n-1|1)
+    b1m = 2*x3 - q1b        eb(n-2|1)
+    q2a = rnd(k2 * eb2, 17)
+    q2b = rnd(k2 * f1m, 17)
+    ef3 = sat_10(ef2 - q2a) ef(n|2)      stage 3 input
+    eb3 = sat_10(b1m - q2b) eb(n-1|2)    stage 3 input
+
+The first-order results lie in [-512, 508] and need no saturation. The second-order
+ones can reach about 1,020 in magnitude and are saturated. The stage inputs are
+(ef, eb) = (x0, x1) for stage 1, (ef2, eb2) for stage 2 and (ef3, eb3) for stage 3.
+
+Gradient unit
+~~~~~~~~~~~~~
+
+For each stage, from its inputs ef and eb, its read word (k, Pf, Pb), its step
+shift mu (``MUm``) and ``LAMBDA``::
+
+    sf   = ef * ef
+    sb   = eb * eb
+    dPf  = rnd((sf << G) - Pf, LAMBDA)
+    dPb  = rnd((sb << G) - Pb, LAMBDA)
+    kS   = rnd(k * (sf + sb), 17)
+    num  = 2 * ef * eb - kS
+    Ptot = Pf + Pb
+    L    = index of the leading one of Ptot
+    i    = the 6 bits of Ptot below its leading one, zero-filled from the right
+           (i = floor(Ptot * 2^6 / 2^L) - 64)
+    r    = RECIP[i] = floor(32768 / (129 + 2*i))
+    p    = num * r
+    s    = L + mu - 9 - G
+    dk   = sat_18(rnd(p, s))   if s > 0
+           sat_18(p * 2^-s)    if s <= 0
+
+``RECIP`` has 64 entries from 254 down to 128. It is 256 / (1 + (i + 0.5) / 64)
+rounded down, the midpoint of each mantissa interval, so r * 2^-(L+8) approximates
+1 / Ptot to within 0.8%. The scaling follows from dk = mu * num * 2^(G+17) / Ptot in
+coefficient LSBs. Ptot is at least 2, so L is 1 to 20 and s ranges from -9 to 21 in
+stage 1 and from -5 to 25 in stages 2 and 3.
+
+Ranges: num fits 22 bits signed, p fits 30 bits signed. dPf and dPb lie within
+[-2^16, 2^15] for LAMBDA >= 4 and need no saturation. dk is saturated to 18 bits,
+which matters when the powers are small.
+
+Merge
+~~~~~
+
+The merge adds each step to the latest word written for the same context::
+
+    k'  = sat_18(k_latest + dk)
+    Pf' = min(max(Pf_latest + dPf, 1), 2^20 - 1)
+    Pb' = min(max(Pb_latest + dPb, 1), 2^20 - 1)
+
+An adaptation whose context was initialized in one of the 13 slots before it adds no
+step (k' = k_latest, Pf' = Pf_latest, Pb' = Pb_latest), because its step was computed
+from the context before the initialization. The power step rounds to nearest before
+the shift. A truncating shift would bias the powers down by about half an LSB per
+update until they sat on their floor of 1, and 1 / (Pf + Pb) would then grow by two
+orders of magnitude.
+
+Step-up conversion
+~~~~~~~~~~~~~~~~~~
+
+The new coefficients k1', k2', k3' of an adaptation become the direct-form taps of the
+prediction-error filter 1 + a1 z^-1 + a2 z^-2 + a3 z^-3 by the Levinson step-up
+recursion, in Q.17 until the last rounding::
+
+    u   = 2^17 - k2'
+    a1p = -rnd(k1' * u, 17)
+    a2p = -k2'
+    t1  = rnd(k3' * a2p, 17)
+    t2  = rnd(k3' * a1p, 17)
+    a1  = a1p - t1
+    a2  = a2p - t2
+    a3  = -k3'
+    tapj = rnd(aj, 8)          j = 1, 2, 3
+
+The taps are 12-bit signed with two integer bits (Q2.9). Since every |k| <= 1,
+|a1| <= 3, |a2| <= 3 and |a3| <= 1, so the rounded taps stay within [-1536, 1536] and
+cannot wrap. For example k1 = 0.8, k2 = -0.5, k3 = 0 gives a1 = -1.2 (tap1 = -614),
+which a fractional tap could not hold. With ``ORDER`` = 2 the taps come from a1p and
+a2p and tap3 is 0.
+
+Pipeline
+--------
+
+Edges are counted from edge t, which captures ``det_*``. Every slot moves one stage
+per cycle and nothing stalls.
+
+=======  ======  ======================================================================
+edge     stage   work
+=======  ======  ======================================================================
+t        IN      ``det_*`` registered at the west edge
+t+1      SEL     phase select, sample and decision histories, adapt flag
+t+2      CTX     condition, context, window, slot arbitration (command or adaptation)
+t+3      ADR     hazard flags against the 13 slots before, word address and one-hot
+                 enables, one copy beside each bank
+t+4      R       macros sample ``raddr_in`` and ``ren_in``
+t+5      RD      each bank's 8:1 mux and the collision bypass, registered
+t+6      LAT     lattice evaluator, gradient unit and reciprocal (from t+5), with delay
+...      GRAD    matching so that the three stages' steps are registered together at
+t+15             t+15
+t+16     MRG     merge: select the latest word, add the step, saturate; copies beside
+                 each bank drive ``wdata_in``, ``waddr_in``, ``wen_in``
+t+17     W       macros sample the write; W - R = 13
+t+17     STEP    step-up conversion of the merged coefficients
+...
+t+19
+t+20     OUT     ``tap_*`` registered at the east edge
+=======  ======  ======================================================================
+
+At ADR each slot compares its context with those of the 13 slots before it (writing
+slots only) and keeps three results:
+
+* a collision flag, set when the slot 13 before it wrote the same context. That write
+  lands on this slot's read edge, where the macro model returns X, so the macro is not
+  read and RD takes the colliding write's own merge source instead (kept two extra
+  cycles for this). The read then returns the context before that write.
+* the distance d (1 to 13) of the youngest earlier write to the same context, which
+  selects the merge source: d = 1 takes the merge register itself, d = 2 to 13 takes
+  entry d-2 of the history (preselected one cycle ahead), and no match takes the RD
+  word carried to MRG.
+* an initialization flag, set when one of those slots initialized the same context.
+
+The history holds the last twelve merged words with their contexts and kinds. It and
+the window of slot contexts shift every cycle and are never clock-gated, because their
+positions count cycles, not issued slots. A readback slot writes nothing and does not
+enter the window as a write. Its merged value (the latest word) is captured for APB.
+
+The merge loop (select, 20-bit add, saturate in one cycle) and the fixed read-to-write
+distance cannot be pipelined further. Both are set by the algorithm.
+
+Units
+-----
+
+======================  =====================================================  =======
+module                  function                                               edges
+======================  =====================================================  =======
+``npa``                 top: instances and port wiring                         
+``npa_input_selector``  IN and SEL registers, phase, histories, condition      t..t+1
+``npa_core_ctrl``       core half of the handshakes, configuration copy,       t+2
+                        command sequencer, CTX arbitration, readback capture   
+``npa_apb_regs``        APB registers, APB half of the handshakes              pclk
+``npa_context_store``   ADR to MRG: hazard flags, banks, muxes, bypass, merge  t+3..t+16
+``npa_hazard``          13-slot context window and flags                       t+3
+``npa_merge``           merge register, history and merge-source select        t+16
+``npa_sram_2p``         macro wrapper with its read and write clock gates      
+``npa_adapt_datapath``  lattice and three gradient stages, fixed latency       t+3..t+15
+``npa_lattice``         lattice evaluator                                      
+``npa_gradient``        one stage's gradient unit (parameters width, F, G)     
+``npa_reciprocal``      leading-one normalization and mantissa table           
+``npa_step_up``         step-up conversion and the tap port registers          t+17..t+20
+``npa_sync``            two-flop synchronizer                                  
+``npa_reset_sync``      reset synchronizer with ``test_mode`` bypass           
+``npa_clock_gate``      integrated clock gate with ``scan_en`` test enable     
+======================  =====================================================  =======
+
+Internal boundaries, each a registered output of the named edge:
+
+==================  ===========================================  =====  =================
+from, edge          signals                                      width  to
+==================  ===========================================  =====  =================
+selector, t+1       sel_adapt, sel_set, sel_condition,           1, 5,  core_ctrl
+                    sel_window (x0 in bits 7:0 .. x3 in 31:24)   5, 32
+core_ctrl, t+2      slot_valid, slot_kind (0 adapt, 1 readback,  1, 2,  store, datapath
+                    2 init), slot_context, slot_window           10, 32
+store, t+5          rd_word[3] (k 17:0, Pf 37:18, Pb 57:38)      3x58   datapath
+datapath, t+15      step_dk[3] (signed 18), step_dpf[3],         3x18,  store
+                    step_dpb[3] (signed 18)                      3x18,
+                                                                 3x18
+store, t+16         mrg_valid, mrg_kind, mrg_context,            1, 2,  step_up, core_ctrl
+                    mrg_word[3]                                  10,
+                                                                 3x58
+core_ctrl, static   cfg_mu[3] (4 each), cfg_lambda (4),          
+                    cfg_init_power (20)                                 
+==================  ===========================================  =====  =================
+
+Clocks, resets and test
+-----------------------
+
+``clk`` drives every core register and the 48 macro clock pins. Each macro's ``rclk``
+and ``wclk`` pass an integrated clock gate enabled by that macro's own registered
+read or write enable, so only three reads and three writes are clocked each cycle.
+The Liberty gives 1.345 pJ per macro clock edge, so free-running macro clocks would
+cost about 106 mW and gated ones about 13 mW. Clock gates take ``scan_en`` as their
+test enable. ``pclk`` drives only the APB registers and its half of the handshakes.
+
+The macros' ``wmask_in`` pins are tied high. Words are written whole, with bits 63:58
+written as zero.
+
+Handshake synchronizers are two-flop ``npa_sync`` instances. Reset synchronizers
+assert asynchronously and release after two edges, and ``test_mode`` selects the raw
+reset pin so that scan can control it. Every other register has a synchronous reset
+or none, so that every flop except the reset synchronizers can become a scan flop
+without an asynchronous pin. Full scan uses eight chains: seven in ``clk`` and one in
+``pclk``, never crossing domains, stitched by location after the first global
+placement. The reset synchronizers stay out of the chains because they are
+asynchronous flops bypassed by ``test_mode``.
+
+Floorplan
+---------
+
+The macros keep their long edge vertical, because all 210 signal pins of a
+``fakeregfile_128x64`` lie on one long edge on M4 (data at one end, addresses, enables
+and clocks at the other). Each bank is four back-to-back pairs, so every pin edge
+faces a vertical channel of about 10 um that carries its pins' wires to the datapath.
+The channels take soft placement blockages, so that the bank-side address and
+write-data copies and hold buffers can sit there.
+
+* South row, flush with the core's south edge, R0 and MY pairs: stage-1 bank in the
+  west half, stage-3 bank in the east half. Their control and clock pins face the
+  central band.
+* North row, centred, MX and R180 pairs: stage-2 bank, flipped so that its control and
+  clock pins also face the band. The free north corners hold the APB registers
+  (north-west) and the output logic (north-east).
+* Central band: input selector at the west edge, stage-1 lattice and gradient, stage 2
+  under its bank, stage 3, merge and history, step-up and the tap registers at the
+  east edge. Data flows west to east, as the ports do.
+
+Signals route on M1 to M7. The power grid has M1/M2 rails, M5/M6 straps over cells
+and macros (reaching the macros' M4 pins), and an M8/M9 mesh that carries the current
+and holds the block's supply pins.
+
+Sizes
+~~~~~
+
+The outline is fixed at RTL freeze from the synthesized area. The south row needs
+16 x 8.36 um of macros and nine 10 um channels, 224 um in all. The core width is the
+larger of that and the width that 54% starting utilization gives at a 2:1 aspect
+ratio, and the floorplan script reports which one binds. The plan's estimate was
+about 7,300 um2 of cells and 6,740 um2 of macros, a core of about 228 x 114 um.
+
+Margins
+~~~~~~~
+
+Timing is signed off at SS, 0.63 V, 100 C with 37 ps setup and 8 ps hold uncertainty
+and 5% OCV, plus 10% derate on the macros, which have a typical view only. The read
+path (macro clock-to-output of about 218 ps plus derate, the 8:1 mux, bypass and about
+100 um of wire) has the cycle from t+4 to t+5. The merge loop has a full cycle for a
+3:1 select, a 20-bit add and a clamp. The macros need about 50 ps of hold on every
+input at every corner, so their address and data copies sit beside each bank.
+
+Figures that involve the macros (read timing, power, IR drop) rest on the abstract
+SRAM model and are estimates.
