@@ -61,8 +61,10 @@ Detector input
 --------------
 
 A delivery is the value of ``det_*`` captured at a ``clk`` edge with ``det_valid``
-high. A delivery is accepted when the core is ready (``STATUS.READY``); deliveries
-captured while the core is not ready are discarded as if ``det_valid`` were low.
+high. A delivery is accepted when the core holds a configuration. The core's own
+loaded flag is cleared only by ``rst_n`` and set when the first configuration after it
+arrives. Deliveries captured while it is clear are discarded as if ``det_valid`` were
+low. ``STATUS.READY`` shows the same condition as seen from the APB side.
 
 The four samples of consecutive accepted deliveries form one sample stream, sample 0
 before sample 3. The phase counts accepted deliveries modulo 4 and is 0 for the first
@@ -168,9 +170,10 @@ bound derived in the specification.
 
 ``STATUS``: ``CORE_RESET`` is the core reset as seen in the ``pclk`` domain.
 ``CFG_PENDING`` is 1 from an accepted configuration write (or a reset of either side)
-until the core has taken the new configuration. ``READY`` is 1 when the core is out
-of reset and holds a configuration. After ``presetn`` the register reads 0x2 or 0x6
-until the first transfer completes.
+until the core has taken the new configuration. ``READY`` is set when a configuration
+transfer is acknowledged and cleared by either reset. After ``presetn`` alone the
+register reads 0x2 until the defaults have reached the core, although the core goes
+on working with its old copy meanwhile.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -216,8 +219,9 @@ A ``COMMAND`` write holds ``apb_pready`` low until the command is done:
    transfer with OKAY and drops the request. The core then drops the acknowledge.
 
 A command write completes with ``apb_pslverr`` high and does nothing if ``OP`` is 0 or
-``STATUS.CORE_RESET`` is 1. If the core enters reset before acknowledging, the write
-completes with ``apb_pslverr`` high, ``RB*`` keep their values, and slots already
+``STATUS.CORE_RESET`` is 1. If the core reset reaches the APB side before the
+acknowledge does, the write completes with ``apb_pslverr`` high (if both arrive at the
+same ``pclk`` edge, it completes with OKAY), ``RB*`` keep their values, and slots already
 issued complete unless the reset clears them. An initialize-all transfer therefore
 takes about 1,030 ``clk`` cycles plus the synchronizers.
 

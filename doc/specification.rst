@@ -109,7 +109,7 @@ the read coefficients k1 and k2::
     ef3 = sat_10(ef2 - q2a) ef(n|2)      stage 3 input
     eb3 = sat_10(b1m - q2b) eb(n-1|2)    stage 3 input
 
-The first-order results lie in [-512, 508] and need no saturation. The second-order
+The first-order results lie in [-512, 510] and need no saturation. The second-order
 ones can reach about 1,020 in magnitude and are saturated. The stage inputs are
 (ef, eb) = (x0, x1) for stage 1, (ef2, eb2) for stage 2 and (ef3, eb3) for stage 3.
 
@@ -250,7 +250,7 @@ module                  function                                               e
 ``npa_sram_2p``         macro wrapper with its read and write clock gates      
 ``npa_adapt_datapath``  lattice and three gradient stages, fixed latency       t+3..t+15
 ``npa_lattice``         lattice evaluator                                      
-``npa_gradient``        one stage's gradient unit (parameters width, F, G)     
+``npa_gradient``        one stage's gradient unit (parameters width and G)     
 ``npa_reciprocal``      leading-one normalization and mantissa table           
 ``npa_step_up``         step-up conversion and the tap port registers          t+17..t+20
 ``npa_sync``            two-flop synchronizer                                  
