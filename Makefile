@@ -1,0 +1,154 @@
+# npa: synthesis, layout and sign-off
+#
+# A stage is redone when the content of its inputs or settings changes. Each stage has a
+# stamp file holding the SHA-256 of its inputs, which is rewritten only when it differs.
+# Outputs are touched after each stage, because a tool may leave an unchanged file as it was.
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan pdn place cts route final bench equiv equiv-placed check-placed early check-floorplan ci signoff clean FORCE
+
+B := build
+TOP := npa
+
+all: place
+
+# Design sources
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FUNC := constraints/npa_func.sdc
+SDC_SHIFT := constraints/npa_shift.sdc
+SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/npa_common.sdc
+
+# Kit: ASAP7 at the slow corner (SS), LVT first, SLVT for critical paths
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VTS := LVT SLVT
+kit_libs = $(foreach vt,$(VTS),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+STD_LIBS := $(call kit_libs,SS)
+MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib
+
+# Synthesis settings
+# Flops map to DFFHQNx*, whose scan twins SDFHx* replace them after the floorplan.
+# DFFHQx4 and the falling-edge flops have no such twin; latches and scan flops are not inferred.
+DONT_USE := DFFHQx4_* DFFLQ* SDF* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*
+# An SLVT cell counts as this share larger than its LVT twin, which keeps SLVT to critical paths
+LEAK_PRICE := 0.04
+MAX_SLVT_PCT := 32
+KEEP_MODULES := npa_input_selector npa_core_ctrl npa_apb_regs npa_context_store npa_adapt_datapath npa_step_up
+SYNTH_SETTINGS = $(SYNTH_VERSION) $(STD_LIBS) $(MACRO_LIBS) $(DONT_USE) $(LEAK_PRICE) $(KEEP_MODULES) $(THREADS)
+
+# Content stamp: $(1) files, $(2) settings
+stamp = mkdir -p $(@D) && { sha256sum $(1) && echo '$(2)'; } | sha256sum > $@.new && \
+    if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+# Synthesis
+SYNTH_DIR := $(B)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/npa.v
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	@$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl scripts/cell_mix.tcl,$(SYNTH_SETTINGS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	rm -rf $(SYNTH_DIR)/stages
+	SYNTH_OUT=$(SYNTH_DIR) THREADS=$(THREADS) TOP=$(TOP) SDC=$(SDC_FUNC) \
+	STD_LIBS="$(STD_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" DONT_USE="$(DONT_USE)" \
+	LEAK_PRICE=$(LEAK_PRICE) KEEP_MODULES="$(KEEP_MODULES)" RTL_FILES="$(RTL_FILES)" \
+	$(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	touch $@
+	tclsh scripts/cell_mix.tcl $@ $(MAX_SLVT_PCT) | tee $(SYNTH_DIR)/cell_mix.txt
+	@grep -h "^cells\|^area\|^worst slack" $(SYNTH_DIR)/results.txt
+
+# Layout: one database a stage under build/pnr, each stage a script in flow/
+PNR_DIR := $(B)/pnr
+STAGE_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/place.tcl flow/cts.tcl flow/route.tcl flow/final.tcl
+FLOW_SHARED = $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl))
+PNR_SETTINGS = $(PNR_VERSION) $(THREADS) $(FLOW_HOME)
+
+# The stage scripts read these
+export THREADS
+export NETLIST := $(SYNTH_NETLIST)
+export SDC := $(SDC_FUNC)
+export RESULTS := $(PNR_DIR)/reports
+
+# $(1) stage, $(2) script, $(3) input database or netlist
+define pnr_stage
+$(PNR_DIR)/$(1).sha: $(3) FORCE
+	@$$(call stamp,$(3) $(2) $$(FLOW_SHARED) $$(SDC_FILES),$$(PNR_SETTINGS))
+
+$(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sha
+	@mkdir -p $$(RESULTS)
+	DB_IN=$(filter %.odb,$(3)) DB_OUT=$$@ DEF_OUT=$(PNR_DIR)/$(1).def GDS_OUT=$(PNR_DIR)/$(1).gds \
+	$$(call pnr_run,$(2),$(PNR_DIR)/$(1).log) || { tail -n 30 $(PNR_DIR)/$(1).log; exit 1; }
+	@test -s $$@ && test -s $(PNR_DIR)/$(1).def && touch $$@
+endef
+
+$(eval $(call pnr_stage,1_floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST)))
+$(eval $(call pnr_stage,2_scan_swap,flow/scan_swap.tcl,$(PNR_DIR)/1_floorplan.odb))
+$(eval $(call pnr_stage,3_pdn,flow/pdn.tcl,$(PNR_DIR)/2_scan_swap.odb))
+$(eval $(call pnr_stage,4_place,flow/place.tcl,$(PNR_DIR)/3_pdn.odb))
+$(eval $(call pnr_stage,5_cts,flow/cts.tcl,$(PNR_DIR)/4_place.odb))
+$(eval $(call pnr_stage,6_route,flow/route.tcl,$(PNR_DIR)/5_cts.odb))
+$(eval $(call pnr_stage,7_final,flow/final.tcl,$(PNR_DIR)/6_route.odb))
+
+PLACED := $(PNR_DIR)/4_place
+FINAL := $(PNR_DIR)/7_final
+
+floorplan: $(PNR_DIR)/1_floorplan.odb
+pdn: $(PNR_DIR)/3_pdn.odb
+place: $(PLACED).odb
+cts: $(PNR_DIR)/5_cts.odb
+route: $(PNR_DIR)/6_route.odb
+final: $(FINAL).odb
+
+# Checks of the placed design: constraints in every mode, macros and supplies
+check-placed: $(PLACED).odb
+	for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
+	    log=$(PNR_DIR)/check_placed_$$(basename $$sdc .sdc).log; \
+	    DB_IN=$< SDC=$$sdc $(call pnr_run,scripts/check_placed.tcl,$$log) || { grep -h "^check_placed" $$log; tail -n 5 $$log; exit 1; }; \
+	    if grep -E $(PNR_UNMATCHED) $$log; then echo "check-placed: a constraint in $$sdc matches nothing"; exit 1; fi; \
+	    grep -h "^check_placed" $$log; \
+	done
+	tclsh scripts/cell_mix.tcl $(PLACED).def $(MAX_SLVT_PCT) | tee $(PNR_DIR)/cell_mix.txt
+
+check-floorplan: $(PLACED).odb
+	PLACED_DEF=$(PLACED).def FLOORPLAN_DEF=$(PNR_DIR)/2_scan_swap.def $(call openroad_run,scripts/check_floorplan.tcl,$(PNR_DIR)/check_floorplan.log) || { tail -n 30 $(PNR_DIR)/check_floorplan.log; exit 1; }
+	@grep -h "^check_floorplan" $(PNR_DIR)/check_floorplan.log
+
+# Equivalence: the synthesized netlist with the RTL, then the placed netlist with the synthesized one
+EQUIV_ENV = TOP=$(TOP) RTL_FILES="$(RTL_FILES)" STD_LIBS="$(STD_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" THREADS=$(THREADS)
+
+equiv: $(SYNTH_NETLIST)
+	$(EQUIV_ENV) HINTS=$(SYNTH_DIR)/stages $(EQUIV) $(SYNTH_NETLIST) $(SYNTH_DIR)/equiv
+
+$(PLACED).v: $(PLACED).odb
+	DB_IN=$< NETLIST_OUT=$@ $(call pnr_run,scripts/write_netlist.tcl,$(PNR_DIR)/write_netlist.log)
+	touch $@
+
+equiv-placed: $(PLACED).v $(SYNTH_NETLIST)
+	$(EQUIV_ENV) $(EQUIV) $(PLACED).v $(PNR_DIR)/equiv $(SYNTH_NETLIST)
+
+# Sign-off
+SIGNOFF_CONFIG := signoff/npa.toml
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+early: $(PLACED).odb
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def
+
+ci: tool-check bench synth place check-placed equiv equiv-placed early check-floorplan
+
+signoff: $(FINAL).odb
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(PNR_DIR)

@@ -1,0 +1,46 @@
+{
+  "top": "npa",
+  "files": [
+    "rtl/npa_pkg.sv",
+    "rtl/npa_sync.sv",
+    "rtl/npa_reset_sync.sv",
+    "rtl/npa_clock_gate.sv",
+    "rtl/npa_sram_2p.sv",
+    "rtl/npa_hazard.sv",
+    "rtl/npa_merge.sv",
+    "rtl/npa_context_store.sv",
+    "rtl/npa_reciprocal.sv",
+    "rtl/npa_gradient.sv",
+    "rtl/npa_lattice.sv",
+    "rtl/npa_adapt_datapath.sv",
+    "rtl/npa_step_up.sv",
+    "rtl/npa_input_selector.sv",
+    "rtl/npa_apb_regs.sv",
+    "rtl/npa_core_ctrl.sv",
+    "rtl/npa.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
+    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "presetn", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "npa_tb",
+    "files": ["tb/npa_model.sv", "tb/npa_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/npa_model.sv",
+  "macros": ["fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/npa_func.sdc"]},
+  "goal": {"figure": "adaptations_per_us", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

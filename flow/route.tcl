@@ -1,0 +1,72 @@
+# Routing
+
+source [file dirname [info script]]/platform.tcl
+set_thread_count $::env(THREADS)
+
+# Views
+define_corners slow fast
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach {corner kit_corner} {slow SS fast FF} {
+  foreach lib [corner_libs $kit_corner] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(DB_IN)
+set results $::env(RESULTS)
+file mkdir $results
+
+# Constraints behind the tree, with the chains' hold timed
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+source $platform/setRC.tcl
+set_wire_rc -signal -layers {M3 M4}
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN*}
+
+# Global route
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -congestion_report_file $results/route_congestion.rpt -verbose
+
+# Repair on global routes
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+
+global_route -start_incremental
+global_route -end_incremental
+
+# Detailed route
+detailed_route -output_drc $results/route_drc.rpt -verbose 1
+check_antennas -report_file $results/antenna.rpt
+
+write_db $::env(DB_OUT)
+write_def $::env(DEF_OUT)
+
+# Timing on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+set report $results/route.rpt
+report_clock_skew > $report
+report_clock_latency >> $report
+set channel [open $report a]
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  puts $channel [format "%-5s setup WNS %7.1f TNS %9.1f  hold WNS %7.1f TNS %9.1f ps" $corner \
+    [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
+    [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+    [expr {1e12 * [sta::worst_slack_scene $scene min]}] \
+    [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+}
+close $channel
+report_design_area >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded >> $report
+report_checks -path_delay min -scenes fast -group_path_count 3 -format full_clock_expanded >> $report

@@ -1,0 +1,127 @@
+include = "signoff/npa.limits.toml"
+design = "design.json"
+
+# The layout is the finished one; -D layout=build/pnr/4_place judges the placed design
+[vars]
+layout = "build/pnr/7_final"
+
+[files]
+synth = "build/synth/npa.v"
+def = "$layout.def"
+gds = "$layout.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/npa_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/npa_shift.sdc"]
+
+# Ports that the specification's budgets leave to the project
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "pclk"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "presetn"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_en"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "test_mode"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+load_ff = 10
+
+# Functional ports keep their budgets while scan shifts
+[[timing.port]]
+name = "det_*"
+modes = ["shift"]
+input_ns = [0.0, 0.560]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "tap_*"
+modes = ["shift"]
+output_ns = [0.0, 0.625]
+load_ff = 10
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 20
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched by location after the first global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.cfg_req", "u_apb.cmd_req", "u_ctrl.cfg_ack", "u_ctrl.cmd_ack"]
+reason = "request and acknowledge of the four-phase configuration and command handshakes, each through an npa_sync two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.snap_enable", "u_apb.snap_step", "u_apb.snap_freeze", "u_apb.snap_init_power", "u_apb.cmd_op", "u_apb.cmd_context", "u_ctrl.rb_word"]
+reason = "configuration snapshot, command and readback words are held from before the request rises until the acknowledge returns, and are loaded only on the synchronized request or acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a reset synchronizer in clk and in pclk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the raw resets reach the logic while scan shifts with both resets held inactive"
+
+[power]
+mode = "func"
+workload = "test=workload"
+sources.VDD = []
+sources.VSS = []
