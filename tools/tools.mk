@@ -33,3 +33,6 @@ tool-check:
 	@for tool in gatesyn laypnr poppy eqcheck; do \
 	    command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; \
 	done
+
+# Own simulation: $(1) files, $(2) top
+sim_run = $(SIM) sim $(1) --top $(2)
