@@ -70,7 +70,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 # Layout: one database a stage under build/pnr, each stage a script in flow/
 PNR_DIR := $(B)/pnr
 STAGE_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/place.tcl flow/cts.tcl flow/route.tcl flow/final.tcl
-FLOW_SHARED = $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl))
+FLOW_SHARED = $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl)) flow/gds_merge.py
 PNR_SETTINGS = $(PNR_VERSION) $(THREADS) $(FLOW_HOME)
 
 # The stage scripts read these
@@ -108,6 +108,14 @@ place: $(PLACED).odb
 cts: $(PNR_DIR)/5_cts.odb
 route: $(PNR_DIR)/6_route.odb
 final: $(FINAL).odb
+
+# Picture of the final layout
+.PHONY: picture
+picture: $(RESULTS)/7_final.png
+
+$(RESULTS)/7_final.png: $(FINAL).odb flow/picture.tcl
+	DEF_IN=$(FINAL).def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	$(call openroad_run,flow/picture.tcl,$(PNR_DIR)/picture.log) || { tail -n 30 $(PNR_DIR)/picture.log; exit 1; }
 
 # Checks of the placed design: constraints in every mode, macros and supplies
 check-placed: $(PLACED).odb
@@ -152,3 +160,10 @@ signoff: $(FINAL).odb
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR)
+
+# Four-state run: no output unknown once the resets have acted
+SIM_MODELS := tb/models/fakeregfile_128x64.sv tb/models/asap7_icg.sv
+
+four-state:
+	$(call sim_run,$(RTL_FILES) $(SIM_MODELS) tests/four_state/npa_four_state_tb.sv,npa_four_state_tb) > $(B)/four_state.log 2>&1 || { tail -n 20 $(B)/four_state.log; exit 1; }
+	grep -h "FOUR-STATE PASS" $(B)/four_state.log

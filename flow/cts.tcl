@@ -33,6 +33,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN*}
 
 # Clock tree
+# A 45 ps slew aim at SS keeps every clock pin well inside the 60 ps limit at
+# the typical corner.
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew 25 -max_slew 45
 set_propagated_clock [all_clocks]
@@ -50,10 +52,10 @@ report_clock_skew > $report
 report_clock_latency >> $report
 
 # Repair
-# No leaf buffers are needed for the macros' 50 ps hold. The tree clocks each
-# macro clock gate ahead of the registers so that its own delay is made up,
-# which leaves the macro pins 20 to 40 ps ahead of their copy registers, and
-# the few inputs still short get hold buffers.
+# The macros' 50 ps hold needs no useful-skew buffers at the copy registers.
+# The tree clocks each macro clock gate early to make up its own delay, which
+# leaves the macro clock pins 20 to 40 ps ahead of the copy registers, so only
+# a few macro inputs take hold buffers.
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 5
 detailed_placement

@@ -85,9 +85,10 @@ set macro_height [um [$macro_master getHeight]]
 # Core size
 # The south row holds banks 1 and 3 as eight back-to-back pairs with a
 # channel beside every pin edge. The outline is the wider of that row and
-# a 2:1 rectangle at the starting utilization.
+# a 2:1 rectangle at the starting utilization. A channel is planned at 10.5 um
+# because aligning the pin edges to M5 tracks below can take up to 0.49 um of it.
 set utilization 0.54
-set least_channel 10.0
+set least_channel 10.5
 set south_macros 16
 set south_channels [expr {$south_macros / 2 + 1}]
 set row_width [expr {$south_macros * $macro_width + $south_channels * $least_channel}]
@@ -156,10 +157,34 @@ proc place_ram {inst x y orient} {
 # Channels share out whatever width the area rule adds beyond the row.
 set channel_width [expr {($core_width - $south_macros * $macro_width) / $south_channels}]
 
+# Pin edges on the M5 grid
+# A macro pin is a 24 nm square that ends 24 nm short of a supply bar on M4.
+# The router reaches it cleanly only where an M5 track lies within 6 nm
+# outside the west pin edge, which also puts one 10 to 16 nm outside the
+# east edge of its partner. Each pair therefore moves by up to three sites.
+# The partner sits one site further out, because the 10 nm gap that the
+# site grid leaves between the two breaks the 18 nm spacing of their M1 to
+# M3 obstructions.
+set m5_offset 0.012
+set m5_pitch 0.048
+
+proc pin_track_gap {edge} {
+  global m5_offset m5_pitch
+  set distance [expr {$edge - $m5_offset}]
+  return [expr {$distance - floor($distance / $m5_pitch + 1e-6) * $m5_pitch}]
+}
+
 proc place_pair {stage bank offset y orients} {
   global banks core_llx site_width macro_width
   set left [expr {$core_llx + [snap_down [expr {$offset - $core_llx}] $site_width]}]
-  set right [expr {$core_llx + [snap_up [expr {$left + $macro_width - $core_llx}] $site_width]}]
+  foreach step {0 1 -1 2 -2 3 -3 4} {
+    set moved [expr {$left + $step * $site_width}]
+    if {[pin_track_gap $moved] <= 0.006 + 1e-6} {
+      break
+    }
+  }
+  set left $moved
+  set right [expr {$core_llx + [snap_up [expr {$left + $macro_width - $core_llx}] $site_width] + $site_width}]
   place_ram [dict get $banks $stage $bank] $left $y [lindex $orients 0]
   place_ram [dict get $banks $stage [expr {$bank + 1}]] $right $y [lindex $orients 1]
   return [list $left [expr {$right + $macro_width}]]

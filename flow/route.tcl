@@ -35,18 +35,24 @@ global_route -congestion_report_file $results/route_congestion.rpt -verbose
 
 # Repair on global routes
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement
-
-global_route -start_incremental
 global_route -end_incremental
 
 # Detailed route
 detailed_route -output_drc $results/route_drc.rpt -verbose 1
-check_antennas -report_file $results/antenna.rpt
+
+# Hold on extracted wires
+# Global routes read the hold at the macro inputs a few ps better than the
+# extracted wires do, so hold is repaired again on these with 8 ps in hand.
+repair_routed_timing -hold_margin 8 -extract_args "-ext_model_file $platform/rcx_patterns.rules" \
+  -route_args "-output_drc $results/route_drc.rpt"
+
+set antenna_violations [check_antennas -report_file $results/antenna.rpt]
 
 write_db $::env(DB_OUT)
 write_def $::env(DEF_OUT)
@@ -56,7 +62,11 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 set report $results/route.rpt
 report_clock_skew > $report
 report_clock_latency >> $report
+set drc_report [open $results/route_drc.rpt]
+set markers [regexp -all {violation type} [read $drc_report]]
+close $drc_report
 set channel [open $report a]
+puts $channel "router markers $markers, antenna violations $antenna_violations"
 foreach corner {slow fast} {
   set scene [sta::find_scene $corner]
   puts $channel [format "%-5s setup WNS %7.1f TNS %9.1f  hold WNS %7.1f TNS %9.1f ps" $corner \

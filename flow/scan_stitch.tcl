@@ -65,30 +65,27 @@ foreach inst [$block getInsts] {
 # This covers the handshake synchronizers and, once they are plain flops,
 # the reset synchronizers.
 proc chain_units {flops} {
-  set by_name [dict create]
-  foreach inst $flops {
-    dict set by_name [$inst getName] $inst
-  }
   set seconds [dict create]
   foreach inst $flops {
-    set name [$inst getName]
-    if {[string first sync_first $name] >= 0} {
-      set partner [string map {sync_first sync_second} $name]
-      if {![dict exists $by_name $partner]} {
-        error "scan_stitch: no second stage in the chain's domain for $name"
-      }
-      dict set seconds $partner $name
+    if {[regexp {^(.*)sync_second} [$inst getName] -> stem]} {
+      dict set seconds $stem $inst
     }
   }
   set units {}
+  set paired {}
   foreach inst $flops {
     set name [$inst getName]
-    if {[dict exists $seconds $name]} {
-      continue
+    if {[regexp {^(.*)sync_first} $name -> stem]} {
+      if {![dict exists $seconds $stem]} {
+        error "scan_stitch: no second stage in the chain's domain for $name"
+      }
+      set second [dict get $seconds $stem]
+      lappend units [list $inst $second]
+      lappend paired $second
     }
-    if {[string first sync_first $name] >= 0} {
-      lappend units [list $inst [dict get $by_name [string map {sync_first sync_second} $name]]]
-    } else {
+  }
+  foreach inst $flops {
+    if {[string first sync_first [$inst getName]] < 0 && $inst ni $paired} {
       lappend units [list $inst]
     }
   }
