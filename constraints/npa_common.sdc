@@ -52,9 +52,9 @@ set_output_delay {*}$apb -max $scan_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[7]}]
 
 # Asynchronous resets
-# rst_n and presetn are asserted asynchronously and released through reset synchronizers, so only their wire delay is bounded
+# rst_n and presetn are asynchronous inputs sampled by two-flop reset synchronizers in each domain, so only their wire delay is bounded
 set_max_delay $reset_budget -ignore_clock_latency -from [get_ports {rst_n presetn}]
-# The synchronizers take the release, so no hold time applies at the raw reset pins
+# The synchronizers sample both edges, so no hold time applies at the raw reset pins
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Crossings between clk and pclk

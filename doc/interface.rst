@@ -36,8 +36,8 @@ port               dir   width  edge    function
 ``apb_pready``     out   1      north   transfer ready
 ``apb_pslverr``    out   1      north   transfer error
 ``pclk``           in    1      north   APB clock, 100 MHz
-``presetn``        in    1      north   APB reset, active low, asynchronous assertion
-``rst_n``          in    1      south   core reset, active low, asynchronous assertion
+``presetn``        in    1      north   APB reset, active low, asynchronous to both clocks
+``rst_n``          in    1      south   core reset, active low, asynchronous to both clocks
 ``scan_en``        in    1      south   scan shift enable, 0 in functional mode
 ``test_mode``      in    1      south   test mode, bypasses the reset synchronizers, 0 in
                                         functional mode
@@ -262,19 +262,25 @@ configuration write, then command          the command sees the new configuratio
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-flop synchronizer in
-each domain. Logic behind a port does not accept a transfer while it is in reset: the
-core discards ``det_*`` until ``READY``, ``tap_valid`` is 0 in reset, and
-``apb_pready`` stays low until ``presetn`` has been released through its synchronizer
-(two ``pclk`` edges after it rises).
+Each reset is sampled by a two-flop synchronizer in each clock domain, for its
+assertion and its release alike. Every register behind them has a synchronous reset,
+so an asynchronous assertion would reach their data pins unsynchronized. A reset must
+therefore be held low for at least three ``pclk`` cycles (30 ns), so that both domains
+see it. Logic behind a port does not accept a transfer while it is in reset: the core
+discards ``det_*`` until it holds a configuration again, ``tap_valid`` is 0 in reset,
+and ``apb_pready`` stays low until ``presetn`` has been released through its
+synchronizer (two ``pclk`` edges after it rises).
 
 ``rst_n`` alone:
 
 * clears every slot in flight, the phase, the sample and decision histories, the core
   copy of the configuration, the command sequencer and the tap output registers;
-* keeps the memory contents. A write due at the first ``clk`` edge after ``rst_n``
-  falls still lands, because the macros sample the write enable registered before
-  that edge; later writes of slots in flight are dropped;
+* takes effect two edges after it is sampled. If edge e is the first ``clk`` edge
+  that samples ``rst_n`` low, the core registers clear at edge e+2. Tap updates
+  registered up to edge e+1 still appear;
+* keeps the memory contents. Writes due at macro edges up to e+2 still land, because
+  the macros sample the write enable registered at the edge before; later writes of
+  slots in flight are dropped;
 * is seen by the APB side as ``CORE_RESET``: a command waiting for the core ends with
   ``apb_pslverr``, and the configuration is marked pending;
 * after release, the APB side sends the configuration, the core sets ``READY`` once

@@ -291,14 +291,15 @@ test enable. ``pclk`` drives only the APB registers and its half of the handshak
 The macros' ``wmask_in`` pins are tied high. Words are written whole, with bits 63:58
 written as zero.
 
-Handshake synchronizers are two-flop ``npa_sync`` instances. Reset synchronizers
-assert asynchronously and release after two edges, and ``test_mode`` selects the raw
-reset pin so that scan can control it. Every other register has a synchronous reset
-or none, so that every flop except the reset synchronizers can become a scan flop
-without an asynchronous pin. Full scan uses eight chains: seven in ``clk`` and one in
-``pclk``, never crossing domains, stitched by location after the first global
-placement. The reset synchronizers stay out of the chains because they are
-asynchronous flops bypassed by ``test_mode``.
+Handshake synchronizers are two-flop ``npa_sync`` instances. Reset synchronizers are
+two plain flops that pass both edges of their reset, and ``test_mode`` selects the raw
+reset pin so that scan can control it. No register has an asynchronous pin, because
+ASAP7's scan flops have none, so a reset synchronizer that asserted asynchronously
+would put an unsynchronized edge on the data pins of every register behind it. The
+price is a minimum reset pulse of three ``pclk`` cycles and an assertion two edges
+late. Full scan uses eight chains: seven in ``clk`` and one in ``pclk``, never
+crossing domains, stitched by location after the first global placement. A chain
+never ends on the first flop of a synchronizer.
 
 Floorplan
 ---------

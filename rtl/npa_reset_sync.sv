@@ -9,14 +9,12 @@ module npa_reset_sync (
   logic sync_first;
   logic sync_second;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sync_first <= 1'b0;
-      sync_second <= 1'b0;
-    end else begin
-      sync_first <= 1'b1;
-      sync_second <= sync_first;
-    end
+  // Both edges of the reset pass the two flops. Every register behind this has a
+  // synchronous reset, so an asynchronous assertion here would reach their data pins
+  // unsynchronized.
+  always_ff @(posedge clk) begin
+    sync_first <= rst_n;
+    sync_second <= sync_first;
   end
 
   // Scan drives the raw pin so that the reset stays controllable in test

@@ -112,7 +112,7 @@ reason = "configuration snapshot, command and readback words are held from befor
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through a reset synchronizer in clk and in pclk"
+reason = "each reset is an asynchronous input sampled by a two-flop reset synchronizer in clk and in pclk, for assertion and release alike"
 
 [[crossing]]
 scheme = "other"
