@@ -269,7 +269,8 @@ therefore be held low for at least three ``pclk`` cycles (30 ns), so that both d
 see it. Logic behind a port does not accept a transfer while it is in reset: the core
 discards ``det_*`` until it holds a configuration again, ``tap_valid`` is 0 in reset,
 and ``apb_pready`` stays low until ``presetn`` has been released through its
-synchronizer (two ``pclk`` edges after it rises).
+synchronizer. An access that starts as ``presetn`` rises therefore sees up to three
+wait states.
 
 ``rst_n`` alone:
 
