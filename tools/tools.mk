@@ -36,3 +36,7 @@ tool-check:
 
 # Own simulation: $(1) files, $(2) top
 sim_run = $(SIM) sim $(1) --top $(2)
+
+# Netlist simulation: zero delay, four threads, plusargs in $(3)
+NETSIM_THREADS := 4
+netsim_run = $(SIM) sim -nospecify --threads $(NETSIM_THREADS) $(1) --top $(2) $(3)
