@@ -162,8 +162,37 @@ clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR)
 
 # Four-state run: no output unknown once the resets have acted
-SIM_MODELS := tb/models/fakeregfile_128x64.sv tb/models/asap7_icg.sv
+SIM_MODELS := tb/models/fakeregfile_128x64.sv tb/models/asap7_icg.sv tb/models/asap7_logic.sv
 
 four-state:
 	$(call sim_run,$(RTL_FILES) $(SIM_MODELS) tests/four_state/npa_four_state_tb.sv,npa_four_state_tb) > $(B)/four_state.log 2>&1 || { tail -n 20 $(B)/four_state.log; exit 1; }
 	grep -h "FOUR-STATE PASS" $(B)/four_state.log
+
+# Netlist simulations, with cell models written from the kit's Liberty at run time
+.PHONY: scan-shift netlist-figures
+NETSIM_DIR := $(B)/netsim
+CELL_MODELS := $(NETSIM_DIR)/cells.v
+NETSIM_MODELS := $(CELL_MODELS) tb/models/fakeregfile_128x64.sv
+SCAN_NETLIST := $(FINAL).v
+SCAN_CHAINS := $(RESULTS)/scan_chains.txt
+FIGURE_NETLISTS := $(SYNTH_NETLIST) $(FINAL).v
+
+$(CELL_MODELS): tests/scan_shift/liberty_cells.py $(STD_LIBS)
+	@mkdir -p $(@D)
+	python3 $< $@ $(STD_LIBS)
+
+# Every chain shifts a pattern through in exactly its length
+scan-shift: $(CELL_MODELS)
+	$(call netsim_run,$(NETSIM_MODELS) $(SCAN_NETLIST) tests/scan_shift/npa_scan_shift_tb.sv,npa_scan_shift_tb,+chains=$(SCAN_CHAINS)) \
+	    > $(NETSIM_DIR)/scan_shift.log 2>&1 || { tail -n 20 $(NETSIM_DIR)/scan_shift.log; exit 1; }
+	grep -h "^chain\|SCAN-SHIFT PASS" $(NETSIM_DIR)/scan_shift.log
+
+# Latency at the ports and read-to-write distance at one macro's pins
+netlist-figures: $(CELL_MODELS)
+	for netlist in $(FIGURE_NETLISTS); do \
+	    log=$(NETSIM_DIR)/figures_$$(basename $$netlist .v).log; \
+	    $(call netsim_run,$(NETSIM_MODELS) $$netlist tests/netlist_figures/npa_netlist_figures_tb.sv,npa_netlist_figures_tb) \
+	        > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	    grep -q "FIGURES PASS" $$log || { echo "netlist-figures: no result in $$log"; exit 1; }; \
+	    echo "$$netlist"; grep -h "^FIGURE " $$log; \
+	done
