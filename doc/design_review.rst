@@ -18,41 +18,41 @@ OP-1  high      History gated on slot valid: set 3     History and slot window s
                 (d = 2), the history does not shift    gated.                            bit-exact against the model
                 in the empty slot 1, so slot 2 merges
                 onto another context's word
-OP-2  high      Truncating power step: at lambda = 8   Stated binary points per stage,   bench ``arith``: low-noise input,
-                and a residual of 8 LSB the mean step  rounding before the shift,        saturation corners
+OP-2  high      Truncating power step: at lambda = 8   Stated binary points per stage,   bench ``arithmetic``: low-noise input
+                and a residual of 8 LSB the mean step  rounding before the shift,        for 20,000 slots, saturation corners
                 is about -0.65, the powers sink to     powers floored at 1, steps
                 their floor and dk overflows           saturated to their fields
 OP-3  medium    Bound (2.11) has no real value at      Read returns the context before   specification, "Step-size ranges";
-                K = 13; lambda had no range; the read  any write at its own edge         bench ``arith``: refused STEP writes
+                K = 13; lambda had no range; the read  any write at its own edge         bench ``registers``: refused STEP writes
                 saw the write at its own edge          (D1 = 13); MU and LAMBDA 4 to 15
                 (D1 = 12)                              from the delayed recursion;
                                                        other values refused
-OP-4  medium    Direct-form taps reach about +/-3:     Taps Q2.9; the range argument     bench ``arith``: taps at the rails
+OP-4  medium    Direct-form taps reach about +/-3:     Taps Q2.9; the range argument     bench ``arithmetic``: taps at the rails
                 k1 = 0.8, k2 = -0.5, k3 = 0 gives      shows they cannot wrap
                 a1 = -1.2, which wraps a fractional
                 tap
 OP-5  medium    Latency at the ports is already 21;    Latency defined at the ports;     bench ``workload`` (latency) and
                 read-to-write distance invisible at    rw distance by a bench sweep and  ``rw_sweep``; routed-netlist probe
-                the ports                              a probe of one macro's pins       (not yet run)
-OP-6  low       Kit model of the macro is single-port  Own two-port model: collision     ``make sram-model-test``, seen to
+                the ports                              a probe of one macro's pins       ``make netlist-figures`` on the routed netlist: 21 and 13
+OP-6  low       Kit model of the macro is single-port  Own two-port model: collision     ``make -C tests/sram_model``, seen to
                 and ORs writes                         returns X, read data holds        fail on a model that ORs writes
-LM-1  high      Toggle handshakes with one-sided       Four-phase level handshakes;      bench ``resets``
+LM-1  high      Toggle handshakes with one-sided       Four-phase level handshakes;      bench ``core_reset`` and ``apb_reset``
                 reset replay or complete a transfer    each reset clears both halves
-LM-2  high      After rst_n the core adapts with a     No slot until the configuration   bench ``resets``: frozen set 7
+LM-2  high      After rst_n the core adapts with a     No slot until the configuration   bench ``core_reset``: frozen set 7
                 cleared freeze mask                    is loaded; det_* discarded        across an rst_n pulse
-LM-3  medium    Command write completing just after    PREADY low until acknowledged;    bench ``resets``: command with rst_n
+LM-3  medium    Command write completing just after    PREADY low until acknowledged;    bench ``core_reset``: command with
                 rst_n returns OKAY                     PSLVERR on core reset             0 to 3 pclk cycles before completion
 LM-4  med-high  Adaptation within 12 slots of an       Init flag at ADR; that slot adds  bench ``commands``: init then
                 init adds a pre-init step              no step                           adaptation at every d from 1 to 14
-LM-5  medium    First delivery after reset or a gap    Valid flags on the histories      bench ``gaps`` and ``resets``;
+LM-5  medium    First delivery after reset or a gap    Valid flags on the histories      bench ``gaps`` and ``core_reset``;
                 adapts on a broken window                                                four-state run after reset
-BU-1  high      Free-running macro clocks cost about   Each macro clock gated by its     sign-off power (not yet run)
+BU-1  high      Free-running macro clocks cost about   Each macro clock gated by its     sign-off power: 82.1 mW, macros 61.9 mW (run ``full1``)
                 106 mW                                 own enable
 BU-2  medium    Hard-blocked channels leave the band   Soft blockages in the channels    first placement record in runs/
                 at 58% before repair
 BU-3  medium    Upright north row puts bank 2's clock  North row MX and R180             floorplan check script
                 pins 32 um from any cell
-BU-4  low       Early macro clock charged to the read  Merge register in the merge       placed timing of the macro input
-                path; merge register in two places     block, copies beside each bank    paths (not yet run)
+BU-4  low       Early macro clock charged to the read  Merge register in the merge       sign-off slack at SS and FF (run
+                path; merge register in two places     block, copies beside each bank    ``full1``): setup +147, hold +9.2 ps
 BU-5  low       South row 224 um of a 228 um core      Floorplan takes the larger width  floorplan check script, README
 ====  ========  =====================================  ================================  =====================================

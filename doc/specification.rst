@@ -178,9 +178,9 @@ recursion, in Q.17 until the last rounding::
     a3  = -k3'
     tapj = rnd(aj, 8)          j = 1, 2, 3
 
-The taps are 12-bit signed with two integer bits (Q2.9). Since every |k| <= 1,
-|a1| <= 3, |a2| <= 3 and |a3| <= 1, so the rounded taps stay within [-1536, 1536] and
-cannot wrap. For example k1 = 0.8, k2 = -0.5, k3 = 0 gives a1 = -1.2 (tap1 = -614),
+The taps are 12-bit signed with two integer bits (Q2.9). Every coefficient has a
+magnitude of at most 1, so a1 and a2 stay within +/-3 and a3 within +/-1. The rounded
+taps therefore stay within [-1536, 1536] and cannot wrap. For example k1 = 0.8, k2 = -0.5, k3 = 0 gives a1 = -1.2 (tap1 = -614),
 which a fractional tap could not hold. With ``ORDER`` = 2 the taps come from a1p and
 a2p and tap3 is 0.
 
@@ -260,23 +260,21 @@ module                  function                                               e
 
 Internal boundaries, each a registered output of the named edge:
 
-==================  ===========================================  =====  =================
-from, edge          signals                                      width  to
-==================  ===========================================  =====  =================
-selector, t+1       sel_adapt, sel_set, sel_condition,           1, 5,  core_ctrl
-                    sel_window (x0 in bits 7:0 .. x3 in 31:24)   5, 32
-core_ctrl, t+2      slot_valid, slot_kind (0 adapt, 1 readback,  1, 2,  store, datapath
+==================  ===========================================  ========  =================
+from, edge          signals                                      width     to
+==================  ===========================================  ========  =================
+selector, t+1       sel_adapt, sel_set, sel_condition,           1, 5,     core_ctrl
+                    sel_window (x0 in bits 7:0, x3 in 31:24)     5, 32
+core_ctrl, t+2      slot_valid, slot_kind (0 adapt, 1 readback,  1, 2,     store, datapath
                     2 init), slot_context, slot_window           10, 32
-store, t+5          rd_word[3] (k 17:0, Pf 37:18, Pb 57:38)      3x58   datapath
-datapath, t+15      step_dk[3] (signed 18), step_dpf[3],         3x18,  store
-                    step_dpb[3] (signed 18)                      3x18,
-                                                                 3x18
-store, t+16         mrg_valid, mrg_kind, mrg_context,            1, 2,  step_up, core_ctrl
-                    mrg_word[3]                                  10,
-                                                                 3x58
-core_ctrl, static   cfg_mu[3] (4 each), cfg_lambda (4),          
-                    cfg_init_power (20)                                 
-==================  ===========================================  =====  =================
+store, t+5          rd_word[3] (k 17:0, Pf 37:18, Pb 57:38)      3 x 58    datapath
+datapath, t+15      step_dk[3], step_dpf[3], step_dpb[3],        3 x 18    store
+                    each signed                                  each
+store, t+16         mrg_valid, mrg_kind, mrg_context,            1, 2, 10  step_up, core_ctrl
+                    mrg_word[3]                                  3 x 58
+core_ctrl, static   cfg_mu[3], cfg_lambda, cfg_init_power        3 x 4, 4  datapath, store
+                                                                 20
+==================  ===========================================  ========  =================
 
 Clocks, resets and test
 -----------------------

@@ -5,14 +5,14 @@ One row per run that decided something. Slacks are at SS for setup and FF for ho
 in ps. Placement rows use ideal clocks. Area is the standard-cell area with the
 placement's buffers, macros excluded.
 
-=========================  =======  ==============  =====  ====  =====  ========  =======  =========
-run                        commit   stage reached   WNS    TNS   hold   overflow  DRC      area um2
-=========================  =======  ==============  =====  ====  =====  ========  =======  =========
-`first synthesis`_         5117a5c  synthesis       -124   -7977 n/a    n/a       n/a      4,862
-`first placement`_         5117a5c  placement       +109   0     n/a    0         n/a      6,048
-`pin access`_              7a5e19e  detailed route  +88    0     +11.4  0         2,160->0 6,320
-`first sign-off`_          f0a8f8a  sign-off        +147   0     +9.2   0         0        6,179
-=========================  =======  ==============  =====  ====  =====  ========  =======  =========
+=========================  =======  ==============  =====  ======  =====  ========  =======  =========
+run                        commit   stage reached   WNS    TNS     hold   overflow  DRC      area um2
+=========================  =======  ==============  =====  ======  =====  ========  =======  =========
+`first synthesis`_         5117a5c  synthesis       -124   -7977   n/a    n/a       n/a      4,862
+`first placement`_         5117a5c  placement       +109   0       n/a    0         n/a      6,048
+`pin access`_              7a5e19e  detailed route  +88    0       +11.4  0         2,172/0  6,320
+`first sign-off`_          f0a8f8a  sign-off        +147   0       +9.2   0         0        6,179
+=========================  =======  ==============  =====  ======  =====  ========  =======  =========
 
 The synthesis slack is the tool's plain report, with ideal clocks and wires by
 fan-out, before any repair. Its layout estimate met the clock with 9 ps to spare.

@@ -6,16 +6,16 @@ Liberty of the LVT and SLVT cells (commit 5117a5c). It gave 33,659 cells and 8,7
 registers, against the plan's estimate of about 50,000 cells and 10,200 flops, so
 ``ORDER`` stays 3.
 
-=====================================  ==========  ======  =====================
-unit                                   plan cells  cells   note
-=====================================  ==========  ======  =====================
-input selector and core control        2,500       1,293   ``u_selector``, ``u_ctrl``
-context store, merge, history, RD word 13,500      12,946  plus 24 macros
-lattice and gradient unit              26,000      15,056  ``u_datapath``
-step-up converter and output           5,000       3,010   ``u_step_up``
-APB, crossings, reset synchronizers    3,000       1,330   ``u_apb`` and top
-total                                  50,000      33,659
-=====================================  ==========  ======  =====================
+======================================  ==========  ======  =====================
+unit                                    plan cells  cells   note
+======================================  ==========  ======  =====================
+input selector and core control         2,500       1,293   ``u_selector``, ``u_ctrl``
+context store, merge, history, RD word  13,500      12,946  plus 24 macros
+lattice and gradient unit               26,000      15,056  ``u_datapath``
+step-up converter and output            5,000       3,010   ``u_step_up``
+APB, crossings, reset synchronizers     3,000       1,330   ``u_apb`` and top
+total                                   50,000      33,659
+======================================  ==========  ======  =====================
 
 The gradient unit came out at about half the plan, mostly because the squares and
 products are narrower than planned (8 and 10-bit errors) and the reciprocal is a
