@@ -148,7 +148,7 @@ equiv-placed: $(PLACED).v $(SYNTH_NETLIST)
 SIGNOFF_CONFIG := signoff/npa.toml
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 early: $(PLACED).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def

@@ -295,6 +295,15 @@ wait states.
 * the defaults then reach the core through the configuration transfer. Until then
   the core keeps working with its old copy.
 
+Test mode
+---------
+
+With ``test_mode`` high and ``scan_en`` low the block works as in functional mode,
+except that each reset synchronizer is bypassed: ``rst_n`` and ``presetn`` reset
+the logic of both domains directly, at the next edge of each clock, and release it
+the same way. Scan shift holds ``scan_en`` and ``test_mode`` high and both resets
+inactive.
+
 Macro instances
 ---------------
 

@@ -119,14 +119,6 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "each reset is an asynchronous input sampled by a two-flop reset synchronizer in clk and in pclk, for assertion and release alike"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the raw resets reach the logic while scan shifts with both resets held inactive"
-
 [power]
 mode = "func"
 workload = "test=workload"
-sources.VDD = []
-sources.VSS = []
