@@ -54,6 +54,11 @@ report_design_area >> $report
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
+# Supplies of the port, tie, scan and repair cells
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
 write_db $::env(DB_OUT)
 write_def $::env(DEF_OUT)
 

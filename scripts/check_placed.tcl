@@ -18,10 +18,25 @@ read_sdc $env(SDC)
 with_output_to_variable report {
     check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 }
-set lines [lsearch -all -inline -not -regexp [split $report \n] {^\s*$}]
+# An endpoint that only a set_max_delay times (the reset synchronizers' first
+# stages behind the raw reset pins) has no clock, so check_setup lists it. It is
+# accepted only when the timer finds a bounded path to it.
+set lines {}
+foreach line [split $report \n] {
+    if {[regexp {^\s*$} $line] || [regexp {unconstrained endpoints\.$} $line]} continue
+    set pin [string trim $line]
+    if {[llength [get_pins -quiet $pin]] == 1} {
+        with_output_to_variable path { report_checks -to [get_pins $pin] -format end }
+        if {[regexp {max_delay/setup} $path] && [regexp {\(MET\)|\(VIOLATED\)} $path]} {
+            puts "check_placed: $pin is bounded by set_max_delay alone"
+            continue
+        }
+    }
+    lappend lines $line
+}
 if {[llength $lines]} {
     finding "[file tail $env(SDC)]: check_setup reports [llength $lines] lines"
-    puts $report
+    puts [join $lines \n]
 } else {
     puts "check_placed: [file tail $env(SDC)] check_setup clean"
 }

@@ -121,4 +121,4 @@ reason = "each reset is an asynchronous input sampled by a two-flop reset synchr
 
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,seed=1"
