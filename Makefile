@@ -9,7 +9,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route final bench equiv equiv-placed check-placed early check-floorplan ci signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts route final bench equiv equiv-placed check-placed early check-floorplan check-clock slvt-share views ci signoff clean FORCE
 
 B := build
 TOP := npa
@@ -70,7 +70,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 # Layout: one database a stage under build/pnr, each stage a script in flow/
 PNR_DIR := $(B)/pnr
 STAGE_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/place.tcl flow/cts.tcl flow/route.tcl flow/final.tcl
-FLOW_SHARED = $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl)) flow/gds_merge.py
+FLOW_SHARED = $(filter-out $(STAGE_SCRIPTS) flow/views.tcl flow/picture.tcl,$(wildcard flow/*.tcl)) flow/gds_merge.py
 PNR_SETTINGS = $(PNR_VERSION) $(THREADS) $(FLOW_HOME)
 
 # The stage scripts read these
@@ -117,6 +117,46 @@ $(RESULTS)/7_final.png: $(FINAL).odb flow/picture.tcl
 	DEF_IN=$(FINAL).def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	$(call openroad_run,flow/picture.tcl,$(PNR_DIR)/picture.log) || { tail -n 30 $(PNR_DIR)/picture.log; exit 1; }
 
+# Hand-off views
+VIEWS_DIR := $(B)/views
+VIEWS_WORK := $(B)/views_work
+VIEW_CORNERS := SS TT FF
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/,npa.lef $(VIEW_CORNERS:%=npa_%.lib) npa.v npa.spef npa.gds npa_func.sdc npa_shift.sdc)
+
+views: $(VIEW_FILES)
+	VIEW=check VIEWS=$(VIEWS_DIR) DEF_IN=$(FINAL).def FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def \
+	$(call openroad_run,flow/views.tcl,$(VIEWS_WORK)/check.log) || { grep -h "^views" $(VIEWS_WORK)/check.log; tail -n 5 $(VIEWS_WORK)/check.log; exit 1; }
+	@grep -h "^views" $(VIEWS_WORK)/check.log
+
+$(VIEWS_WORK)/inputs.sha: FORCE
+	@$(call stamp,$(FINAL).odb $(FINAL).spef flow/views.tcl flow/platform.tcl $(SDC_FILES),$(PNR_SETTINGS))
+
+$(VIEWS_DIR)/npa.lef: $(VIEWS_WORK)/inputs.sha
+	@mkdir -p $(@D)
+	VIEW=lef VIEWS=$(@D) DB_IN=$(FINAL).odb $(call pnr_run,flow/views.tcl,$(VIEWS_WORK)/lef.log) || { tail -n 30 $(VIEWS_WORK)/lef.log; exit 1; }
+	touch $@
+
+$(VIEWS_DIR)/npa_%.lib: $(VIEWS_WORK)/inputs.sha $(VIEWS_WORK)/npa_func.sdc
+	@mkdir -p $(@D)
+	VIEW=$* VIEWS=$(@D) DB_IN=$(FINAL).odb SPEF=$(FINAL).spef MODEL_SDC=$(VIEWS_WORK)/npa_func.sdc \
+	$(call pnr_run,flow/views.tcl,$(VIEWS_WORK)/$*.log) || { tail -n 30 $(VIEWS_WORK)/$*.log; exit 1; }
+	touch $@
+
+$(VIEWS_WORK)/npa_func.sdc: $(VIEWS_DIR)/npa_func.sdc
+	@mkdir -p $(@D)
+	@test "$$(grep -c '^set_driving_cell' $<)" = 1 || { echo "views: $< should hold one set_driving_cell"; exit 1; }
+	grep -v '^set_driving_cell' $< > $@
+
+# The integrator gets each mode as one file, with the shared constraints in place of their source line
+$(VIEWS_DIR)/npa_%.sdc: constraints/npa_%.sdc constraints/npa_common.sdc
+	@mkdir -p $(@D)
+	sed -e '/^source .*npa_common\.sdc/{r constraints/npa_common.sdc' -e 'd;}' $< > $@
+	@! grep -q "npa_common" $@ || { echo "views: npa_common.sdc is still sourced in $@"; exit 1; }
+
+$(addprefix $(VIEWS_DIR)/npa.,v spef gds): $(VIEWS_DIR)/npa.%: $(VIEWS_WORK)/inputs.sha
+	@mkdir -p $(@D)
+	cp $(FINAL).$* $@
+
 # Checks of the placed design: constraints in every mode, macros and supplies
 check-placed: $(PLACED).odb
 	for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
@@ -130,6 +170,14 @@ check-placed: $(PLACED).odb
 check-floorplan: $(PLACED).odb
 	PLACED_DEF=$(PLACED).def FLOORPLAN_DEF=$(PNR_DIR)/2_scan_swap.def $(call openroad_run,scripts/check_floorplan.tcl,$(PNR_DIR)/check_floorplan.log) || { tail -n 30 $(PNR_DIR)/check_floorplan.log; exit 1; }
 	@grep -h "^check_floorplan" $(PNR_DIR)/check_floorplan.log
+
+# Clock insertion delay and skew of the final layout
+check-clock: $(FINAL).odb
+	DB_IN=$< SPEF=$(FINAL).spef $(call pnr_run,scripts/check_clock.tcl,$(PNR_DIR)/check_clock.log) || { grep -h "^check_clock" $(PNR_DIR)/check_clock.log; tail -n 5 $(PNR_DIR)/check_clock.log; exit 1; }
+	@grep -h "^check_clock" $(PNR_DIR)/check_clock.log
+
+slvt-share: $(FINAL).odb
+	tclsh scripts/cell_mix.tcl $(FINAL).def $(MAX_SLVT_PCT) | tee $(PNR_DIR)/cell_mix_final.txt
 
 # Equivalence: the synthesized netlist with the RTL, then the placed netlist with the synthesized one
 EQUIV_ENV = TOP=$(TOP) RTL_FILES="$(RTL_FILES)" STD_LIBS="$(STD_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" THREADS=$(THREADS)
@@ -155,11 +203,21 @@ early: $(PLACED).odb
 
 ci: tool-check bench synth place check-placed equiv equiv-placed early check-floorplan
 
+# The project's own checks run after sign-off even where it or another check fails,
+# so that one failure hides none of the others. make still fails at the end if any did.
+SIGNOFF_SCRIPTS := four-state scan-shift netlist-figures check-floorplan check-clock slvt-share views
+
 signoff: $(FINAL).odb
-	signoff run $(SIGNOFF_CONFIG)
+	@failed=0; results=(); \
+	if signoff run $(SIGNOFF_CONFIG); then results+=("PASS signoff run"); else results+=("FAIL signoff run"); failed=1; fi; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+	    if $(MAKE) --no-print-directory $$script; then results+=("PASS $$script"); else results+=("FAIL $$script"); failed=1; fi; \
+	done; \
+	printf 'signoff: %s\n' "$${results[@]}"; \
+	exit $$failed
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR)
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(VIEWS_DIR) $(VIEWS_WORK)
 
 # Four-state run: no output unknown once the resets have acted
 SIM_MODELS := tb/models/fakeregfile_128x64.sv tb/models/asap7_icg.sv tb/models/asap7_logic.sv

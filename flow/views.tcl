@@ -1,0 +1,293 @@
+# Hand-off views of the final layout, and their checks
+
+source [file dirname [info script]]/platform.tcl
+set views $::env(VIEWS)
+set view $::env(VIEW)
+
+# Abstract
+if {$view eq "lef"} {
+  read_views SS
+  read_db $::env(DB_IN)
+  write_abstract_lef -bloat_occupied_layers $views/npa.lef
+  exit 0
+}
+
+# Timing model of one corner
+# Each corner is written in a session of its own, because with several corners
+# loaded every model takes the slow clock-to-output. The SDC is a copy without
+# set_driving_cell, whose delay would otherwise enter every arc of the model.
+if {$view in {SS TT FF}} {
+  read_views $view
+  read_db $::env(DB_IN)
+  set ::clock_tree_built 1
+  read_sdc $::env(MODEL_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(SPEF)
+  write_timing_model -library_name npa_$view -cell_name npa $views/npa_$view.lib
+  exit 0
+}
+
+if {$view ne "check"} {
+  puts "views: FAIL unknown view $view"
+  exit 1
+}
+
+# Reference layouts
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+if {[catch {read_lef $views/npa.lef} message]} {
+  puts "views: FAIL npa.lef cannot be read: $message"
+  exit 1
+}
+read_def $::env(DEF_IN)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+
+set floorplan_db [odb::dbDatabase_create]
+odb::read_lef $floorplan_db $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  odb::read_lef $floorplan_db $lef
+}
+set floorplan_block [[odb::read_def [$floorplan_db getTech] $::env(FLOORPLAN_DEF)] getBlock]
+
+set failures {}
+proc fail {message} {
+  lappend ::failures $message
+}
+
+# Edge of a pin shape and its place along that edge, from the lower left corner
+proc edge_of {box width height} {
+  lassign $box x1 y1 x2 y2
+  if {$x1 <= 0} {
+    return [list west [expr {($y1 + $y2) / 2}]]
+  } elseif {$x2 >= $width} {
+    return [list east [expr {($y1 + $y2) / 2}]]
+  } elseif {$y1 <= 0} {
+    return [list south [expr {($x1 + $x2) / 2}]]
+  } elseif {$y2 >= $height} {
+    return [list north [expr {($x1 + $x2) / 2}]]
+  }
+  return [list inside 0]
+}
+
+# Signal pins of a block as {name layer edge place}
+proc block_pins {block} {
+  set die [$block getDieArea]
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        set shape [list [expr {[$box xMin] - [$die xMin]}] [expr {[$box yMin] - [$die yMin]}] \
+          [expr {[$box xMax] - [$die xMin]}] [expr {[$box yMax] - [$die yMin]}]]
+        lappend pins [list [$bterm getName] [[$box getTechLayer] getName] \
+          {*}[edge_of $shape [$die dx] [$die dy]]]
+      }
+    }
+  }
+  return $pins
+}
+
+# Names along each edge, in order
+proc edge_order {pins} {
+  set order [dict create west {} east {} north {} south {}]
+  foreach pin [lsort -integer -index 3 $pins] {
+    lassign $pin name layer edge
+    dict lappend order $edge $name
+  }
+  return $order
+}
+
+# Abstract against the layout
+set master [[ord::get_db] findMaster npa]
+if {$master eq "NULL"} {
+  puts "views: FAIL npa.lef holds no macro npa"
+  exit 1
+}
+if {[$master getType] ne "BLOCK"} {
+  fail "lef: class [$master getType], not BLOCK"
+}
+if {[$master getWidth] != [$die dx] || [$master getHeight] != [$die dy]} {
+  fail "lef: size [expr {double([$master getWidth]) / $dbu}] x [expr {double([$master getHeight]) / $dbu}] um differs from the die"
+}
+
+set lef_pins {}
+set supply_shapes [dict create]
+foreach mterm [$master getMTerms] {
+  set name [$mterm getName]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    fail "lef: pin $name is no port of the layout"
+    continue
+  }
+  if {[$mterm getSigType] ne [$bterm getSigType]} {
+    fail "lef: pin $name is [$mterm getSigType], the port is [$bterm getSigType]"
+  }
+  set supply [expr {[$mterm getSigType] in {POWER GROUND}}]
+  set shapes 0
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL"} {
+        continue
+      }
+      incr shapes
+      if {$supply} {
+        dict incr supply_shapes $name
+        if {[$layer getName] ne "M9"} {
+          fail "lef: supply pin $name on [$layer getName], not M9"
+        }
+        continue
+      }
+      set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend lef_pins [list $name [$layer getName] {*}[edge_of $shape [$master getWidth] [$master getHeight]]]
+    }
+  }
+  if {$shapes == 0} {
+    fail "lef: pin $name has no shape"
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$master findMTerm [$bterm getName]] eq "NULL"} {
+    fail "lef: port [$bterm getName] is missing"
+  }
+}
+
+set layout_pins [block_pins $block]
+if {[lsort $lef_pins] ne [lsort $layout_pins]} {
+  foreach pin [lsort $lef_pins] {
+    if {$pin ni $layout_pins} {
+      fail "lef: pin [lindex $pin 0] on [lindex $pin 1] at the [lindex $pin 2] edge, [lindex $pin 3] differs from the layout"
+    }
+  }
+  fail "lef: signal pin shapes differ from the layout"
+}
+foreach pin $lef_pins {
+  if {[lindex $pin 2] eq "inside"} {
+    fail "lef: pin [lindex $pin 0] is not on the boundary"
+  }
+}
+
+# Pin order along each edge, against the floorplan
+set lef_order [edge_order $lef_pins]
+set floorplan_order [edge_order [block_pins $floorplan_block]]
+set counts {}
+set order "in floorplan order"
+foreach edge {west north east south} {
+  if {[dict get $lef_order $edge] ne [dict get $floorplan_order $edge]} {
+    fail "lef: pin order along the $edge edge differs from the floorplan"
+    set order "out of floorplan order"
+  }
+  lappend counts "[llength [dict get $lef_order $edge]] $edge"
+}
+set supplies [lmap {name count} $supply_shapes {format "%s %d" $name $count}]
+puts "views: npa.lef supply shapes [join $supplies {, }]"
+puts "views: npa.lef [expr {double([$master getWidth]) / $dbu}] x [expr {double([$master getHeight]) / $dbu}] um, pins [join $counts {, }] $order"
+
+# Clock-to-output of a Liberty file as {{pin clock} picoseconds}, taken from the
+# first entry (least slew and load) of the cell_rise table of each rising_edge arc
+proc clock_to_output {file} {
+  set channel [open $file]
+  set arcs [dict create]
+  set pin ""
+  set related ""
+  set type ""
+  set table 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*pin\s*\("?([^")]+)"?\)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {^\s*timing\s*\(\)} $line]} {
+      set related ""
+      set type ""
+    } elseif {[regexp {^\s*related_pin\s*:\s*"?([^";]+)"?} $line -> name]} {
+      set related $name
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> name]} {
+      set type $name
+    } elseif {[regexp {^\s*cell_rise\s*\(} $line]} {
+      set table 1
+    } elseif {$table && [regexp {values\s*\(\s*"\s*([-0-9.eE+]+)} $line -> value]} {
+      set table 0
+      if {$type eq "rising_edge"} {
+        set key "$pin $related"
+        if {![dict exists $arcs $key] || $value < [dict get $arcs $key]} {
+          dict set arcs $key $value
+        }
+      }
+    }
+  }
+  close $channel
+  return $arcs
+}
+
+# Timing models
+set ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    lappend ports [$bterm getName]
+  }
+}
+foreach corner {SS TT FF} {
+  set library npa_$corner
+  if {[catch {read_liberty $views/$library.lib} message]} {
+    fail "lib: $library.lib cannot be read: $message"
+    continue
+  }
+  if {[llength [get_lib_cells -quiet $library/npa]] != 1} {
+    fail "lib: $library.lib holds no cell npa"
+    continue
+  }
+  set missing 0
+  foreach port $ports {
+    if {[llength [get_lib_pins -quiet $library/npa/$port]] != 1} {
+      fail "lib: port $port is missing from $library.lib"
+      incr missing
+    }
+  }
+  set arcs($corner) [clock_to_output $views/$library.lib]
+  if {[dict size $arcs($corner)] == 0} {
+    fail "lib: $library.lib has no clock-to-output arc"
+    continue
+  }
+  set slowest {}
+  dict for {key value} $arcs($corner) {
+    lassign $key pin clock
+    if {![dict exists $slowest $clock] || $value > [dict get $slowest $clock]} {
+      dict set slowest $clock $value
+    }
+  }
+  set summary [lmap {clock value} $slowest {format "%s %.1f ps" $clock $value}]
+  puts "views: $library.lib [expr {[llength $ports] - $missing}] of [llength $ports] ports, largest clock-to-output [join $summary {, }]"
+}
+
+# Models written with the corners mixed would share their arcs, so every arc
+# must be faster at TT than at SS, and faster at FF than at TT.
+if {[info exists arcs(SS)] && [info exists arcs(TT)] && [info exists arcs(FF)]} {
+  if {[lsort [dict keys $arcs(SS)]] ne [lsort [dict keys $arcs(FF)]]} {
+    fail "lib: the SS and FF models have different clock-to-output arcs"
+  }
+  dict for {key slow} $arcs(SS) {
+    if {![dict exists $arcs(TT) $key] || ![dict exists $arcs(FF) $key]} {
+      continue
+    }
+    set typical [dict get $arcs(TT) $key]
+    set fast [dict get $arcs(FF) $key]
+    if {!($fast < $typical && $typical < $slow)} {
+      fail "lib: clock-to-output of [lindex $key 0] from [lindex $key 1] is $slow, $typical and $fast ps at SS, TT and FF"
+    }
+  }
+}
+
+if {[llength $failures] > 0} {
+  foreach line [lrange $failures 0 29] {
+    puts "views: FAIL $line"
+  }
+  puts "views: [llength $failures] failures"
+  exit 1
+}
+puts "views: PASS"
+exit 0
