@@ -63,7 +63,8 @@
       "+test=core_reset +seed=7",
       "+test=apb_reset +seed=8",
       "+test=gaps +seed=9",
-      "+test=soak +seed=10"
+      "+test=soak +seed=10",
+      "+test=test_mode +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

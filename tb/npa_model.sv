@@ -227,6 +227,7 @@ package npa_model_pkg;
     bit [45:0] rec_data[64];
     int eval_next;
     int reset_due;
+    int reset_delay;
 
     // Selector
     bit ready;
@@ -307,6 +308,7 @@ package npa_model_pkg;
       end
       eval_next = 1;
       reset_due = -1;
+      reset_delay = 2;
       ready = 1'b0;
       ready_by_tap = 1'b0;
       ready_config = CONFIG_RESET;
@@ -637,9 +639,9 @@ package npa_model_pkg;
       if (tap_valid && out_valid) taps_checked++;
     endfunction
 
-    // rst_n sampled low at edge e clears the core at edge e+2
+    // rst_n sampled low at edge e clears the core at edge e+2, or at edge e in test mode
     function void reset_sampled(int e);
-      if (reset_due < 0) reset_due = e + 2;
+      if (reset_due < 0) reset_due = e + reset_delay;
     endfunction
 
     function void tick(int e);
@@ -760,6 +762,12 @@ package npa_model_pkg;
       end
       eval_next = e + 1;
       flush_writes();
+
+      // The command waited for every configuration written before it
+      while (cfg_queue.size() > 0) begin
+        cfg = cfg_queue.pop_front();
+        void'(cfg_deadline.pop_front());
+      end
       cmd_pending = 1'b0;
       cmd_t0 = e;
       for (int i = 0; i < cmd_total; i++) begin

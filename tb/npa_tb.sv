@@ -311,7 +311,9 @@ module npa_tb;
         fail($sformatf("apb_prdata %h outside the access phase of a read", apb_prdata));
       if (apb_pslverr === 1'b1 && apb_pready !== 1'b1)
         fail("apb_pslverr high while apb_pready is low");
-      if (((!presetn && presetn_low_edges >= 3) || (presetn && presetn_edges < 2)) && apb_pready !== 1'b0)
+      // In test mode presetn acts at the next pclk edge, without the synchronizer
+      if (((!presetn && presetn_low_edges >= (test_mode ? 1 : 3)) || (presetn && presetn_edges < (test_mode ? 1 : 2)))
+          && apb_pready !== 1'b0)
         fail("apb_pready high while presetn holds the APB side in reset");
     end
   end
@@ -506,14 +508,14 @@ module npa_tb;
   bit last_command_error = 1'b0;
   bit last_command_aborted = 1'b0;
 
-  task automatic command(int op, bit [9:0] context_index);
+  task automatic command(int op, bit [9:0] context_index, bit back_to_back = 1'b0);
     bit [31:0] rdata;
     bit error, aborted;
     int start = edge_count;
     int resets_before = apb_resets;
     int core_resets_before = core_resets;
     if (op != 0) model.cmd_request(op, context_index, start);
-    apb_access(1'b1, ADDR_COMMAND, {14'h0, 2'(op), 6'h0, context_index}, rdata, error, aborted);
+    apb_access(1'b1, ADDR_COMMAND, {14'h0, 2'(op), 6'h0, context_index}, rdata, error, aborted, back_to_back);
     last_command_error = error;
     last_command_aborted = aborted;
     if (debug) $display("DEBUG command op %0d context %h from edge %0d to %0d: pslverr %b aborted %b, first slot %0d",
@@ -629,6 +631,8 @@ module npa_tb;
     apb_access(1'b0, ADDR_STATUS, 32'h0, status, error, aborted, 1'b1);
     allow_waits = 1'b0;
     if (!aborted) $display("INFO first access after presetn: %0d wait states", last_wait_states);
+    if (test_mode && !aborted && last_wait_states != 0)
+      fail($sformatf("%0d wait states after presetn in test mode", last_wait_states));
     if (status[1:0] != 2'b10 || status[2] != !rst_n)
       fail($sformatf("STATUS %h in the first cycle after presetn", status));
   endtask
@@ -646,6 +650,7 @@ module npa_tb;
     @(negedge clk);
     rst_n = 1'b1;
     wait_ready();
+    if (!model.ready) finish_run();
     check_registers();
     expect_command_ok(3, 10'h0);
   endtask
@@ -1080,6 +1085,34 @@ module npa_tb;
       readback_check(10'h3FF);
     end
 
+    // Configuration write followed at once by a command
+    quiesce();
+    for (int i = 0; i < 3; i++) begin
+      bit [19:0] power = 20'(rand_range(1, 20'hFFFFF));
+      bit [57:0] word;
+      write_reg(ADDR_INIT_POWER, {12'h0, power});
+      command(2, {5'(20 + i), 5'h0}, 1'b1);
+      if (last_command_error || last_command_aborted) fail("initialize-set after an INIT_POWER write did not complete");
+      readback_check({5'(20 + i), 5'(rand_range(0, 31))});
+      for (int m = 0; m < 3; m++) begin
+        word = {shadow_rb[2*m + 1][25:0], shadow_rb[2*m]};
+        if (word != {power, power, 18'h0})
+          fail($sformatf("initialize-set right after INIT_POWER %h left stage %0d word %h", power, m + 1, word));
+      end
+    end
+    configure(1'b1, 16'h5555, 32'h0000_0400, 20'h400);
+    use_sets(10, 10, 1);
+    gen_nrz = NRZ_RANDOM;
+    stream(60);
+    for (int i = 0; i < 4; i++) begin
+      command_after_config((i % 2 == 0) ? 1 : 2, {5'd10, 5'(rand_range(0, 31))});
+      write_reg(ADDR_FREEZE, 32'h0000_0400);
+      settle_config();
+      cycles(40);
+    end
+    write_reg(ADDR_FREEZE, 32'h0);
+    settle_config();
+
     // Readbacks and initialization with no traffic
     quiesce();
     for (int i = 0; i < 4; i++) readback_check(10'(rand32()));
@@ -1089,6 +1122,37 @@ module npa_tb;
     use_sets(0, 31, 4);
     stream(300);
     quiesce();
+  endtask
+
+  // Unfreeze the streamed set and write a command in the next APB cycle. The first tap marks
+  // the edge at which the core took the configuration, and the first missing tap the command's
+  // first slot. The command request waits until the APB side has seen the acknowledge rise and
+  // fall, each through a two-flop synchronizer, which is five pclk edges after the core took
+  // the configuration at the earliest.
+  task automatic command_after_config(int op, bit [9:0] context_index);
+    int start = edge_count;
+    int first_tap = -1;
+    int first_gap = -1;
+    int shortest = $rtoi(5.0 * pclk_period / clk_period) - 1;
+    write_reg(ADDR_FREEZE, 32'h0);
+    command(op, context_index, 1'b1);
+    if (last_command_error || last_command_aborted)
+      fail($sformatf("COMMAND op %0d right after a FREEZE write did not complete", op));
+    cycles(LATENCY + 2);
+    if (edge_count - start > 250) fail("configuration and command took longer than the tap log holds");
+    for (int e = start + 1; e <= edge_count && first_gap < 0; e++) begin
+      if (first_tap < 0) begin
+        if (tap_log_valid[e & 255]) first_tap = e;
+      end
+      else if (!tap_log_valid[e & 255]) first_gap = e;
+    end
+    if (first_tap < 0 || first_gap < 0) fail("configuration or command not seen in the tap stream");
+    else begin
+      $display("INFO command op %0d: first slot %0d cycles after the configuration", op, first_gap - first_tap);
+      if (first_gap - first_tap < shortest)
+        fail($sformatf("command slot %0d cycles after the configuration, before its handshake can have ended",
+                       first_gap - first_tap));
+    end
   endtask
 
   // Command racing with traffic, with a reset at a chosen delay after the write starts
@@ -1409,6 +1473,69 @@ module npa_tb;
     quiesce();
   endtask
 
+  // Test mode with scan_en low, where both resets bypass their synchronizers
+  task automatic test_test_mode();
+    bit [31:0] status;
+    bit error, aborted;
+    configure(1'b1, 16'h6666, 32'h0, 20'h400);
+    gen_noise = NOISE_COLORED;
+    gen_sigma = 10.0;
+    gen_nrz = NRZ_RANDOM;
+    use_sets(8, 15, 4);
+    stream(400);
+    readback_check({5'd9, 5'd3});
+    expect_command_ok(2, {5'd12, 5'h0});
+    stream(200);
+
+    // presetn alone in mid-traffic. STEP and INIT_POWER are kept at their reset values,
+    // because the defaults reach the core while slots are in flight.
+    for (int i = 0; i < 3; i++) begin
+      stream(rand_range(100, 300));
+      apb_reset_pulse(rand_range(3, 5));
+      check_registers();
+      settle_config();
+      cycles(40);
+      configure(1'b1, 16'h6666, 32'h0, 20'h400);
+    end
+    stream(100);
+
+    // rst_n alone in mid-traffic. The APB side sees the release at its next edge, so the
+    // STATUS read whose setup starts with it already shows the core out of reset. The core
+    // can hold its configuration again three clk cycles after that edge, so only the first
+    // one or two deliveries after the release are sure to be dropped.
+    for (int i = 0; i < 3; i++) begin
+      int burst = rand_range(1, 2);
+      stream(rand_range(100, 300));
+      @(negedge clk);
+      rst_n = 1'b0;
+      cycles(reset_width(rand_range(1, 40)));
+      fork
+        begin
+          rst_n = 1'b1;
+          det_valid = 1'b1;
+          cycles(burst - 1);
+          gen_on = 1'b0;
+        end
+        begin
+          apb_access(1'b0, ADDR_STATUS, 32'h0, status, error, aborted, 1'b1);
+          if (status != 32'h2) fail($sformatf("STATUS %h in the first cycle after rst_n in test mode", status));
+        end
+      join
+      wait_ready();
+      check_registers();
+    end
+
+    // Traffic streaming on through rst_n and the rise of READY
+    for (int i = 0; i < 3; i++) begin
+      stream(rand_range(50, 200));
+      core_reset_streaming(rand_range(1, 30));
+      stream(100);
+    end
+    readback_check({5'd12, 5'd7});
+    stream(200);
+    quiesce();
+  endtask
+
   // Watchdog
   initial begin
     #(400_000.0);
@@ -1427,6 +1554,10 @@ module npa_tb;
     if (test_name != "workload") pclk_period = 10.0 + 0.01 * (seed % 7 - 3);
     pclk_offset = 0.37 + 0.53 * (seed % 5);
     for (int i = 0; i < 6; i++) shadow_rb[i] = '0;
+    if (test_name == "test_mode") begin
+      test_mode = 1'b1;
+      model.reset_delay = 0;
+    end
     $display("INFO test %s seed %0d clk %0.3f ns pclk %0.3f ns", test_name, seed, clk_period, pclk_period);
     if (self_test() != 0) fail("reference model fails its hand-worked cases");
 
@@ -1450,6 +1581,7 @@ module npa_tb;
       "apb_reset": test_apb_reset();
       "gaps": test_gaps();
       "soak": test_soak();
+      "test_mode": test_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(40);
