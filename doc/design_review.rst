@@ -36,7 +36,7 @@ OP-5  medium    Latency at the ports is already 21;    Latency defined at the po
                 the ports                              a probe of one macro's pins       ``make netlist-figures`` on the routed netlist: 21 and 13
 OP-6  low       Kit model of the macro is single-port  Own two-port model: collision     ``make -C tests/sram_model``, seen to
                 and ORs writes                         returns X, read data holds        fail on a model that ORs writes
-LM-1  high      Toggle handshakes with one-sided       Four-phase level handshakes;      bench ``core_reset`` and ``apb_reset``
+LM-1  high      Toggle handshakes with one-sided       Four-phase level handshakes;      bench ``core_reset``, ``apb_reset`` and ``test_mode``
                 reset replay or complete a transfer    each reset clears both halves
 LM-2  high      After rst_n the core adapts with a     No slot until the configuration   bench ``core_reset``: frozen set 7
                 cleared freeze mask                    is loaded; det_* discarded        across an rst_n pulse
@@ -46,13 +46,13 @@ LM-4  med-high  Adaptation within 12 slots of an       Init flag at ADR; that sl
                 init adds a pre-init step              no step                           adaptation at every d from 1 to 14
 LM-5  medium    First delivery after reset or a gap    Valid flags on the histories      bench ``gaps`` and ``core_reset``;
                 adapts on a broken window                                                four-state run after reset
-BU-1  high      Free-running macro clocks cost about   Each macro clock gated by its     sign-off power: 82.1 mW, macros 61.9 mW (run ``full1``)
+BU-1  high      Free-running macro clocks cost about   Each macro clock gated by its     sign-off power: 82.1 mW, macros 61.9 mW (run ``full3``)
                 106 mW                                 own enable
 BU-2  medium    Hard-blocked channels leave the band   Soft blockages in the channels    first placement record in runs/
                 at 58% before repair
 BU-3  medium    Upright north row puts bank 2's clock  North row MX and R180             floorplan check script
                 pins 32 um from any cell
 BU-4  low       Early macro clock charged to the read  Merge register in the merge       sign-off slack at SS and FF (run
-                path; merge register in two places     block, copies beside each bank    ``full1``): setup +147, hold +9.2 ps
+                path; merge register in two places     block, copies beside each bank    ``full3``): setup +89.6, hold +8.7 ps
 BU-5  low       South row 224 um of a 228 um core      Floorplan takes the larger width  floorplan check script, README
 ====  ========  =====================================  ================================  =====================================

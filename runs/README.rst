@@ -12,6 +12,7 @@ run                        commit   stage reached   WNS    TNS     hold   overfl
 `first placement`_         5117a5c  placement       +109   0       n/a    0         n/a      6,048
 `pin access`_              7a5e19e  detailed route  +88    0       +11.4  0         2,172/0  6,320
 `first sign-off`_          f0a8f8a  sign-off        +147   0       +9.2   0         0        6,179
+`sign-off pass`_           f031c61  sign-off        +89.6  0       +8.7   0         0        6,186
 =========================  =======  ==============  =====  ======  =====  ========  =======  =========
 
 The synthesis slack is the tool's plain report, with ideal clocks and wires by
@@ -21,3 +22,4 @@ fan-out, before any repair. Its layout estimate met the clock with 9 ps to spare
 .. _first placement: placement.rst
 .. _pin access: pin_access.rst
 .. _first sign-off: signoff_first.rst
+.. _sign-off pass: signoff_pass.rst
