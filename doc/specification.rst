@@ -326,11 +326,17 @@ and holds the block's supply pins.
 Sizes
 ~~~~~
 
-The outline is fixed at RTL freeze from the synthesized area. The south row needs
-16 x 8.36 um of macros and nine 10 um channels, 224 um in all. The core width is the
-larger of that and the width that 54% starting utilization gives at a 2:1 aspect
-ratio, and the floorplan script reports which one binds. The plan's estimate was
-about 7,300 um2 of cells and 6,740 um2 of macros, a core of about 228 x 114 um.
+The outline is fixed at RTL freeze from the synthesized area. The plan estimated
+about 50,000 cells and 10,200 flops. Synthesis gives about 33,600 cells and 8,750
+flops, because the gradient unit's squares and products are narrower than planned and
+the reciprocal is a 64-entry table, so ``ORDER`` stays 3. With scan flops the cells
+take about 5,640 um2 and the macros 6,740 um2.
+
+The south row needs 16 x 8.36 um of macros and nine channels. A channel is planned at
+10.5 um because aligning each pair's pin edge to an M5 track can take up to 0.49 um of
+it, so the row needs 228.3 um. At 54% starting utilization and 2:1 the area would give
+a width of only 214.1 um, so the row binds. The core is 228.312 x 100.440 um and the die
+232.632 x 104.760 um, with 2.16 um between them on each side for the pins.
 
 Margins
 ~~~~~~~
