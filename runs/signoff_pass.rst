@@ -37,3 +37,34 @@ Setup slack fell by 57 ps with the rebuilt placement. The worst path lies in the
 gradient unit's products in both runs (stage 3's k*S before, stage 1's now), and the
 flow's own figure after routing (+69.6 ps) shows the same loss. Both runs leave the
 power, IR and macro timing figures as estimates on the abstract SRAM model.
+
+make signoff
+------------
+
+``make signoff`` then ran on commit 8836831 with the open-items list empty. The
+stages were up to date, so it reused the layout of ``full3``. It took 20 minutes and
+gave the same figures::
+
+    SIGNOFF PASS npa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff: PASS signoff run
+    signoff: PASS four-state
+    signoff: PASS scan-shift
+    signoff: PASS netlist-figures
+    signoff: PASS check-floorplan
+    signoff: PASS check-clock
+    signoff: PASS slvt-share
+    signoff: PASS views
+
+The own checks printed::
+
+    FIGURE latency_cycles 21        (synthesized and routed netlists)
+    FIGURE rw_distance 13           (synthesized and routed netlists)
+    check_clock: clk   registers    8379    224.2    234.0      9.8
+    check_clock: clk   macros         48    223.4    230.6      7.2
+    check_clock: pclk  registers     371    147.4    154.6      7.2
+    PASS: SLVT share 0.5% is within 32%
+
+The columns of ``check_clock`` are sinks, least and greatest insertion delay at SS,
+and skew, in ps. Not applicable: the configuration freezes nothing, the kit has no
+antenna rules, no view is listed for rebuilding, the block has no hardened level
+below it, and no fault is planted.

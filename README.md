@@ -48,7 +48,7 @@ another run. Macro-related figures are estimates (see above).
 | starting utilization | 54% | 53.98% (54.57% with taps); 57.0% after routing |
 | outline | about 2:1 | core 228.312 x 100.440 um, die 232.632 x 104.760 um |
 | layers | signals M1 to M7, power M8 and M9 | met (routing check) |
-| SLVT share | at most 32% of cells | SLVT_FIGURE |
+| SLVT share | at most 32% of cells | 0.5% of the routed cells |
 | static IR drop | at most 3% per rail | 0.95% (6.7 mV), estimate, fed at the block's M9 pins |
 | power | (none) | 82.1 mW on the workload, macros 61.9 mW, estimate |
 | size | about 50,000 cells | 33,554 synthesized, 40,164 placed (without fill) |
@@ -57,7 +57,13 @@ another run. Macro-related figures are estimates (see above).
 
 ## Status
 
-SIGNOFF_VERDICT
+The design is signed off. `make signoff` on commit 8836831 gave `SIGNOFF PASS npa`
+(29 checks passed, none open, five not applicable) and every own check passed: the
+four-state run, the scan shift through all eight chains, latency 21 and
+read-to-write distance 13 on the routed netlist, the floorplan check, clock skew
+9.8 ps and insertion 234 ps at most, SLVT 0.5%, and the hand-off views
+([runs/signoff_pass.rst](runs/signoff_pass.rst)). The list of open items
+(`signoff/pending`) is empty.
 
 RTL freeze is declared at commit 930b234, the last change to `rtl/`. From there on an
 RTL change needs a reason from a report, a review or a failing test, named in its
