@@ -201,7 +201,7 @@ bench:
 early: $(PLACED).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def
 
-ci: tool-check bench synth place check-placed equiv equiv-placed early check-floorplan
+ci: tool-check bench sram-model four-state synth place check-placed equiv equiv-placed early check-floorplan
 
 # The project's own checks run after sign-off even where it or another check fails,
 # so that one failure hides none of the others. make still fails at the end if any did.
@@ -218,6 +218,11 @@ signoff: $(FINAL).odb
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(VIEWS_DIR) $(VIEWS_WORK)
+
+# Test of the two-port SRAM model
+.PHONY: sram-model four-state
+sram-model:
+	$(MAKE) -C tests/sram_model OUT=$(abspath $(B))/sram_model
 
 # Four-state run: no output unknown once the resets have acted
 SIM_MODELS := tb/models/fakeregfile_128x64.sv tb/models/asap7_icg.sv tb/models/asap7_logic.sv
