@@ -222,12 +222,14 @@ clean:
 # Test of the two-port SRAM model
 .PHONY: sram-model four-state
 sram-model:
+	@mkdir -p $(B)/sram_model
 	$(MAKE) -C tests/sram_model OUT=$(abspath $(B))/sram_model
 
 # Four-state run: no output unknown once the resets have acted
 SIM_MODELS := tb/models/fakeregfile_128x64.sv tb/models/asap7_icg.sv tb/models/asap7_logic.sv
 
 four-state:
+	@mkdir -p $(B)
 	$(call sim_run,$(RTL_FILES) $(SIM_MODELS) tests/four_state/npa_four_state_tb.sv,npa_four_state_tb) > $(B)/four_state.log 2>&1 || { tail -n 20 $(B)/four_state.log; exit 1; }
 	grep -h "FOUR-STATE PASS" $(B)/four_state.log
 
