@@ -81,8 +81,9 @@ Weak points that passed but have little margin, and what was not checked:
   (runs/pin_access.rst).
 * The IR drop is the block's own, fed at all its M9 supply pins. The top level adds
   its own drop to it, so the block uses about a third of the 3% budget.
-* The equivalence proof of the synthesized netlist in CI treats one x of the RTL
-  (an unreachable default arm in the APB handshake registers) as any value.
+* The equivalence proof of the synthesized netlist in CI treats the x default arms of
+  three selects in the reference (in the handshake registers of the core and APB
+  sides) as any value.
 * The timing models in `build/views/` fold in the 5% derates and leave out the
   clk-to-pclk `set_max_delay` bounds, so a top that derates again counts twice.
 * Scan is checked by shifting every chain on the routed netlist; no capture-mode
