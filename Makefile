@@ -145,7 +145,8 @@ $(VIEWS_DIR)/npa_%.lib: $(VIEWS_WORK)/inputs.sha $(VIEWS_WORK)/npa_func.sdc
 $(VIEWS_WORK)/npa_func.sdc: $(VIEWS_DIR)/npa_func.sdc
 	@mkdir -p $(@D)
 	@test "$$(grep -c '^set_driving_cell' $<)" = 1 || { echo "views: $< should hold one set_driving_cell"; exit 1; }
-	grep -v '^set_driving_cell' $< > $@
+	@test "$$(grep -c '^set_timing_derate' $<)" = 4 || { echo "views: $< should hold four set_timing_derate"; exit 1; }
+	grep -v -e '^set_driving_cell' -e '^set_timing_derate' $< > $@
 
 # The integrator gets each mode as one file, with the shared constraints in place of their source line
 $(VIEWS_DIR)/npa_%.sdc: constraints/npa_%.sdc constraints/npa_common.sdc

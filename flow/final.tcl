@@ -144,3 +144,17 @@ close $channel
 report_design_area >> $report
 report_cell_usage >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+# Reset fan-out
+# Each synchronizer's output reaches its registers through their data pins, so these
+# paths carry no exception and are timed like any other.
+set report $results/reset_paths.rpt
+file delete $report
+foreach sync {u_core_reset u_core_reset_pclk u_apb_reset u_apb_reset_clk} {
+  set source [get_cells $sync/sync_second*]
+  if {[llength $source] != 1} {
+    puts "final: FAIL $sync has [llength $source] second synchronizer stages"
+    exit 1
+  }
+  report_checks -from $source -path_delay min_max -format end >> $report
+}

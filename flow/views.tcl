@@ -15,7 +15,8 @@ if {$view eq "lef"} {
 # Timing model of one corner
 # Each corner is written in a session of its own, because with several corners
 # loaded every model takes the slow clock-to-output. The SDC is a copy without
-# set_driving_cell, whose delay would otherwise enter every arc of the model.
+# set_driving_cell, whose delay would otherwise enter every arc of the model, and
+# without the derates, which the top applies to the model's arcs itself.
 if {$view in {SS TT FF}} {
   read_views $view
   read_db $::env(DB_IN)
