@@ -64,7 +64,8 @@
       "+test=apb_reset +seed=8",
       "+test=gaps +seed=9",
       "+test=soak +seed=10",
-      "+test=test_mode +seed=11"
+      "+test=test_mode +seed=11",
+      "+test=review +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -56,3 +56,37 @@ BU-4  low       Early macro clock charged to the read  Merge register in the mer
                 path; merge register in two places     block, copies beside each bank    ``full3``): setup +89.6, hold +8.7 ps
 BU-5  low       South row 224 um of a 228 um core      Floorplan takes the larger width  floorplan check script, README
 ====  ========  =====================================  ================================  =====================================
+
+Second review
+-------------
+
+A second reading of the plan against the requirements, after the first layout, worked
+four more cases through it (SR). Each held for the plan as written. The design already
+handled two of them, and the other two changed the RTL, the reference model and the
+interface specification.
+
+====  ========  =====================================  ================================  =====================================
+id    severity  failing case                           fix                               covered by
+====  ========  =====================================  ================================  =====================================
+SR-1  high      Reset synchronizers with asynchronous  Already handled: the              bench ``review``: rst_n and presetn
+                assertion drive synchronous-reset      synchronizers sample assertion    at offsets 2 ps to 9.9 ns before an
+                logic, so a reset edge near a clock    and release alike, no flop has    edge act at one fixed edge in each
+                edge can write one stage's bank and    an asynchronous clear, and the    domain; rst_n while slots merge
+                not another, or glitch a macro clock   paths from the synchronizers are  leaves each context whole; sign-off
+                gate                                   timed                             fault ``async_reset_assert``; reset
+                                                                                         paths timed (reset_paths.rpt)
+SR-2  high      A command overtakes the configuration  Already handled: a command waits  bench ``review``: STEP, FREEZE and a
+                writes before it, so a readback of a   until no configuration transfer   readback back to back, then a second
+                set frozen by the write just before    is pending or in flight           readback, equal; INIT_POWER then
+                returns a value that is still moving                                     initialize; fault
+                                                                                         ``command_overtakes_config``
+SR-3  medium    An initialization is acknowledged at   Acknowledge at the macro edge     bench ``review``: rst_n swept over 76
+                its last issued slot, so a core reset  that writes the last context:     edges around an initialize-set, over
+                after that clears up to 16 writes in   OKAY means finished, and a reset  initialize-all and readback; OKAY
+                flight while the APB write ends with   before then gives PSLVERR         always finished; fault
+                OKAY                                                                     ``init_ack_at_issue``
+SR-4  medium    An initialization sends no tap         Every initialization slot sends   bench ``review``: frozen set 3
+                update, so the detector keeps old      its context with zero taps at     initialized sends 32 zero-tap
+                taps for a frozen, initialized set     the normal latency, readback      updates, detector table equals
+                while readback shows k = 0             slots send none                   readback; fault ``init_without_taps``
+====  ========  =====================================  ================================  =====================================

@@ -111,16 +111,19 @@ An adaptation slot writes, for each stage, ``merge(latest, step(read, window))``
 defined in the specification, and then sends a tap update. If an initialization of C
 was issued in one of the slots t-13 to t-1, the adaptation writes ``latest`` unchanged
 (no step is added) and still sends a tap update. An initialization slot writes
-k = 0 and Pf = Pb = ``INIT_POWER`` in all three stages. A readback slot writes nothing
-and returns ``latest(t, C)``.
+k = 0 and Pf = Pb = ``INIT_POWER`` in all three stages and sends a tap update with
+its context and zero taps, also for a frozen set, so that the detector's taps follow
+the store. A readback slot writes nothing, sends no tap update and returns
+``latest(t, C)``.
 
 Tap update timing
 -----------------
 
-The tap update of the adaptation slot t appears on ``tap_*`` after edge t+20, so the
-receiver captures it at edge t+21: the latency is 21 cycles from the edge that
-captured ``det_*``. ``tap_valid`` is high for exactly one cycle per adaptation slot.
-With every delivery valid and nothing frozen, one update leaves every cycle.
+The tap update of the adaptation or initialization slot t appears on ``tap_*`` after
+edge t+20, so the receiver captures it at edge t+21: the latency is 21 cycles from the
+edge that captured ``det_*`` (for an initialization, the edge whose delivery it
+replaces). ``tap_valid`` is high for exactly one cycle per adaptation or initialization
+slot. With every delivery valid and nothing frozen, one update leaves every cycle.
 ``tap_data`` holds the last update while ``tap_valid`` is low and is 0 after
 ``rst_n``.
 
@@ -212,18 +215,26 @@ A ``COMMAND`` write holds ``apb_pready`` low until the command is done:
    arbitration edge after the request is seen through its synchronizer. Each slot
    drops that cycle's adaptation, if there is one. The exact edge depends on the
    synchronizer (two or three ``clk`` cycles after the request's ``pclk`` edge).
-4. The core acknowledges once its last slot is issued (initialization) or once the
-   readback word has been captured at the merge stage (readback, 14 cycles after its
-   slot is issued).
+4. The core acknowledges once its last slot has passed the merge stage: for an
+   initialization, at the macro edge that writes the last context (edge t+17 of the
+   last slot t); for a readback, once the word has been captured at the merge stage
+   (14 cycles after its slot is issued).
 5. The APB side copies the readback word into ``RB*`` (readback only), completes the
    transfer with OKAY and drops the request. The core then drops the acknowledge.
+
+OKAY on a ``COMMAND`` write therefore means that the command has finished: every
+context of an initialization holds its initial word, and ``RB*`` hold the readback
+word.
 
 A command write completes with ``apb_pslverr`` high and does nothing if ``OP`` is 0 or
 ``STATUS.CORE_RESET`` is 1. If the core reset reaches the APB side before the
 acknowledge does, the write completes with ``apb_pslverr`` high (if both arrive at the
-same ``pclk`` edge, it completes with OKAY), ``RB*`` keep their values, and slots already
-issued complete unless the reset clears them. An initialize-all transfer therefore
-takes about 1,030 ``clk`` cycles plus the synchronizers.
+same ``pclk`` edge, it completes with OKAY, since the acknowledge was given before the
+reset), ``RB*`` keep their values, and slots already issued complete unless the reset
+clears them. After ``apb_pslverr`` some contexts of an initialization may keep their
+old words, and software repeats the command. The write never waits longer than the
+command's slots plus the synchronizers: a core reset ends it. An initialize-all
+transfer takes about 1,045 ``clk`` cycles plus the synchronizers.
 
 Where requests meet
 -------------------
@@ -253,7 +264,15 @@ freeze or unfreeze of set s                slots already past arbitration comple
                                            edge at which the core loads it
 command while adaptations stream           the command's slots replace those cycles'
                                            adaptations, which are lost
-configuration write, then command          the command sees the new configuration
+configuration write, then command          the command sees the new configuration,
+                                           also with no idle cycle between the
+                                           transfers (the command waits for the
+                                           configuration transfer)
+freeze of set s, then initialization of s  every initialization slot sends its zero
+                                           taps although s is frozen
+``rst_n`` during a command                 OKAY only if the reset comes after the last
+                                           write or the readback capture; otherwise
+                                           ``apb_pslverr``
 ``det_valid`` low for g cycles             the first delivery after the gap adapts
                                            nothing, later ones adapt normally; the phase
                                            continues
@@ -263,8 +282,11 @@ Resets
 ------
 
 Each reset is sampled by a two-flop synchronizer in each clock domain, for its
-assertion and its release alike. Every register behind them has a synchronous reset,
-so an asynchronous assertion would reach their data pins unsynchronized. A reset must
+assertion and its release alike. No flop in the block has an asynchronous clear: every
+register behind the synchronizers has a synchronous reset, and a synchronizer's output
+changes only at a rising edge of its own clock, so an asynchronous assertion never
+reaches a data pin or a macro's write enable unsynchronized, and the reset paths are
+timed like any other. A reset must
 therefore be held low for at least three ``pclk`` cycles (30 ns), so that both domains
 see it. Logic behind a port does not accept a transfer while it is in reset: the core
 discards ``det_*`` until it holds a configuration again, ``tap_valid`` is 0 in reset,

@@ -229,6 +229,10 @@ The history holds the last twelve merged words with their contexts and kinds. It
 the window of slot contexts shift every cycle and are never clock-gated, because their
 positions count cycles, not issued slots. A readback slot writes nothing and does not
 enter the window as a write. Its merged value (the latest word) is captured for APB.
+An initialization slot passes STEP and OUT like an adaptation: its word has k = 0 in
+every stage, so it sends a tap update with its context and zero taps, frozen set or
+not, and the detector's table never keeps taps that the store no longer holds. A
+readback slot sends no tap update.
 
 The merge loop (select, 20-bit add, saturate in one cycle) and the fixed read-to-write
 distance cannot be pipelined further. Both are set by the algorithm.

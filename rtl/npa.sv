@@ -132,6 +132,7 @@ module npa #(
     .slot_window     (slot_window),
     .mrg_valid       (mrg_valid),
     .mrg_kind        (mrg_kind),
+    .mrg_context     (mrg_context),
     .mrg_word        (mrg_word),
     .cfg_mu          (cfg_mu),
     .cfg_lambda      (cfg_lambda),

@@ -1,8 +1,10 @@
 // Core half of the configuration and command handshakes, and slot arbitration.
 // The core loads the held configuration snapshot when the request is seen and
 // issues command slots at consecutive edges, a command slot taking the place of
-// that cycle's adaptation. After either reset the handshakes first wait for a low
-// request, so that a request left high from before the reset is never served.
+// that cycle's adaptation. A command is acknowledged only once its last slot has
+// passed the merge stage: the readback word is captured, or the last initialization
+// word is written. After either reset the handshakes first wait for a low request,
+// so that a request left high from before the reset is never served.
 module npa_core_ctrl
   import npa_pkg::*;
 (
@@ -41,6 +43,7 @@ module npa_core_ctrl
   // Merge stage
   input  logic        mrg_valid,
   input  logic [1:0]  mrg_kind,
+  input  logic [9:0]  mrg_context,
   input  logic [57:0] mrg_word [3],
 
   // Configuration copy
@@ -107,7 +110,7 @@ module npa_core_ctrl
     CMD_WAIT_LOW,
     CMD_IDLE,
     CMD_ISSUE,
-    CMD_CAPTURE
+    CMD_DRAIN
   } cmd_state_t;
 
   cmd_state_t  cmd_state;
@@ -120,6 +123,7 @@ module npa_core_ctrl
   logic [9:0]  cmd_slot_context;
   logic        cmd_last;
   logic        rb_capture;
+  logic        init_written;
 
   npa_sync u_cmd_req_sync (
     .clk (clk),
@@ -148,7 +152,12 @@ module npa_core_ctrl
   end
 
   assign cmd_last = cmd_all ? &cmd_slot_context : &cmd_slot_context[4:0];
-  assign rb_capture = cmd_state == CMD_CAPTURE && mrg_valid && mrg_kind == SLOT_READBACK;
+  assign rb_capture = cmd_state == CMD_DRAIN && mrg_valid && mrg_kind == SLOT_READBACK;
+
+  // The macros write the merge stage's word at the next edge, the one that loads the
+  // acknowledge. Only this command's initialization slots are in flight, in order.
+  assign init_written = cmd_state == CMD_DRAIN && mrg_valid && mrg_kind == SLOT_INIT
+                     && (cmd_all ? &mrg_context : &mrg_context[4:0]);
 
   // The acknowledge is a flop of its own because it crosses to pclk
   always_ff @(posedge clk) begin
@@ -163,15 +172,12 @@ module npa_core_ctrl
           if (cmd_ack) begin
             if (!cmd_req_sync) cmd_ack <= 1'b0;
           end else if (cmd_start) begin
-            cmd_state <= cmd_op == 2'd1 ? CMD_CAPTURE : CMD_ISSUE;
+            cmd_state <= cmd_op == 2'd1 ? CMD_DRAIN : CMD_ISSUE;
           end
         CMD_ISSUE:
-          if (cmd_last) begin
-            cmd_state <= CMD_IDLE;
-            cmd_ack <= 1'b1;
-          end
+          if (cmd_last) cmd_state <= CMD_DRAIN;
         default:
-          if (rb_capture) begin
+          if (rb_capture || init_written) begin
             cmd_state <= CMD_IDLE;
             cmd_ack <= 1'b1;
           end

@@ -1,8 +1,9 @@
 // Step-up conversion of the merged coefficients and the tap port registers.
 // We form k1 * k2 and k3 * k2 first, then a1p and t1, then k3 * a1p with tap1,
 // and last tap2 into the port register. With ORDER = 2 the k3 terms are left out
-// and the taps come from a1p and a2p. Only adaptation slots load the pipeline,
-// and tap_data keeps the last update while tap_valid is low.
+// and the taps come from a1p and a2p. Adaptation and initialization slots load the
+// pipeline, readback slots do not, and tap_data keeps the last update while
+// tap_valid is low. An initialization word has k = 0, so its taps are 0.
 
 module npa_step_up
   import npa_pkg::*;
@@ -19,11 +20,11 @@ module npa_step_up
   output logic [TAP_DATA_BITS-1:0] tap_data
 );
 
-  // Adaptation valid, indexed by edge
+  // Tap update valid, indexed by edge
   logic        valid_16;
   logic [19:17] valid;
 
-  assign valid_16 = mrg_valid && (mrg_kind == SLOT_ADAPT);
+  assign valid_16 = mrg_valid && (mrg_kind == SLOT_ADAPT || mrg_kind == SLOT_INIT);
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin

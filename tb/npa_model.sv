@@ -244,6 +244,8 @@ package npa_model_pkg;
     config_t cfg_queue[$];
     int cfg_earliest;
     int cfg_deadline[$];
+    int cfg_written;
+    int cfg_taken_count;
 
     // Command in progress
     bit cmd_pending;
@@ -256,6 +258,10 @@ package npa_model_pkg;
     int cmd_earliest;
     int cmd_cut_edge;
     bit cmd_blind;
+    bit cmd_placed;
+    bit cmd_cut_by_reset;
+    int cmd_maybe_start;
+    int cmd_config_mark;
     word_t rb_word[3];
     bit rb_valid;
 
@@ -320,6 +326,8 @@ package npa_model_pkg;
       cfg = CONFIG_RESET;
       cfg_earliest = 0;
       cfg_deadline.delete();
+      cfg_written = 0;
+      cfg_taken_count = 0;
       cmd_pending = 1'b0;
       cmd_active = 1'b0;
       cmd_op = 0;
@@ -330,6 +338,9 @@ package npa_model_pkg;
       cmd_earliest = 0;
       cmd_cut_edge = -1;
       cmd_blind = 1'b0;
+      cmd_placed = 1'b0;
+      cmd_cut_by_reset = 1'b0;
+      cmd_maybe_start = -1;
       for (int m = 0; m < 3; m++) rb_word[m] = '0;
       rb_valid = 1'b0;
       out_valid = 1'b0;
@@ -475,21 +486,74 @@ package npa_model_pkg;
       endcase
     endfunction
 
-    // Slot kind of slot t; have_observation says whether tap_valid of this slot was seen
-    function bit resolve(int t, bit observed, bit have_observation);
+    function bit [45:0] init_tap(bit [9:0] context_index);
+      return {36'h0, context_index};
+    endfunction
+
+    // Taps that slot t would send as an adaptation, with no change to the model
+    function bit [45:0] adapt_preview(int t);
+      int r = t & 63;
+      word_t read_word[3], latest[3], new_word[3];
+      bit init_seen;
+      bit [9:0] c = rec_context[r];
+      if (t - 14 >= 1) commit((t - 14) & 15);
+      void'(latest_view(t, c, latest, init_seen));
+      for (int m = 0; m < 3; m++) read_word[m] = mem[c][m];
+      adapt_words(read_word, latest, rec_x[r], cfg.step, init_seen, new_word);
+      return tap_word(new_word, c);
+    endfunction
+
+    // A configuration written before the command request would change this slot. The core
+    // takes it before the command's first slot, so a missing tap here is that configuration.
+    function bit earlier_config_differs(int r, bit cand);
+      for (int i = 0; i < cfg_queue.size() && cfg_taken_count + i < cmd_config_mark; i++)
+        if (candidate(r, cfg_queue[i]) != cand) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // The command's first slot is t. Its request waited for every configuration written
+    // before it, so the core holds them from that slot on.
+    function void place_command(int t);
+      cmd_pending = 1'b0;
+      cmd_active = 1'b1;
+      cmd_placed = 1'b1;
+      cmd_t0 = t;
+      cmd_count = 0;
+      while (cfg_taken_count < cmd_config_mark && cfg_queue.size() > 0) take_config();
+    endfunction
+
+    // Slot t, taken for an adaptation because both gave the same taps, was the first
+    // initialization slot of the command
+    function void start_command_late(int t);
+      int r = t & 63;
+      word_t new_word[3];
+      place_command(t);
+      cmd_count = 1;
+      rec_kind[r] = KIND_INIT;
+      rec_slot_context[r] = command_context(0);
+      for (int m = 0; m < 3; m++) new_word[m] = init_word(rec_config[r].init_power);
+      push_write(t, command_context(0), 1'b1, new_word);
+      slots_adapted--;
+      slots_command++;
+      if (debug) $display("DEBUG slot %0d: first initialization slot, found one slot late", t);
+    endfunction
+
+    // Slot kind of slot t; have_observation says whether the tap port of this slot was seen
+    function bit resolve(int t, bit observed, bit have_observation, bit [45:0] observed_data = '0);
       int r = t & 63;
       bit ambiguous = 1'b0;
       bit cand;
+      bit init_op = cmd_op >= 2;
+      bit init_seen = observed && observed_data == init_tap(command_context(cmd_active ? cmd_count : 0));
 
       // Writes the core has surely taken by now
-      while (cfg_queue.size() > 0 && t >= cfg_deadline[0]) begin
-        cfg = cfg_queue.pop_front();
-        void'(cfg_deadline.pop_front());
-      end
+      while (cfg_queue.size() > 0 && t >= cfg_deadline[0]) take_config();
       cand = candidate(r, cfg);
 
-      // A slot that could have been taken by the command without a trace at the port
-      if ((cmd_pending || (cmd_active && cmd_cut_edge >= 0)) && t >= cmd_earliest && !(cand && have_observation))
+      // A slot that could have been taken by the command without a trace at the port.
+      // Initialization slots always send taps, readback slots never.
+      if ((cmd_pending || (cmd_active && cmd_cut_edge >= 0)) && t >= cmd_earliest
+          && !(have_observation && (cand || init_op)))
         cmd_blind = 1'b1;
 
       // After presetn the core stops issuing command slots within a few edges
@@ -501,6 +565,9 @@ package npa_model_pkg;
         end
         else if (cmd_active && t >= cmd_cut_edge - 2) begin
           if (!have_observation) ambiguous = 1'b1;
+          else if (init_op) begin
+            if (!init_seen) cmd_active = 1'b0;
+          end
           else if (cand && observed) cmd_active = 1'b0;
         end
       end
@@ -514,14 +581,33 @@ package npa_model_pkg;
         return ambiguous;
       end
 
-      if (cmd_pending && t >= cmd_earliest && cand) begin
+      // An adaptation with the same taps as the first initialization slot leaves the
+      // start open until the next slot shows the second context or not
+      if (cmd_pending && init_op && cmd_maybe_start == t - 1 && have_observation && observed
+          && observed_data == init_tap(command_context(1))) begin
+        start_command_late(t - 1);
+        cmd_maybe_start = -1;
+        return resolve(t, observed, have_observation, observed_data);
+      end
+      cmd_maybe_start = -1;
+
+      if (cmd_pending && t >= cmd_earliest && init_op) begin
+        if (!have_observation) begin
+          if (cand) ambiguous = 1'b1;
+        end
+        else if (init_seen) begin
+          if (cand && adapt_preview(t) == observed_data) cmd_maybe_start = t;
+          else begin
+            place_command(t);
+            return resolve(t, observed, have_observation, observed_data);
+          end
+        end
+      end
+      else if (cmd_pending && t >= cmd_earliest && cand && !earlier_config_differs(r, cand)) begin
         if (!have_observation) ambiguous = 1'b1;
         else if (!observed) begin
-          cmd_pending = 1'b0;
-          cmd_active = 1'b1;
-          cmd_t0 = t;
-          cmd_count = 0;
-          return resolve(t, observed, have_observation);
+          place_command(t);
+          return resolve(t, observed, have_observation, observed_data);
         end
       end
 
@@ -531,11 +617,7 @@ package npa_model_pkg;
             if (!have_observation) ambiguous = 1'b1;
             else if (observed != cand) begin
               if (debug) $display("DEBUG slot %0d set %0d: configuration %0d of %0d taken from the tap stream", t, rec_set[r], i + 1, cfg_queue.size());
-              cfg = cfg_queue[i];
-              for (int j = 0; j <= i; j++) begin
-                void'(cfg_queue.pop_front());
-                void'(cfg_deadline.pop_front());
-              end
+              for (int j = 0; j <= i; j++) take_config();
               cand = candidate(r, cfg);
             end
             break;
@@ -579,6 +661,8 @@ package npa_model_pkg;
         KIND_INIT: begin
           for (int m = 0; m < 3; m++) new_word[m] = init_word(rec_config[r].init_power);
           push_write(t, c, 1'b1, new_word);
+          rec_tap[r] = 1'b1;
+          rec_data[r] = init_tap(c);
         end
         KIND_READBACK: begin
           from_history = latest_view(t, c, latest, init_seen);
@@ -614,8 +698,7 @@ package npa_model_pkg;
         ready = 1'b1;
         ready_by_tap = 1'b0;
         cfg = ready_config;
-        cfg_queue.delete();
-        cfg_deadline.delete();
+        drop_configs();
         phase = 0;
         previous_ok = 1'b0;
         for (int u = t - 1; u < e; u++)
@@ -623,7 +706,7 @@ package npa_model_pkg;
       end
       if (record_ok(t)) begin
         if (!rec_done[t & 63]) begin
-          void'(resolve(t, tap_valid, 1'b1));
+          void'(resolve(t, tap_valid, 1'b1, tap_data));
           evaluate(t);
         end
         if (rec_tap[t & 63]) begin
@@ -689,11 +772,11 @@ package npa_model_pkg;
         rb_valid = 1'b1;
       end
       if (cmd_pending) doubt_command();
+      if (cmd_active) cmd_cut_by_reset = 1'b1;
       cmd_pending = 1'b0;
       cmd_active = 1'b0;
 
-      cfg_queue.delete();
-      cfg_deadline.delete();
+      drop_configs();
       ready = 1'b0;
       ready_by_tap = 1'b0;
       selector_lost = 1'b0;
@@ -706,8 +789,7 @@ package npa_model_pkg;
     function void set_ready(config_t c);
       ready = 1'b1;
       cfg = c;
-      cfg_queue.delete();
-      cfg_deadline.delete();
+      drop_configs();
     endfunction
 
     function void ready_from_taps(config_t c);
@@ -719,11 +801,24 @@ package npa_model_pkg;
       selector_lost = 1'b1;
     endfunction
 
+    function void take_config();
+      cfg = cfg_queue.pop_front();
+      void'(cfg_deadline.pop_front());
+      cfg_taken_count++;
+    endfunction
+
+    function void drop_configs();
+      cfg_queue.delete();
+      cfg_deadline.delete();
+      cfg_taken_count = cfg_written;
+    endfunction
+
     // Configuration written at APB edge e, or taken by the core before edge e
     function void cfg_write(config_t c, int e);
       if (cfg_queue.size() == 0) cfg_earliest = e - 2;
       cfg_queue.push_back(c);
       cfg_deadline.push_back(1 << 30);
+      cfg_written++;
     endfunction
 
     function void cfg_taken(int e);
@@ -742,12 +837,35 @@ package npa_model_pkg;
       cmd_earliest = e - 2;
       cmd_cut_edge = -1;
       cmd_blind = 1'b0;
+      cmd_placed = 1'b0;
+      cmd_cut_by_reset = 1'b0;
+      cmd_maybe_start = -1;
+      cmd_config_mark = cfg_written;
       rb_valid = 1'b0;
+    endfunction
+
+    // Edge at which the core acknowledges a command placed from the tap stream: the
+    // write of the last initialization slot, or the readback capture
+    function int cmd_ack_edge();
+      if (!cmd_placed) return -1;
+      return cmd_t0 + cmd_total - 1 + WRITE_EDGE;
     endfunction
 
     // APB completion of a command at edge e; returns 0 when the model cannot place it
     function bit cmd_complete(int e);
+      if (cmd_placed) begin
+        if (cmd_active)
+          fail($sformatf("edge %0d: command completed with OKAY after %0d of its %0d slots", e, cmd_count, cmd_total));
+        if (cmd_cut_by_reset)
+          fail($sformatf("edge %0d: command completed with OKAY although rst_n dropped some of its writes", e));
+        while (cfg_queue.size() > 0) take_config();
+        return 1'b1;
+      end
       if (!cmd_pending) return 1'b1;
+      if (cmd_op >= 2) begin
+        fail($sformatf("edge %0d: initialization completed with OKAY, but no initialization tap was seen", e));
+        return 1'b0;
+      end
       for (int t = eval_next; t <= e; t++) begin
         if (record_ok(t) && !rec_done[t & 63] && candidate(t & 63, cfg)) begin
           fail($sformatf("edge %0d: command completed while slot %0d could still have been replaced", e, t));
@@ -764,10 +882,7 @@ package npa_model_pkg;
       flush_writes();
 
       // The command waited for every configuration written before it
-      while (cfg_queue.size() > 0) begin
-        cfg = cfg_queue.pop_front();
-        void'(cfg_deadline.pop_front());
-      end
+      while (cfg_queue.size() > 0) take_config();
       cmd_pending = 1'b0;
       cmd_t0 = e;
       for (int i = 0; i < cmd_total; i++) begin
@@ -820,6 +935,12 @@ package npa_model_pkg;
     function bit set_unknown(bit [4:0] set_number);
       for (int c = 0; c < 32; c++) if (unknown[{set_number, 5'(c)}]) return 1'b1;
       return 1'b0;
+    endfunction
+
+    // Word read from the design for a context that the model had lost
+    function void learn(bit [9:0] context_index, word_t word[3]);
+      for (int m = 0; m < 3; m++) mem[context_index][m] = word[m];
+      unknown[context_index] = 1'b0;
     endfunction
 
     function word_t store_word(bit [9:0] context_index, int stage);

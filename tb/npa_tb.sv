@@ -98,6 +98,12 @@ module npa_tb;
   int max_tap_magnitude = 0;
   int core_resets = 0;
   int apb_resets = 0;
+  realtime clk_time[256];
+  realtime pclk_rise_time[64];
+  int pclk_rises = 0;
+  realtime ready_time = 0.0;
+  bit [35:0] tap_table[1024];
+  int reset_sample_edge = -1;
 
   // Pseudo-random numbers of the bench's own, so that runs repeat whatever the simulator seeds
   bit [63:0] rng_state = 64'h9E37_79B9_7F4A_7C15;
@@ -249,10 +255,13 @@ module npa_tb;
     for (int i = 0; i < 256; i++) begin
       tap_log_valid[i] = 1'b0;
       tap_log_data[i] = '0;
+      clk_time[i] = 0.0;
     end
+    for (int i = 0; i < 64; i++) pclk_rise_time[i] = -1.0;
     forever begin
       @(posedge clk);
       edge_count++;
+      clk_time[edge_count & 255] = $realtime;
       tap_log_valid[edge_count & 255] = sampled_valid;
       tap_log_data[edge_count & 255] = sampled_data;
       if (check_taps) begin
@@ -260,6 +269,7 @@ module npa_tb;
         if (sampled_valid) begin
           int magnitude;
           taps_seen++;
+          tap_table[sampled_data[9:0]] = sampled_data[45:10];
           for (int j = 0; j < 3; j++) begin
             magnitude = $signed(sampled_data[10 + 12*j +: 12]);
             if (magnitude < 0) magnitude = -magnitude;
@@ -271,6 +281,7 @@ module npa_tb;
       if (!rst_n) begin
         if (!core_in_reset && debug) $display("DEBUG rst_n sampled low at edge %0d", edge_count);
         if (!core_in_reset) model.reset_sampled(edge_count);
+        if (!core_in_reset) reset_sample_edge = edge_count;
         if (!core_in_reset) core_resets++;
         core_in_reset = 1'b1;
       end
@@ -295,6 +306,8 @@ module npa_tb;
   int presetn_low_edges = 0;
 
   always @(posedge pclk) begin
+    pclk_rise_time[pclk_rises & 63] = $realtime;
+    pclk_rises++;
     if (!presetn) begin
       presetn_edges = 0;
       if (presetn_low_edges < 100) presetn_low_edges++;
@@ -352,6 +365,7 @@ module npa_tb;
         break;
       end
       if (apb_pready === 1'b1) begin
+        ready_time = pclk_rise_time[(pclk_rises - 1) & 63];
         rdata = apb_prdata;
         error = apb_pslverr;
         @(posedge pclk);
@@ -396,12 +410,12 @@ module npa_tb;
     endcase
   endfunction
 
-  task automatic write_reg(bit [11:0] address, bit [31:0] data);
+  task automatic write_reg(bit [11:0] address, bit [31:0] data, bit back_to_back = 1'b0);
     bit [31:0] rdata;
     bit error, aborted;
     int start = edge_count;
     bit refused = write_refused(address, data);
-    apb_access(1'b1, address, data, rdata, error, aborted);
+    apb_access(1'b1, address, data, rdata, error, aborted, back_to_back);
     if (aborted) return;
     if (error !== refused)
       fail($sformatf("write %h to %h: pslverr %b, expected %b", data, address, error, refused));
@@ -431,12 +445,8 @@ module npa_tb;
   endtask
 
   task automatic check_registers();
-    check_reg(ADDR_CTRL);
-    check_reg(ADDR_STEP);
-    check_reg(ADDR_FREEZE);
-    check_reg(ADDR_INIT_POWER);
-    check_reg(ADDR_COMMAND);
-    for (int i = 0; i < 6; i++) check_reg(12'(ADDR_RB + 4 * i));
+    bit [11:0] addresses[5] = '{ADDR_CTRL, ADDR_STEP, ADDR_FREEZE, ADDR_INIT_POWER, ADDR_COMMAND};
+    for (int i = 0; i < 11; i++) check_reg((i < 5) ? addresses[i] : 12'(ADDR_RB + 4 * (i - 5)));
   endtask
 
   task automatic read_status(output bit [31:0] status);
@@ -496,11 +506,13 @@ module npa_tb;
     wait_ready_by_taps();
   endtask
 
+  // The writes share one call of write_reg, because a simulator that inlines tasks builds a
+  // copy of the APB transfer for every call in the source
   task automatic configure(bit enable, bit [15:0] step, bit [31:0] freeze, bit [19:0] init_power);
-    if (step != shadow.step) write_reg(ADDR_STEP, {16'h0, step});
-    if (init_power != shadow.init_power) write_reg(ADDR_INIT_POWER, {12'h0, init_power});
-    if (freeze != shadow.freeze) write_reg(ADDR_FREEZE, freeze);
-    if (enable != shadow.enable) write_reg(ADDR_CTRL, {31'h0, enable});
+    bit [11:0] addresses[4] = '{ADDR_STEP, ADDR_INIT_POWER, ADDR_FREEZE, ADDR_CTRL};
+    bit [31:0] values[4] = '{{16'h0, step}, {12'h0, init_power}, freeze, {31'h0, enable}};
+    bit [31:0] held[4] = '{{16'h0, shadow.step}, {12'h0, shadow.init_power}, shadow.freeze, {31'h0, shadow.enable}};
+    foreach (addresses[i]) if (values[i] != held[i]) write_reg(addresses[i], values[i]);
     settle_config();
   endtask
 
@@ -532,6 +544,7 @@ module npa_tb;
       return;
     end
     void'(model.cmd_complete(edge_count));
+    check_ack_timing(op, model.cmd_ack_edge());
     if (op == 1) begin
       for (int i = 0; i < 80 && !model.rb_valid; i++) @(negedge clk);
       if (!model.rb_valid) fail("readback slot never seen by the model");
@@ -541,6 +554,22 @@ module npa_tb;
       end
     end
   endtask
+
+  // The core acknowledges at the edge that writes the last initialization word or
+  // captures the readback word, and apb_pready rises at the third pclk edge after it
+  function automatic void check_ack_timing(int op, int ack_edge);
+    int edges = 0;
+    if (ack_edge < 0) return;
+    if (ack_edge > edge_count || edge_count - ack_edge > 200) begin
+      fail($sformatf("COMMAND op %0d completed at edge %0d, acknowledge due at edge %0d", op, edge_count, ack_edge));
+      return;
+    end
+    for (int i = 0; i < 64; i++)
+      if (pclk_rise_time[i] > clk_time[ack_edge & 255] && pclk_rise_time[i] <= ready_time) edges++;
+    if (edges != 3)
+      fail($sformatf("COMMAND op %0d: apb_pready rose %0d pclk edges after the acknowledge at edge %0d, expected 3",
+                     op, edges, ack_edge));
+  endfunction
 
   task automatic expect_command_ok(int op, bit [9:0] context_index);
     command(op, context_index);
@@ -1125,14 +1154,15 @@ module npa_tb;
   endtask
 
   // Unfreeze the streamed set and write a command in the next APB cycle. The first tap marks
-  // the edge at which the core took the configuration, and the first missing tap the command's
-  // first slot. The command request waits until the APB side has seen the acknowledge rise and
-  // fall, each through a two-flop synchronizer, which is five pclk edges after the core took
-  // the configuration at the earliest.
+  // the edge at which the core took the configuration, and the command's first slot is the
+  // first missing tap (readback) or the first zero taps of its first context (initialization).
+  // The command request waits until the APB side has seen the acknowledge rise and fall, each
+  // through a two-flop synchronizer, which is five pclk edges after the core took the
+  // configuration at the earliest.
   task automatic command_after_config(int op, bit [9:0] context_index);
     int start = edge_count;
     int first_tap = -1;
-    int first_gap = -1;
+    int first_command = -1;
     int shortest = $rtoi(5.0 * pclk_period / clk_period) - 1;
     write_reg(ADDR_FREEZE, 32'h0);
     command(op, context_index, 1'b1);
@@ -1140,18 +1170,20 @@ module npa_tb;
       fail($sformatf("COMMAND op %0d right after a FREEZE write did not complete", op));
     cycles(LATENCY + 2);
     if (edge_count - start > 250) fail("configuration and command took longer than the tap log holds");
-    for (int e = start + 1; e <= edge_count && first_gap < 0; e++) begin
+    for (int e = start + 1; e <= edge_count && first_command < 0; e++) begin
       if (first_tap < 0) begin
         if (tap_log_valid[e & 255]) first_tap = e;
       end
-      else if (!tap_log_valid[e & 255]) first_gap = e;
+      else if (op == 1 && !tap_log_valid[e & 255]) first_command = e;
+      else if (op != 1 && tap_log_valid[e & 255] && tap_log_data[e & 255] == {36'h0, context_index[9:5], 5'd0})
+        first_command = e;
     end
-    if (first_tap < 0 || first_gap < 0) fail("configuration or command not seen in the tap stream");
+    if (first_tap < 0 || first_command < 0) fail("configuration or command not seen in the tap stream");
     else begin
-      $display("INFO command op %0d: first slot %0d cycles after the configuration", op, first_gap - first_tap);
-      if (first_gap - first_tap < shortest)
+      $display("INFO command op %0d: first slot %0d cycles after the configuration", op, first_command - first_tap);
+      if (first_command - first_tap < shortest)
         fail($sformatf("command slot %0d cycles after the configuration, before its handshake can have ended",
-                       first_gap - first_tap));
+                       first_command - first_tap));
     end
   endtask
 
@@ -1245,9 +1277,9 @@ module npa_tb;
     write_reg(ADDR_FREEZE, 32'h0);
     settle_config();
 
-    // Initialize-all racing with traffic and rst_n asserted shortly before its last slot. The
-    // core clears two edges after it samples rst_n, so with a lead of 0 or more the last slot
-    // is never issued and the write must end with pslverr.
+    // Initialize-all racing with traffic and rst_n asserted around its last slot. The core
+    // acknowledges at the last write, 17 edges after that slot, and clears two edges after
+    // it samples rst_n, so with a lead of -15 or more the write must end with pslverr.
     use_sets(0, 31, 1);
     for (int k = 0; k < 13; k++) begin
       int lead[13] = '{24, 16, 8, 3, 2, 1, 0, -2, -4, -8, -16, -24, -40};
@@ -1269,7 +1301,7 @@ module npa_tb;
         end
       join
       $display("INFO rst_n %0d edges before the last initialization slot: pslverr %b", lead[k], last_command_error);
-      if (lead[k] >= 0 && !last_command_error)
+      if (lead[k] >= -15 && !last_command_error)
         fail($sformatf("initialize-all completed with OKAY although rst_n came %0d edges before its last slot", lead[k]));
       wait_ready();
       stream(150);
@@ -1536,6 +1568,546 @@ module npa_tb;
     quiesce();
   endtask
 
+  // Reset edges, command completion, configuration order and frozen initialization
+
+  real clk_offsets[6] = '{0.002, 0.005, 0.1, 0.45, 0.8, 1.2};
+  real pclk_offsets[6] = '{0.002, 0.005, 0.7, 3.1, 6.4, 9.9};
+
+  function automatic realtime edge_time(int edge_number);
+    return clk_time[edge_count & 255] + (edge_number - edge_count) * clk_period;
+  endfunction
+
+  function automatic bit initialized(bit [57:0] word [3], bit [19:0] power);
+    for (int m = 0; m < 3; m++) if (word[m] != {power, power, 18'h0}) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // RB registers read back to back, checked against the model and returned
+  task automatic read_rb(output bit [57:0] word [3]);
+    bit [31:0] data;
+    bit error, aborted;
+    bit [11:0] address;
+    for (int i = 0; i < 6; i++) begin
+      address = 12'(ADDR_RB + 4 * i);
+      apb_access(1'b0, address, 32'h0, data, error, aborted, i > 0);
+      if (data !== expected_read(address))
+        fail($sformatf("register %h reads %h, expected %h", address, data, expected_read(address)));
+      if (i % 2 == 0) word[i / 2][31:0] = data;
+      else word[i / 2][57:32] = data[25:0];
+    end
+  endtask
+
+  task automatic read_context(bit [9:0] context_index, output bit [57:0] word [3]);
+    expect_command_ok(1, context_index);
+    read_rb(word);
+  endtask
+
+  // Readback of a context that the model lost, with no traffic, so that the slot leaves no
+  // trace and the model need not place it
+  task automatic read_lost_context(bit [9:0] context_index, output bit [57:0] word [3]);
+    bit [31:0] data;
+    bit error, aborted;
+    apb_access(1'b1, ADDR_COMMAND, {14'h0, 2'd1, 6'h0, context_index}, data, error, aborted);
+    if (error || aborted) fail($sformatf("readback of context %0d did not complete", context_index));
+    for (int i = 0; i < 6; i++) begin
+      apb_access(1'b0, 12'(ADDR_RB + 4 * i), 32'h0, data, error, aborted, 1'b1);
+      shadow_rb[i] = data;
+      if (i % 2 == 0) word[i / 2][31:0] = data;
+      else word[i / 2][57:32] = data[25:0];
+    end
+  endtask
+
+  task automatic assert_presetn();
+    presetn = 1'b0;
+    model.apb_reset(edge_count);
+    shadow = CONFIG_RESET;
+    for (int i = 0; i < 6; i++) shadow_rb[i] = '0;
+    model.cfg_write(CONFIG_RESET, edge_count);
+    apb_resets++;
+  endtask
+
+  // Reset synchronizer edges. A synchronizer output changes only at a rising edge of its
+  // own clock, so the logic behind it reacts at a fixed edge after the pin, whatever the
+  // pin's offset from that edge. Each of the four is checked at the ports.
+  task automatic reset_edges();
+    bit [31:0] status;
+    bit [31:0] data;
+    bit error, aborted, ready_seen;
+    int reset_edge;
+
+    // rst_n in clk: tap updates registered up to edge e+1 still leave, the port clears at e+2
+    configure(1'b1, 16'h5555, 32'h0, 20'h400);
+    gen_noise = NOISE_COLORED;
+    gen_sigma = 10.0;
+    gen_nrz = NRZ_RANDOM;
+    use_sets(16, 23, 4);
+    foreach (clk_offsets[i]) begin
+      stream(60);
+      @(posedge clk);
+      #(clk_period - clk_offsets[i]);
+      rst_n = 1'b0;
+      reset_edge = edge_count + 1;
+      cycles(reset_width(0));
+      rst_n = 1'b1;
+      gen_on = 1'b0;
+      if (tap_log_valid[(reset_edge + 2) & 255] !== 1'b1 || tap_log_valid[(reset_edge + 3) & 255] !== 1'b0
+          || tap_log_data[(reset_edge + 3) & 255] !== '0)
+        fail($sformatf("rst_n %0.3f ns before edge %0d: tap port valid %b %b after edges %0d and %0d, expected 1 0",
+                       clk_offsets[i], reset_edge, tap_log_valid[(reset_edge + 2) & 255],
+                       tap_log_valid[(reset_edge + 3) & 255], reset_edge + 1, reset_edge + 2));
+      wait_ready();
+    end
+
+    // rst_n in pclk: STATUS.CORE_RESET changes two pclk edges after the pin
+    foreach (pclk_offsets[i]) begin
+      bit late = 1'(i % 2);
+      @(posedge pclk);
+      #(pclk_period - pclk_offsets[i]);
+      rst_n = 1'b0;
+      @(posedge pclk);
+      repeat (late) @(posedge pclk);
+      #1;
+      apb_access(1'b0, ADDR_STATUS, 32'h0, status, error, aborted, 1'b1);
+      if (status[2] != late)
+        fail($sformatf("rst_n %0.3f ns before a pclk edge: CORE_RESET %b in the read registered %0d edges later",
+                       pclk_offsets[i], status[2], late + 1));
+      repeat (4) @(posedge pclk);
+      #(pclk_period - pclk_offsets[i]);
+      rst_n = 1'b1;
+      @(posedge pclk);
+      repeat (late) @(posedge pclk);
+      #1;
+      apb_access(1'b0, ADDR_STATUS, 32'h0, status, error, aborted, 1'b1);
+      if (status[2] != !late)
+        fail($sformatf("rst_n release %0.3f ns before a pclk edge: CORE_RESET %b in the read registered %0d edges later",
+                       pclk_offsets[i], status[2], late + 1));
+      wait_ready();
+    end
+
+    // presetn in pclk: a read registered at the first edge after the pin still completes, and
+    // an access set up as presetn rises waits exactly one cycle
+    foreach (pclk_offsets[i]) begin
+      bit [31:0] freeze = 32'h0001_0000 << i;
+      write_reg(ADDR_FREEZE, freeze);
+      settle_config();
+      @(posedge pclk);
+      #(pclk_period - pclk_offsets[i]);
+      assert_presetn();
+      @(posedge pclk);
+      #1;
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b0;
+      apb_paddr = ADDR_FREEZE;
+      @(posedge pclk);
+      #1;
+      apb_penable = 1'b1;
+      @(negedge pclk);
+      ready_seen = apb_pready;
+      data = apb_prdata;
+      @(posedge pclk);
+      #1;
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      if (ready_seen !== 1'b1 || data !== freeze)
+        fail($sformatf("presetn %0.3f ns before a pclk edge: read of FREEZE at the next edge gave ready %b data %h",
+                       pclk_offsets[i], ready_seen, data));
+      @(posedge pclk);
+      #(pclk_period - pclk_offsets[i]);
+      presetn = 1'b1;
+      @(posedge pclk);
+      #1;
+      allow_waits = 1'b1;
+      apb_access(1'b0, ADDR_STATUS, 32'h0, status, error, aborted, 1'b1);
+      allow_waits = 1'b0;
+      if (last_wait_states != 1)
+        fail($sformatf("presetn release %0.3f ns before a pclk edge: %0d wait states, expected 1",
+                       pclk_offsets[i], last_wait_states));
+      settle_config();
+      configure(1'b1, 16'h5555, 32'h0, 20'h400);
+    end
+
+    // presetn in clk: the last command slot is the one arbitrated at edge e+1
+    for (int i = 0; i < 4; i++) begin
+      quiesce();
+      fork
+        command(3, 10'h0);
+        begin
+          cycles(150);
+          @(posedge clk);
+          #(clk_period - clk_offsets[i]);
+          assert_presetn();
+          reset_edge = edge_count + 1;
+          repeat (4) @(negedge pclk);
+          #2;
+          presetn = 1'b1;
+        end
+      join
+      cycles(60);
+      if (tap_log_valid[(reset_edge + 20) & 255] !== 1'b1 || tap_log_valid[(reset_edge + 21) & 255] !== 1'b0)
+        fail($sformatf("presetn %0.3f ns before edge %0d: initialization taps %b %b at edges %0d and %0d, expected 1 0",
+                       clk_offsets[i], reset_edge, tap_log_valid[(reset_edge + 20) & 255],
+                       tap_log_valid[(reset_edge + 21) & 255], reset_edge + 20, reset_edge + 21));
+      model.cmd_abandon();
+      settle_config();
+      reinit_unknown();
+      configure(1'b1, 16'h5555, 32'h0, 20'h400);
+    end
+  endtask
+
+  // Command with rst_n sampled low first at edge (last slot + position). The first slot is
+  // predicted from the request, raised at the second pclk edge of the transfer and seen by
+  // the core three clk edges later. Once the tap stream shows the slots, the model's
+  // placement replaces the prediction.
+  task automatic command_reset_trial(int op, bit [9:0] context_index, int position, real before_ns,
+                                     output bit okay, output int seen_position, output int first);
+    int slots = (op == 1) ? 1 : (op == 2) ? 32 : 1024;
+    fork
+      command(op, context_index);
+      begin
+        realtime request_time, fall_time;
+        wait (apb_psel === 1'b1);
+        request_time = $realtime - 1.0 + 2.0 * pclk_period;
+        #0.01;
+        first = edge_count;
+        while (edge_time(first) <= request_time) first++;
+        fall_time = edge_time(first + slots - 1 + position) - before_ns;
+        if (fall_time > $realtime) #(fall_time - $realtime);
+        rst_n = 1'b0;
+        cycles(reset_width(0));
+        rst_n = 1'b1;
+        gen_on = 1'b0;
+      end
+    join
+    okay = !last_command_error && !last_command_aborted;
+    if (model.cmd_placed) first = model.cmd_t0;
+    seen_position = reset_sample_edge - (first + slots - 1);
+    if (debug) $display("DEBUG op %0d position %0d aimed, %0d seen, placed %b: %s", op, position, seen_position,
+                        model.cmd_placed, okay ? "OKAY" : "PSLVERR");
+
+    // The core acknowledges at the last write (or the capture) at edge t+17, and rst_n
+    // sampled at edge e clears the acknowledge at e+2
+    if (okay && model.cmd_placed && seen_position < 16)
+      fail($sformatf("COMMAND op %0d completed with OKAY although rst_n was sampled %0d edges after its last slot",
+                     op, seen_position));
+  endtask
+
+  // rst_n while initialization and adaptation slots pass the merge stage: every context
+  // keeps its word or takes the whole new one, in all three stages
+  task automatic reset_in_flight();
+    bit [19:0] powers[2] = '{20'h01234, 20'h02345};
+    int positions[6] = '{-44, -36, -26, -18, -8, 4};
+    bit [4:0] target_set = 5'd9;
+    bit [57:0] word [3];
+    bit okay;
+    int seen, first, checked;
+    configure(1'b1, 16'h5555, 32'h0, powers[1]);
+    quiesce();
+    expect_command_ok(2, {target_set, 5'd0});
+    use_sets(16, 23, 1);
+    foreach (positions[i]) begin
+      bit [19:0] power = powers[i % 2];
+      bit [19:0] previous = powers[(i + 1) % 2];
+      bit [9:0] contexts[$];
+      int cut;
+      configure(1'b1, 16'h5555, 32'h0, power);
+      gen_on = 1'b1;
+      cycles(30);
+      command_reset_trial(2, {target_set, 5'd0}, positions[i], clk_offsets[i], okay, seen, first);
+
+      // Contexts whose slots were between read and write at the reset
+      cut = reset_sample_edge;
+      for (int t = cut - 19; t <= cut + 1; t++) begin
+        int r = t & 63;
+        bit [9:0] c = model.rec_context[r];
+        bit listed = 1'b0;
+        foreach (contexts[j]) if (contexts[j] == c) listed = 1'b1;
+        if (model.rec_edge[r] == t && model.rec_adapt[r] && !model.unknown[c] && !listed) contexts.push_back(c);
+      end
+      for (int c = 0; c < 32; c++)
+        if (c == 0 || c == 31 || (first + c >= cut - 20 && first + c <= cut - 10)) contexts.push_back({target_set, 5'(c)});
+      wait_ready();
+      checked = 0;
+      foreach (contexts[j]) begin
+        bit lost = model.unknown[contexts[j]];
+        if (lost && contexts[j][9:5] != target_set) continue;
+        checked++;
+        if (lost) read_lost_context(contexts[j], word);
+        else read_context(contexts[j], word);
+        if (contexts[j][9:5] == target_set && !initialized(word, power) && !initialized(word, previous))
+          fail($sformatf("rst_n at position %0d: context %0d holds %h %h %h, neither initial word whole",
+                         seen, contexts[j], word[0], word[1], word[2]));
+        if (lost) model.learn(contexts[j], word);
+      end
+      $display("INFO rst_n at position %0d of initialize-set under traffic: %s, %0d contexts read back",
+               seen, okay ? "OKAY" : "pslverr", checked);
+      expect_command_ok(2, {target_set, 5'd0});
+      reinit_unknown();
+    end
+  endtask
+
+  // Configuration writes and a command with no idle cycle between the transfers
+  task automatic configuration_then_command();
+    bit [57:0] first_word [3], second_word [3];
+    bit [9:0] target = {5'd5, 5'd31};
+    int step_edge;
+    configure(1'b1, 16'h5555, 32'h0, 20'h400);
+    gen_noise = NOISE_COLORED;
+    gen_sigma = 15.0;
+    gen_nrz = NRZ_ONE;
+    use_sets(5, 5, 1);
+    stream(200);
+
+    // A new MU reaches slots in flight in some stages only, so the noise is zero around the
+    // edge that loads it: every coefficient step is then 0 whatever MU is, and LAMBDA stays.
+    // From 20 edges after the STEP write the core surely holds it.
+    gen_noise = NOISE_ZERO;
+    cycles(4);
+    write_reg(ADDR_STEP, 32'h0000_5444);
+    step_edge = edge_count;
+    model.cfg_taken(step_edge + 22);
+    fork
+      begin
+        while (edge_count < step_edge + 20) @(negedge clk);
+        gen_noise = NOISE_COLORED;
+      end
+      begin
+        write_reg(ADDR_FREEZE, 32'h0000_0020, 1'b1);
+        command(1, target, 1'b1);
+      end
+    join
+    if (last_command_error || last_command_aborted) fail("readback after STEP and FREEZE did not complete");
+    read_rb(first_word);
+    stream(400);
+    read_context(target, second_word);
+    if (first_word != second_word)
+      fail($sformatf("set 5 frozen before the readback, yet context %0d changed from %h %h %h to %h %h %h", target,
+                     first_word[0], first_word[1], first_word[2], second_word[0], second_word[1], second_word[2]));
+    write_reg(ADDR_FREEZE, 32'h0);
+    settle_config();
+
+    // INIT_POWER, then an initialize-set at once
+    use_sets(6, 6, 1);
+    gen_nrz = NRZ_RANDOM;
+    stream(50);
+    for (int i = 0; i < 2; i++) begin
+      bit [19:0] power = 20'h0ABCD + 20'(i * 20'h11111);
+      write_reg(ADDR_INIT_POWER, {12'h0, power});
+      command(2, {5'd7, 5'd0}, 1'b1);
+      if (last_command_error || last_command_aborted) fail("initialize-set after INIT_POWER did not complete");
+      for (int c = 0; c < 32; c += 31) begin
+        read_context({5'd7, 5'(c)}, second_word);
+        if (!initialized(second_word, power))
+          fail($sformatf("initialize-set right after INIT_POWER %h: context %0d holds %h %h %h", power, {5'd7, 5'(c)},
+                         second_word[0], second_word[1], second_word[2]));
+      end
+    end
+    quiesce();
+  endtask
+
+  // rst_n across the end of each command: OKAY means the command finished
+  task automatic reset_during_commands();
+    bit [19:0] powers[2] = '{20'h03456, 20'h04567};
+    bit [4:0] target_set = 5'd11;
+    bit [57:0] word [3], target_word [3], rb_word [3];
+    bit okay;
+    int seen, first, trials, okay_count, okay_from, okay_to;
+
+    // Initialize-set, every edge from 40 before its last slot to 26 after, then every other
+    // edge until the transfer has ended
+    trials = 0;
+    okay_count = 0;
+    okay_from = 1000;
+    okay_to = -1000;
+    configure(1'b1, 16'h5555, 32'h0, powers[1]);
+    quiesce();
+    expect_command_ok(2, {target_set, 5'd0});
+    use_sets(16, 23, 1);
+    for (int position = -40; position <= 44; position += (position < 26) ? 1 : 2) begin
+      bit [19:0] power = powers[trials % 2];
+      configure(1'b1, 16'h5555, 32'h0, power);
+      gen_on = 1'b1;
+      cycles(20);
+      command_reset_trial(2, {target_set, 5'd0}, position, clk_offsets[trials % 6], okay, seen, first);
+      trials++;
+      wait_ready();
+      if (okay) begin
+        okay_count++;
+        if (seen < okay_from) okay_from = seen;
+        if (seen > okay_to) okay_to = seen;
+        for (int c = 0; c < 32; c++) begin
+          read_context({target_set, 5'(c)}, word);
+          if (!initialized(word, power))
+            fail($sformatf("initialize-set OKAY with rst_n at position %0d, but context %0d holds %h %h %h", seen,
+                           {target_set, 5'(c)}, word[0], word[1], word[2]));
+        end
+      end
+      else expect_command_ok(2, {target_set, 5'd0});
+      reinit_unknown();
+    end
+    $display("INFO rst_n across initialize-set: %0d trials, %0d OKAY (positions %0d to %0d), %0d pslverr",
+             trials, okay_count, okay_from, okay_to, trials - okay_count);
+
+    // Initialize-all at a few positions, with no traffic so that every context keeps its word
+    // after the command. The contexts written last and a sample of the others are read back.
+    trials = 0;
+    okay_count = 0;
+    for (int i = 0; i < 5; i++) begin
+      int positions[5] = '{-20, 0, 15, 18, 24};
+      bit [19:0] power = powers[i % 2];
+      configure(1'b1, 16'h5555, 32'h0, powers[(i + 1) % 2]);
+      expect_command_ok(3, 10'h0);
+      configure(1'b1, 16'h5555, 32'h0, power);
+      command_reset_trial(3, 10'h0, positions[i], clk_offsets[i], okay, seen, first);
+      trials++;
+      wait_ready();
+      $display("INFO rst_n at position %0d of initialize-all: %s", seen, okay ? "OKAY" : "pslverr");
+      if (okay) begin
+        okay_count++;
+        for (int j = 0; j < 40; j++) begin
+          bit [9:0] c = (j < 32) ? 10'(1023 - j) : 10'(rand32());
+          read_context(c, word);
+          if (!initialized(word, power))
+            fail($sformatf("initialize-all OKAY with rst_n at position %0d, but context %0d holds %h %h %h", seen, c,
+                           word[0], word[1], word[2]));
+        end
+      end
+    end
+    $display("INFO rst_n across initialize-all: %0d trials, %0d OKAY, %0d pslverr", trials, okay_count,
+             trials - okay_count);
+
+    // Readback of a context whose word differs from the one in RB: OKAY means RB holds it,
+    // pslverr means RB kept its old value
+    for (int i = 1; i >= 0; i--) begin
+      configure(1'b1, 16'h5555, 32'h0, powers[i]);
+      expect_command_ok(2, {5'(12 + i), 5'd0});
+    end
+    read_context({5'd12, 5'd7}, target_word);
+    rb_word = target_word;
+    trials = 0;
+    okay_count = 0;
+    okay_from = 1000;
+    okay_to = -1000;
+    for (int position = -12; position <= 44; position += (position < 26) ? 1 : 2) begin
+      if (rb_word == target_word) begin
+        read_context({5'd13, 5'd8}, word);
+        rb_word = word;
+      end
+      gen_on = 1'b1;
+      cycles(20);
+      command_reset_trial(1, {5'd12, 5'd7}, position, clk_offsets[trials % 6], okay, seen, first);
+      trials++;
+      wait_ready();
+      read_rb(word);
+      if (okay) begin
+        okay_count++;
+        if (seen < okay_from) okay_from = seen;
+        if (seen > okay_to) okay_to = seen;
+        if (word != target_word) fail($sformatf("readback OKAY with rst_n at position %0d, but RB hold %h %h %h",
+                                                seen, word[0], word[1], word[2]));
+      end
+      else if (word != rb_word)
+        fail($sformatf("readback ended with pslverr at position %0d, but RB changed to %h %h %h", seen, word[0],
+                       word[1], word[2]));
+      rb_word = word;
+      reinit_unknown();
+    end
+    $display("INFO rst_n across readback: %0d trials, %0d OKAY (positions %0d to %0d), %0d pslverr",
+             trials, okay_count, okay_from, okay_to, trials - okay_count);
+  endtask
+
+  // Initialization of a frozen set: zero taps for every context, and none for a readback
+  task automatic frozen_initialization();
+    bit [57:0] word [3];
+    bit [35:0] taps;
+    int start, updates, gaps, nonzero, last;
+    configure(1'b1, 16'h5555, 32'h0, 20'h400);
+    gen_noise = NOISE_COLORED;
+    gen_sigma = 15.0;
+    gen_nrz = NRZ_RANDOM;
+    use_sets(3, 3, 1);
+    stream(400);
+    nonzero = 0;
+    for (int c = 0; c < 32; c++) if (tap_table[{5'd3, 5'(c)}] != '0) nonzero++;
+    if (nonzero < 16) fail($sformatf("only %0d contexts of set 3 have nonzero taps after adaptation", nonzero));
+    write_reg(ADDR_FREEZE, 32'h0000_0008);
+    settle_config();
+
+    // Set 4 adapts in every slot, so the stream has no gap unless a slot sends nothing
+    use_sets(4, 4, 1);
+    cycles(40);
+    start = edge_count;
+    expect_command_ok(2, {5'd3, 5'd0});
+    cycles(LATENCY + 4);
+    updates = 0;
+    gaps = 0;
+    last = -1;
+    for (int e = start + 1; e <= edge_count; e++) begin
+      bit [45:0] data = tap_log_data[e & 255];
+      if (!tap_log_valid[e & 255]) gaps++;
+      else if (data[9:5] == 5'd3) begin
+        if (data[45:10] != '0 || data[4:0] != 5'(updates) || (updates > 0 && e != last + 1))
+          fail($sformatf("tap update %h at edge %0d during the initialization of frozen set 3", data, e));
+        updates++;
+        last = e;
+      end
+    end
+    if (updates != 32 || gaps != 0)
+      fail($sformatf("initialization of frozen set 3: %0d tap updates for set 3 and %0d missing updates", updates, gaps));
+    for (int c = 0; c < 32; c++) begin
+      start = edge_count;
+      read_context({5'd3, 5'(c)}, word);
+      taps = step_up(longint'($signed(word[0][17:0])), longint'($signed(word[1][17:0])),
+                     longint'($signed(word[2][17:0])));
+      if (tap_table[{5'd3, 5'(c)}] != taps || taps != '0)
+        fail($sformatf("context %0d: detector table holds %h, its coefficients give %h", {5'd3, 5'(c)},
+                       tap_table[{5'd3, 5'(c)}], taps));
+
+      // The readback slot took one adaptation's place and sent nothing
+      if (c == 0) begin
+        cycles(LATENCY + 4);
+        gaps = 0;
+        for (int e = start + 1; e <= edge_count; e++) begin
+          bit [45:0] data = tap_log_data[e & 255];
+          if (!tap_log_valid[e & 255]) gaps++;
+          else if (data[9:5] != 5'd4) fail($sformatf("tap update %h at edge %0d during a readback", data, e));
+        end
+        if (gaps != 1) fail($sformatf("%0d missing tap updates around one readback slot", gaps));
+      end
+    end
+    write_reg(ADDR_FREEZE, 32'h0);
+    settle_config();
+    quiesce();
+  endtask
+
+  // Adaptations of context {8, 0} on zero noise send the zero taps that the first slot of
+  // an initialization of set 8 sends, so only the next slot shows where the command began
+  task automatic initialization_among_zero_taps();
+    configure(1'b1, 16'h5555, 32'h0, 20'h400);
+    quiesce();
+    expect_command_ok(2, {5'd8, 5'd0});
+    gen_noise = NOISE_ZERO;
+    gen_nrz = NRZ_ZERO;
+    use_sets(8, 8, 1);
+    stream(40);
+    for (int i = 0; i < 3; i++) begin
+      expect_command_ok(2, {5'd8, 5'd0});
+      cycles(rand_range(20, 40));
+    end
+    quiesce();
+    readback_check({5'd8, 5'd0});
+    readback_check({5'd8, 5'd1});
+  endtask
+
+  task automatic test_review();
+    initialization_among_zero_taps();
+    reset_edges();
+    configuration_then_command();
+    frozen_initialization();
+    reset_in_flight();
+    reset_during_commands();
+  endtask
+
   // Watchdog
   initial begin
     #(400_000.0);
@@ -1582,6 +2154,7 @@ module npa_tb;
       "gaps": test_gaps();
       "soak": test_soak();
       "test_mode": test_test_mode();
+      "review": test_review();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(40);
