@@ -122,3 +122,20 @@ reason = "each reset is an asynchronous input sampled by a two-flop reset synchr
 [power]
 mode = "func"
 workload = "test=workload,seed=1"
+
+# Faults of the second review's cases, each caught by the bench's review run
+[[fault]]
+patch = "tests/faults/async_reset_assert.patch"
+fails = "bench:run/test=review,seed=12"
+
+[[fault]]
+patch = "tests/faults/command_overtakes_config.patch"
+fails = "bench:run/test=review,seed=12"
+
+[[fault]]
+patch = "tests/faults/init_ack_at_issue.patch"
+fails = "bench:run/test=review,seed=12"
+
+[[fault]]
+patch = "tests/faults/init_without_taps.patch"
+fails = "bench:run/test=review,seed=12"
