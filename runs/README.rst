@@ -13,6 +13,7 @@ run                        commit   stage reached   WNS    TNS     hold   overfl
 `pin access`_              7a5e19e  detailed route  +88    0       +11.4  0         2,172/0  6,320
 `first sign-off`_          f0a8f8a  sign-off        +147   0       +9.2   0         0        6,179
 `sign-off pass`_           f031c61  sign-off        +89.6  0       +8.7   0         0        6,186
+`second review`_           fe90968  sign-off        +194   0       +8.8   0         0        6,231
 =========================  =======  ==============  =====  ======  =====  ========  =======  =========
 
 The synthesis slack is the tool's plain report, with ideal clocks and wires by
@@ -23,3 +24,4 @@ fan-out, before any repair. Its layout estimate met the clock with 9 ps to spare
 .. _pin access: pin_access.rst
 .. _first sign-off: signoff_first.rst
 .. _sign-off pass: signoff_pass.rst
+.. _second review: signoff_review.rst

@@ -30,44 +30,47 @@ rest on the abstract SRAM model, which has a typical view only, and are estimate
 
 ## Targets and results
 
-Figures come from the whole sign-off run `full3` on the layout and bench of commit
-f031c61 (recorded in [runs/signoff.csv](runs/signoff.csv)), unless the row names
+Figures come from the whole sign-off run `r5` on the layout and bench of commit
+fe90968 (recorded in [runs/signoff.csv](runs/signoff.csv)), unless the row names
 another run. Macro-related figures are estimates (see above).
 
 | target | specification | measured |
 |---|---|---|
-| clock | 800 MHz at SS, 0.63 V, 100 C, 37 ps setup uncertainty, 5% OCV | setup slack +89.6 ps (func), +750 ps (shift, 100 MHz) |
-| hold | 8 ps uncertainty, every corner | hold slack +8.7 ps (FF) |
+| clock | 800 MHz at SS, 0.63 V, 100 C, 37 ps setup uncertainty, 5% OCV | setup slack +194.5 ps (func), +775 ps (shift, 100 MHz) |
+| hold | 8 ps uncertainty, every corner | hold slack +8.8 ps (FF) |
 | throughput | 800 million adaptations per second | 1,000 per 1,000 cycles, 800 per us (bench `workload`) |
 | latency, sample in to tap out | at most 21 cycles | 21 (bench); 21 on the routed netlist (`make netlist-figures`) |
 | read-to-write distance | exactly 13 | 13 (bench sweep); 13 on the routed netlist's macro pins |
-| detector input delay | 560 ps, west edge | met; port skew at the port registers 4.4 ps |
+| detector input delay | 560 ps, west edge | met; port skew at the port registers 3.1 ps |
 | tap output delay | 625 ps, 10 fF, east edge | met |
 | APB delays | 4.0 ns in and out, north edge | met |
-| clock slew | 60 ps (kit) | 32.4 ps |
+| clock slew | 60 ps (kit) | 31.6 ps |
 | starting utilization | 54% | 53.98% (54.57% with taps); 57.0% after routing |
 | outline | about 2:1 | core 228.312 x 100.440 um, die 232.632 x 104.760 um |
 | layers | signals M1 to M7, power M8 and M9 | met (routing check) |
-| SLVT share | at most 32% of cells | 0.5% of the routed cells |
-| static IR drop | at most 3% per rail | 0.95% (6.7 mV), estimate, fed at the block's M9 pins |
-| power | (none) | 82.1 mW on the workload, macros 61.9 mW, estimate |
-| size | about 50,000 cells | 33,554 synthesized, 40,164 placed (without fill) |
+| SLVT share | at most 32% of cells | 3.8% of the routed cells (`make slvt-share`) |
+| static IR drop | at most 3% per rail | 0.90% (6.3 mV), estimate, fed at the block's M9 pins |
+| power | (none) | 82.2 mW on the workload, macros 61.9 mW, estimate |
+| size | about 50,000 cells | 33,652 synthesized, 40,147 placed (without fill) |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches |
 | mutants | 85% of 30, 70% of 20 in control | 100%, 95% |
 
 ## Status
 
-The design is signed off. `make signoff` on commit 8836831 gave `SIGNOFF PASS npa`
-(29 checks passed, none open, five not applicable) and every own check passed: the
-four-state run, the scan shift through all eight chains, latency 21 and
+The design is signed off. The whole sign-off run `r5` on commit fe90968 gave
+`SIGNOFF PASS npa` (29 checks passed, none open, five not applicable, among them the
+record check, which that run wrote), and every own check passed on the same layout:
+the four-state run, the scan shift through all eight chains, latency 21 and
 read-to-write distance 13 on the routed netlist, the floorplan check, clock skew
-9.8 ps and insertion 234 ps at most, SLVT 0.5%, and the hand-off views
-([runs/signoff_pass.rst](runs/signoff_pass.rst)). The list of open items
-(`signoff/pending`) is empty.
+8.9 ps and insertion 237.5 ps at most, SLVT 3.8%, and the hand-off views
+([runs/signoff_review.rst](runs/signoff_review.rst)). The list of open items
+(`signoff/pending`) is empty. Sign-off also plants the four faults of the second
+design review in copies of the RTL, and the bench caught each.
 
-RTL freeze is declared at commit 930b234, the last change to `rtl/`. From there on an
-RTL change needs a reason from a report, a review or a failing test, named in its
-commit. The outline that 54% starting utilization gives at about 2:1 is fixed with
+RTL freeze was declared at commit 930b234. The second design review (SR-3 and SR-4 in
+[doc/design_review.rst](doc/design_review.rst)) changed the RTL once after it, at
+commit 91f0b5f, with the outline unchanged. An RTL change needs a reason from a
+report, a review or a failing test, named in its commit. The outline that 54% starting utilization gives at about 2:1 is fixed with
 it: the core is 228.312 x 100.440 um (22,932 um2) inside a die of 232.632 x 104.760 um
 (24,371 um2). The south macro row binds the width (16 macros of 8.36 um and nine
 channels planned at 10.5 um, 228.26 um), because the area at 54% would give only
@@ -75,7 +78,7 @@ channels planned at 10.5 um, 228.26 um), because the area at 54% would give only
 
 Weak points that passed but have little margin, and what was not checked:
 
-* Hold slack at FF is +8.7 ps after 2,597 hold buffers, about half of them on scan
+* Hold slack at FF is +8.8 ps after about 2,470 hold buffers, many of them on scan
   paths. Reordering the chains by clock cluster after the tree would cut that share.
 * Detailed routing reaches zero markers at the macro pins only in its last passes
   (runs/pin_access.rst).
@@ -84,8 +87,20 @@ Weak points that passed but have little margin, and what was not checked:
 * The equivalence proof of the synthesized netlist in CI treats the x default arms of
   three selects in the reference (in the handshake registers of the core and APB
   sides) as any value.
-* The timing models in `build/views/` fold in the 5% derates and leave out the
-  clk-to-pclk `set_max_delay` bounds, so a top that derates again counts twice.
+* The timing models in `build/views/` hold the port arcs only. The clk-to-pclk
+  `set_max_delay` bounds act inside the block and are not in them.
+* Sign-off's proof of the routed netlist against the RTL leaves 363 of 29,883
+  compare points, in stage 3's gradient products, to 20,000 random cycles.
+* One control mutant survives (sign-off mutant 111): it lets a macro read in a
+  cycle with no slot or with a read-write collision. Such a read's data is never used
+  (the bypass replaces it on a collision), so the change shows only in power, which
+  no port test observes.
+* A core reset between the last initialization write and the acknowledge's arrival
+  on the APB side gives PSLVERR for a command that did finish (bench `review`, 5 of
+  76 reset positions). Software then repeats an initialization that was complete.
+* The bench checks the reset synchronizers by the edge at which their effect shows
+  at the ports. The release of `rst_n` in the `clk` domain has no effect at a fixed
+  edge there and is not checked that way.
 * Scan is checked by shifting every chain on the routed netlist; no capture-mode
   test or fault coverage figure exists.
 * No ECO stage exists, because the routed database had no violation left.
