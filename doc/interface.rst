@@ -271,7 +271,9 @@ configuration write, then command          the command sees the new configuratio
 freeze of set s, then initialization of s  every initialization slot sends its zero
                                            taps although s is frozen
 ``rst_n`` during a command                 OKAY only if the reset comes after the last
-                                           write or the readback capture; otherwise
+                                           write or the readback capture; a reset
+                                           before that, or one that reaches the APB
+                                           side before the acknowledge, gives
                                            ``apb_pslverr``
 ``det_valid`` low for g cycles             the first delivery after the gap adapts
                                            nothing, later ones adapt normally; the phase
@@ -286,9 +288,8 @@ assertion and its release alike. No flop in the block has an asynchronous clear:
 register behind the synchronizers has a synchronous reset, and a synchronizer's output
 changes only at a rising edge of its own clock, so an asynchronous assertion never
 reaches a data pin or a macro's write enable unsynchronized, and the reset paths are
-timed like any other. A reset must
-therefore be held low for at least three ``pclk`` cycles (30 ns), so that both domains
-see it. Logic behind a port does not accept a transfer while it is in reset: the core
+timed like any other. A reset must therefore be held low for at least three ``pclk``
+cycles (30 ns), so that both domains see it. Logic behind a port does not accept a transfer while it is in reset: the core
 discards ``det_*`` until it holds a configuration again, ``tap_valid`` is 0 in reset,
 and ``apb_pready`` stays low until ``presetn`` has been released through its
 synchronizer. An access that starts as ``presetn`` rises therefore sees up to three

@@ -55,6 +55,20 @@ The project's own checks ran on the same layout and all passed::
     views: npa_SS.lib 192 of 192 ports, largest clock-to-output pclk 291.1 ps, clk 359.9 ps
     views: npa_FF.lib 192 of 192 ports, largest clock-to-output pclk 162.7 ps, clk 204.8 ps
 
+``make signoff`` then ran on commit 69f3cab, which adds the figures of ``r5`` in
+``runs/signoff.csv`` and the documents. The stages were up to date, so it reused the
+same layout. It took 20 minutes::
+
+    SIGNOFF PASS npa: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    signoff: PASS signoff run
+    signoff: PASS four-state
+    signoff: PASS scan-shift
+    signoff: PASS netlist-figures
+    signoff: PASS check-floorplan
+    signoff: PASS check-clock
+    signoff: PASS slvt-share
+    signoff: PASS views
+
 The reset synchronizers' paths to their registers (``reset_paths.rpt`` of the
 finishing stage) are timed without exception. Their worst setup slack is +627 ps
 and their worst hold slack +15.2 ps, both on ``clk``.

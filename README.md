@@ -57,9 +57,9 @@ another run. Macro-related figures are estimates (see above).
 
 ## Status
 
-The design is signed off. The whole sign-off run `r5` on commit fe90968 gave
-`SIGNOFF PASS npa` (29 checks passed, none open, five not applicable, among them the
-record check, which that run wrote), and every own check passed on the same layout:
+The design is signed off. `make signoff` on commit 69f3cab gave `SIGNOFF PASS npa`
+(30 checks passed, none open, four not applicable), its record check within 2% of the
+figures that the whole run `r5` on commit fe90968 wrote, and every own check passed:
 the four-state run, the scan shift through all eight chains, latency 21 and
 read-to-write distance 13 on the routed netlist, the floorplan check, clock skew
 8.9 ps and insertion 237.5 ps at most, SLVT 3.8%, and the hand-off views
