@@ -177,6 +177,12 @@ check-clock: $(FINAL).odb
 	DB_IN=$< SPEF=$(FINAL).spef $(call pnr_run,scripts/check_clock.tcl,$(PNR_DIR)/check_clock.log) || { grep -h "^check_clock" $(PNR_DIR)/check_clock.log; tail -n 5 $(PNR_DIR)/check_clock.log; exit 1; }
 	@grep -h "^check_clock" $(PNR_DIR)/check_clock.log
 
+# Report only: hold buffers, and the share that scan shift paths take
+.PHONY: hold-buffers
+hold-buffers: $(FINAL).odb
+	DB_IN=$< $(call pnr_run,scripts/hold_buffers.tcl,$(PNR_DIR)/hold_buffers.log) || { tail -n 5 $(PNR_DIR)/hold_buffers.log; exit 1; }
+	@grep -h "^hold_buffers" $(PNR_DIR)/hold_buffers.log
+
 slvt-share: $(FINAL).odb
 	tclsh scripts/cell_mix.tcl $(FINAL).def $(MAX_SLVT_PCT) | tee $(PNR_DIR)/cell_mix_final.txt
 

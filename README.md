@@ -78,8 +78,9 @@ channels planned at 10.5 um, 228.26 um), because the area at 54% would give only
 
 Weak points that passed but have little margin, and what was not checked:
 
-* Hold slack at FF is +8.8 ps after about 2,470 hold buffers, many of them on scan
-  paths. Reordering the chains by clock cluster after the tree would cut that share.
+* Hold slack at FF is +8.8 ps after 2,468 hold buffers, 1,472 of them (60%) on paths
+  into scan inputs (`make hold-buffers` on the layout of run `r5`). Reordering the
+  chains by clock cluster after the tree would cut that share.
 * Detailed routing reaches zero markers at the macro pins only in its last passes
   (runs/pin_access.rst).
 * The IR drop is the block's own, fed at all its M9 supply pins. The top level adds
