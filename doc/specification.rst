@@ -300,8 +300,10 @@ ASAP7's scan flops have none, so a reset synchronizer that asserted asynchronous
 would put an unsynchronized edge on the data pins of every register behind it. The
 price is a minimum reset pulse of three ``pclk`` cycles and an assertion two edges
 late. Full scan uses eight chains: seven in ``clk`` and one in ``pclk``, never
-crossing domains, stitched by location after the first global placement. A chain
-never ends on the first flop of a synchronizer.
+crossing domains, stitched by location after the first global placement. Once the
+clock tree exists, each chain keeps its flops but visits them leaf buffer by leaf
+buffer, because a hop between two leaves whose capture side is clocked later needs
+hold buffers. A chain never ends on the first flop of a synchronizer.
 
 Floorplan
 ---------

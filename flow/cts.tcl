@@ -38,6 +38,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN*}
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew 25 -max_slew 45
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # Port budgets
 # The port delays count from the mean register arrival once the tree exists.

@@ -101,7 +101,7 @@ reason = "registers are 32-bit words at word addresses, so the two low address b
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched by location after the first global placement"
+reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched by location after the first global placement and reordered by clock leaf after the tree"
 
 [[crossing]]
 scheme = "synchroniser"
