@@ -48,8 +48,10 @@ detailed_route -output_drc $results/route_drc.rpt -verbose 1
 
 # Hold on extracted wires
 # Global routes read the hold at the macro inputs a few ps better than the
-# extracted wires do, so hold is repaired again on these with 8 ps in hand.
-repair_routed_timing -hold_margin 8 -extract_args "-ext_model_file $platform/rcx_patterns.rules" \
+# extracted wires do, so hold is repaired again on these. Sign-off reads the worst
+# macro input about 1.5 ps below this stage, and the block should keep close to
+# 10 ps for the top's own analysis of it, so 12 ps are kept in hand.
+repair_routed_timing -hold_margin 12 -extract_args "-ext_model_file $platform/rcx_patterns.rules" \
   -route_args "-output_drc $results/route_drc.rpt"
 
 set antenna_violations [check_antennas -report_file $results/antenna.rpt]
