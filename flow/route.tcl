@@ -48,11 +48,25 @@ detailed_route -output_drc $results/route_drc.rpt -verbose 1
 
 # Hold on extracted wires
 # Global routes read the hold at the macro inputs a few ps better than the
-# extracted wires do, so hold is repaired again on these. Sign-off reads the worst
-# macro input about 1.5 ps below this stage, and the block should keep close to
-# 10 ps for the top's own analysis of it, so 12 ps are kept in hand.
-repair_routed_timing -hold_margin 12 -extract_args "-ext_model_file $platform/rcx_patterns.rules" \
+# extracted wires do, so hold is repaired again on these with 8 ps in hand.
+# Sign-off reads the worst macro input about 1.5 ps below this stage, and the
+# macros' hold rests on a typical view only, so their clock pins take 4 ps more
+# hold uncertainty for this repair alone. A 12 ps margin everywhere cost a
+# thousand buffers, half of them on scan paths.
+set macro_clock_pins {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_128x64" *]] {
+  if {[string match */wclk [get_full_name $pin]] || [string match */rclk [get_full_name $pin]]} {
+    lappend macro_clock_pins $pin
+  }
+}
+if {[llength $macro_clock_pins] != 48} {
+  puts "route: FAIL [llength $macro_clock_pins] macro clock pins found, 48 expected"
+  exit 1
+}
+set_clock_uncertainty -hold 12 $macro_clock_pins
+repair_routed_timing -hold_margin 8 -extract_args "-ext_model_file $platform/rcx_patterns.rules" \
   -route_args "-output_drc $results/route_drc.rpt"
+unset_clock_uncertainty -hold $macro_clock_pins
 
 set antenna_violations [check_antennas -report_file $results/antenna.rpt]
 
