@@ -14,6 +14,8 @@ run                        commit   stage reached   WNS    TNS     hold   overfl
 `first sign-off`_          f0a8f8a  sign-off        +147   0       +9.2   0         0        6,179
 `sign-off pass`_           f031c61  sign-off        +89.6  0       +8.7   0         0        6,186
 `second review`_           fe90968  sign-off        +194   0       +8.8   0         0        6,231
+`scan order`_ r6           1f38bce  sign-off        +134   0       +7.1   0         0        6,047
+`scan order`_ r8           888760d  sign-off        +134   0       +10.9  0         0        6,078
 =========================  =======  ==============  =====  ======  =====  ========  =======  =========
 
 The synthesis slack is the tool's plain report, with ideal clocks and wires by
@@ -25,3 +27,4 @@ fan-out, before any repair. Its layout estimate met the clock with 9 ps to spare
 .. _first sign-off: signoff_first.rst
 .. _sign-off pass: signoff_pass.rst
 .. _second review: signoff_review.rst
+.. _scan order: scan_order.rst

@@ -5,16 +5,16 @@ npa,bench_latency_cycles,21
 npa,bench_rw_distance,13
 npa,bench_traffic_end_ns,8802
 npa,bench_traffic_start_ns,1927
-npa,cell_area_um2,6230.95
+npa,cell_area_um2,6078.33
 npa,core_area_um2,22931.7
 npa,die_area_um2,24370.5
 npa,excepted_endpoints,2156
 npa,exceptions,10
-npa,hold_slack_ns,0.008806
+npa,hold_slack_ns,0.010892
 npa,max_delays_ns,6.25
 npa,period_ns,1.25
-npa,power_mw,82.2475
-npa,setup_slack_ns,0.194527
+npa,power_mw,81.9278
+npa,setup_slack_ns,0.134134
 npa,synth_cells,33652
 npa,timed_endpoints,38830
-npa,wire_length_um,288419
+npa,wire_length_um,289861

@@ -30,40 +30,40 @@ rest on the abstract SRAM model, which has a typical view only, and are estimate
 
 ## Targets and results
 
-Figures come from the whole sign-off run `r5` on the layout and bench of commit
-fe90968 (recorded in [runs/signoff.csv](runs/signoff.csv)), unless the row names
+Figures come from the whole sign-off run `r8` on the layout and bench of commit
+888760d (recorded in [runs/signoff.csv](runs/signoff.csv)), unless the row names
 another run. Macro-related figures are estimates (see above).
 
 | target | specification | measured |
 |---|---|---|
-| clock | 800 MHz at SS, 0.63 V, 100 C, 37 ps setup uncertainty, 5% OCV | setup slack +194.5 ps (func), +775 ps (shift, 100 MHz) |
-| hold | 8 ps uncertainty, every corner | hold slack +8.8 ps (FF) |
+| clock | 800 MHz at SS, 0.63 V, 100 C, 37 ps setup uncertainty, 5% OCV | setup slack +134.1 ps (func), +774 ps (shift, 100 MHz) |
+| hold | 8 ps uncertainty, every corner | hold slack +10.9 ps (FF), over +14.1 ps at the macro inputs |
 | throughput | 800 million adaptations per second | 1,000 per 1,000 cycles, 800 per us (bench `workload`) |
 | latency, sample in to tap out | at most 21 cycles | 21 (bench); 21 on the routed netlist (`make netlist-figures`) |
 | read-to-write distance | exactly 13 | 13 (bench sweep); 13 on the routed netlist's macro pins |
-| detector input delay | 560 ps, west edge | met; port skew at the port registers 3.1 ps |
+| detector input delay | 560 ps, west edge | met; port skew at the port registers 2.6 ps |
 | tap output delay | 625 ps, 10 fF, east edge | met |
 | APB delays | 4.0 ns in and out, north edge | met |
-| clock slew | 60 ps (kit) | 31.6 ps |
+| clock slew | 60 ps (kit) | 31.9 ps |
 | starting utilization | 54% | 53.98% (54.57% with taps); 57.0% after routing |
 | outline | about 2:1 | core 228.312 x 100.440 um, die 232.632 x 104.760 um |
 | layers | signals M1 to M7, power M8 and M9 | met (routing check) |
-| SLVT share | at most 32% of cells | 3.8% of the routed cells (`make slvt-share`) |
+| SLVT share | at most 32% of cells | 1.8% of the routed cells (`make slvt-share`) |
 | static IR drop | at most 3% per rail | 0.90% (6.3 mV), estimate, fed at the block's M9 pins |
-| power | (none) | 82.2 mW on the workload, macros 61.9 mW, estimate |
-| size | about 50,000 cells | 33,652 synthesized, 40,147 placed (without fill) |
+| power | (none) | 81.9 mW on the workload, macros 61.9 mW, estimate |
+| size | about 50,000 cells | 33,652 synthesized, 38,467 placed (without fill) |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches |
 | mutants | 85% of 30, 70% of 20 in control | 100%, 95% |
 
 ## Status
 
-The design is signed off. `make signoff` on commit 69f3cab gave `SIGNOFF PASS npa`
-(30 checks passed, none open, four not applicable), its record check within 2% of the
-figures that the whole run `r5` on commit fe90968 wrote, and every own check passed:
-the four-state run, the scan shift through all eight chains, latency 21 and
-read-to-write distance 13 on the routed netlist, the floorplan check, clock skew
-8.9 ps and insertion 237.5 ps at most, SLVT 3.8%, and the hand-off views
-([runs/signoff_review.rst](runs/signoff_review.rst)). The list of open items
+The design is signed off. The whole sign-off run `r8` on commit 888760d gave
+`SIGNOFF PASS npa` (29 checks passed, none open, five not applicable, among them the
+record check, which that run wrote), and every own check passed on the same layout: the four-state run, the scan shift through all
+eight chains, latency 21 and read-to-write distance 13 on the routed netlist, the
+floorplan check, clock skew 8.8 ps and insertion 237.6 ps at most, SLVT 1.8%, and the
+hand-off views ([runs/scan_order.rst](runs/scan_order.rst),
+[runs/signoff_review.rst](runs/signoff_review.rst)). The list of open items
 (`signoff/pending`) is empty. Sign-off also plants the four faults of the second
 design review in copies of the RTL, and the bench caught each.
 
@@ -78,9 +78,9 @@ channels planned at 10.5 um, 228.26 um), because the area at 54% would give only
 
 Weak points that passed but have little margin, and what was not checked:
 
-* Hold slack at FF is +8.8 ps after 2,468 hold buffers, 1,472 of them (60%) on paths
-  into scan inputs (`make hold-buffers` on the layout of run `r5`). Reordering the
-  chains by clock cluster after the tree would cut that share.
+* Hold slack at FF is +10.9 ps, on scan hops, and over +14.1 ps at the macro inputs,
+  whose hold rests on a typical view only. The layout holds 1,296 hold buffers, 168
+  of them toward scan inputs (`make hold-buffers` on the layout of run `r8`).
 * Detailed routing reaches zero markers at the macro pins only in its last passes
   (runs/pin_access.rst).
 * The IR drop is the block's own, fed at all its M9 supply pins. The top level adds
