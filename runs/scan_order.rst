@@ -46,3 +46,17 @@ The project's own checks passed on the layout of ``r8``: the scan shift through 
 eight chains in the new order (seven of 1,197 flops, one of 371), clock skew 8.8 ps
 and insertion 237.6 ps at most, latency 21 and read-to-write distance 13 on the
 routed netlist, SLVT 1.8%, the floorplan check and the views.
+
+``make signoff`` then ran on commit 97c2f85, which adds the figures of ``r8`` in
+``runs/signoff.csv`` and the documents, on the same layout. It took 17 minutes::
+
+    SIGNOFF PASS npa: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    signoff: PASS signoff run
+    signoff: PASS four-state
+    signoff: PASS scan-shift
+    signoff: PASS netlist-figures
+    signoff: PASS check-floorplan
+    signoff: PASS check-clock
+    signoff: PASS slvt-share
+    signoff: PASS views
+

@@ -57,12 +57,13 @@ another run. Macro-related figures are estimates (see above).
 
 ## Status
 
-The design is signed off. The whole sign-off run `r8` on commit 888760d gave
-`SIGNOFF PASS npa` (29 checks passed, none open, five not applicable, among them the
-record check, which that run wrote), and every own check passed on the same layout: the four-state run, the scan shift through all
-eight chains, latency 21 and read-to-write distance 13 on the routed netlist, the
-floorplan check, clock skew 8.8 ps and insertion 237.6 ps at most, SLVT 1.8%, and the
-hand-off views ([runs/scan_order.rst](runs/scan_order.rst),
+The design is signed off. `make signoff` on commit 97c2f85 gave `SIGNOFF PASS npa`
+(30 checks passed, none open, four not applicable), its record check within 2% of the
+figures that the whole run `r8` on commit 888760d wrote, and every own check passed:
+the four-state run, the scan shift through all eight chains, latency 21 and
+read-to-write distance 13 on the routed netlist, the floorplan check, clock skew
+8.8 ps and insertion 237.6 ps at most, SLVT 1.8%, and the hand-off views
+([runs/scan_order.rst](runs/scan_order.rst),
 [runs/signoff_review.rst](runs/signoff_review.rst)). The list of open items
 (`signoff/pending`) is empty. Sign-off also plants the four faults of the second
 design review in copies of the RTL, and the bench caught each.
@@ -70,16 +71,16 @@ design review in copies of the RTL, and the bench caught each.
 RTL freeze was declared at commit 930b234. The second design review (SR-3 and SR-4 in
 [doc/design_review.rst](doc/design_review.rst)) changed the RTL once after it, at
 commit 91f0b5f, with the outline unchanged. An RTL change needs a reason from a
-report, a review or a failing test, named in its commit. The outline that 54% starting utilization gives at about 2:1 is fixed with
-it: the core is 228.312 x 100.440 um (22,932 um2) inside a die of 232.632 x 104.760 um
-(24,371 um2). The south macro row binds the width (16 macros of 8.36 um and nine
-channels planned at 10.5 um, 228.26 um), because the area at 54% would give only
-214.12 um (BU-5).
+report, a review or a failing test, named in its commit. The outline that 54%
+starting utilization gives at about 2:1 is fixed with it: the core is 228.312 x
+100.440 um (22,932 um2) inside a die of 232.632 x 104.760 um (24,371 um2). The south
+macro row binds the width (16 macros of 8.36 um and nine channels planned at 10.5 um,
+228.26 um), because the area at 54% would give only 214.12 um (BU-5).
 
 Weak points that passed but have little margin, and what was not checked:
 
-* Hold slack at FF is +10.9 ps, on scan hops, and over +14.1 ps at the macro inputs,
-  whose hold rests on a typical view only. The layout holds 1,296 hold buffers, 168
+* Hold slack at FF is +10.9 ps, on flop-to-flop paths, and over +14.1 ps at the
+  macro inputs, whose hold rests on a typical view only. The layout holds 1,296 hold buffers, 168
   of them toward scan inputs (`make hold-buffers` on the layout of run `r8`).
 * Detailed routing reaches zero markers at the macro pins only in its last passes
   (runs/pin_access.rst).
@@ -90,7 +91,7 @@ Weak points that passed but have little margin, and what was not checked:
   sides) as any value.
 * The timing models in `build/views/` hold the port arcs only. The clk-to-pclk
   `set_max_delay` bounds act inside the block and are not in them.
-* Sign-off's proof of the routed netlist against the RTL leaves 363 of 29,883
+* Sign-off's proof of the routed netlist against the RTL leaves 364 of 29,883
   compare points, in stage 3's gradient products, to 20,000 random cycles.
 * One control mutant survives (sign-off mutant 111): it lets a macro read in a
   cycle with no slot or with a read-write collision. Such a read's data is never used
@@ -105,7 +106,7 @@ Weak points that passed but have little margin, and what was not checked:
 * Scan is checked by shifting every chain on the routed netlist; no capture-mode
   test or fault coverage figure exists.
 * No ECO stage exists, because the routed database had no violation left.
-* The kit has no antenna rules, and its DRC deck leaves 34,140 markers of the kinds
+* The kit has no antenna rules, and its DRC deck leaves 34,361 markers of the kinds
   that stock blocks also show, which the sign-off command counts apart.
 
 ## Use
