@@ -118,7 +118,7 @@ The test command, which CI runs from a clean clone:
 It runs the sign-off command's lock, design, bench, mutant and coverage checks, the
 SRAM model's own test, the four-state run, synthesis, the layout through placement,
 the placed-design checks, two equivalence proofs, the early sign-off and the
-floorplan check, in about 8 minutes on this machine's 15 cores. `make signoff`
+floorplan check, in about 7 minutes on this machine's 15 cores. `make signoff`
 builds every stage to GDS, runs the whole sign-off and then the project's own checks:
 the four-state run, the scan shift through every chain, latency and read-to-write
 distance on the routed netlist, the floorplan check, clock skew and insertion, the
