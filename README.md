@@ -103,6 +103,9 @@ Weak points that passed but have little margin, and what was not checked:
 * The bench checks the reset synchronizers by the edge at which their effect shows
   at the ports. The release of `rst_n` in the `clk` domain has no effect at a fixed
   edge there and is not checked that way.
+* The bench expects `apb_pready` exactly three `pclk` edges after the core's
+  acknowledge. That holds in simulation without delays, and is stricter than the
+  interface, which leaves the synchronizers' latency to their sampling.
 * Scan is checked by shifting every chain on the routed netlist; no capture-mode
   test or fault coverage figure exists.
 * No ECO stage exists, because the routed database had no violation left.
