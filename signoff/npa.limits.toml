@@ -67,3 +67,8 @@ max = 21
 figure = "bench_rw_distance"
 min = 13
 max = 13
+
+# Outline fixed at RTL freeze: 54% starting utilization, about 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 24371
