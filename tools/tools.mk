@@ -16,6 +16,10 @@ pnr_run = $(PNR) -log $(2) $(1) > /dev/null
 OPENROAD = openroad -exit -no_splash -threads $(THREADS)
 openroad_run = $(OPENROAD) -log $(2) $(1) > /dev/null
 
+# OpenSTA, for the check of the delivered constraints: laypnr's timer takes an output
+# delay against a -reference_pin at that pin's early arrival, 10 ps from sign-off's timer
+STA = sta -no_splash -exit
+
 # Simulation
 SIM = poppy
 SIM_VERSION = $(shell poppy --version 2>&1 | head -n 1)
