@@ -9,7 +9,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route final bench equiv equiv-placed check-placed early check-floorplan check-clock slvt-share views ci signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts route final bench equiv equiv-placed equiv-final check-placed early check-floorplan check-clock slvt-share views ci signoff clean FORCE
 
 B := build
 TOP := npa
@@ -121,42 +121,76 @@ $(RESULTS)/7_final.png: $(FINAL).odb flow/picture.tcl
 VIEWS_DIR := $(B)/views
 VIEWS_WORK := $(B)/views_work
 VIEW_CORNERS := SS TT FF
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/,npa.lef $(VIEW_CORNERS:%=npa_%.lib) npa.v npa.spef npa.gds npa_func.sdc npa_shift.sdc)
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/,npa.lef $(VIEW_CORNERS:%=npa_%.lib) npa.v npa.spef npa.gds npa_func.sdc npa_shift.sdc npa_scan_chains.txt)
 
 views: $(VIEW_FILES)
-	VIEW=check VIEWS=$(VIEWS_DIR) DEF_IN=$(FINAL).def FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def \
+	VIEW=check VIEWS=$(VIEWS_DIR) DEF_IN=$(FINAL).def FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def INTERFACE=doc/interface.rst \
 	$(call openroad_run,flow/views.tcl,$(VIEWS_WORK)/check.log) || { grep -h "^views" $(VIEWS_WORK)/check.log; tail -n 5 $(VIEWS_WORK)/check.log; exit 1; }
 	@grep -h "^views" $(VIEWS_WORK)/check.log
 
 $(VIEWS_WORK)/inputs.sha: FORCE
-	@$(call stamp,$(FINAL).odb $(FINAL).spef flow/views.tcl flow/platform.tcl $(SDC_FILES),$(PNR_SETTINGS))
+	@$(call stamp,$(FINAL).odb $(FINAL).spef $(SCAN_CHAINS) flow/views.tcl flow/platform.tcl $(SDC_FILES),$(PNR_SETTINGS))
 
 $(VIEWS_DIR)/npa.lef: $(VIEWS_WORK)/inputs.sha
 	@mkdir -p $(@D)
 	VIEW=lef VIEWS=$(@D) DB_IN=$(FINAL).odb $(call pnr_run,flow/views.tcl,$(VIEWS_WORK)/lef.log) || { tail -n 30 $(VIEWS_WORK)/lef.log; exit 1; }
 	touch $@
 
-$(VIEWS_DIR)/npa_%.lib: $(VIEWS_WORK)/inputs.sha $(VIEWS_WORK)/npa_func.sdc
+$(VIEWS_DIR)/npa_%.lib: $(VIEWS_WORK)/inputs.sha $(VIEWS_WORK)/npa_func.sdc $(VIEWS_DIR)/npa.spef
 	@mkdir -p $(@D)
-	VIEW=$* VIEWS=$(@D) DB_IN=$(FINAL).odb SPEF=$(FINAL).spef MODEL_SDC=$(VIEWS_WORK)/npa_func.sdc \
+	VIEW=$* VIEWS=$(@D) DB_IN=$(FINAL).odb SPEF=$(VIEWS_DIR)/npa.spef MODEL_SDC=$(VIEWS_WORK)/npa_func.sdc \
 	$(call pnr_run,flow/views.tcl,$(VIEWS_WORK)/$*.log) || { tail -n 30 $(VIEWS_WORK)/$*.log; exit 1; }
 	touch $@
 
-$(VIEWS_WORK)/npa_func.sdc: $(VIEWS_DIR)/npa_func.sdc
+$(VIEWS_WORK)/npa_func.sdc: $(VIEWS_WORK)/npa_func_inline.sdc
 	@mkdir -p $(@D)
 	@test "$$(grep -c '^set_driving_cell' $<)" = 1 || { echo "views: $< should hold one set_driving_cell"; exit 1; }
 	@test "$$(grep -c '^set_timing_derate' $<)" = 4 || { echo "views: $< should hold four set_timing_derate"; exit 1; }
 	grep -v -e '^set_driving_cell' -e '^set_timing_derate' $< > $@
 
-# The integrator gets each mode as one file, with the shared constraints in place of their source line
-$(VIEWS_DIR)/npa_%.sdc: constraints/npa_%.sdc constraints/npa_common.sdc
+# Each mode as one file, with the shared constraints in place of their source line
+$(VIEWS_WORK)/npa_%_inline.sdc: constraints/npa_%.sdc constraints/npa_common.sdc
 	@mkdir -p $(@D)
 	sed -e '/^source .*npa_common\.sdc/{r constraints/npa_common.sdc' -e 'd;}' $< > $@
 	@! grep -q "npa_common" $@ || { echo "views: npa_common.sdc is still sourced in $@"; exit 1; }
 
-$(addprefix $(VIEWS_DIR)/npa.,v spef gds): $(VIEWS_DIR)/npa.%: $(VIEWS_WORK)/inputs.sha
+# The integrator gets plain SDC: written from the final layout, with the port delays
+# resolved against the register clock pin nearest the mean clock arrival
+$(VIEWS_DIR)/npa_%.sdc: $(VIEWS_WORK)/inputs.sha $(VIEWS_DIR)/npa.spef
+	@mkdir -p $(@D)
+	VIEW=sdc MODE=$* VIEWS=$(@D) DB_IN=$(FINAL).odb SPEF=$(VIEWS_DIR)/npa.spef SDC=constraints/npa_$*.sdc \
+	$(call pnr_run,flow/views.tcl,$(VIEWS_WORK)/sdc_$*.log) || { tail -n 30 $(VIEWS_WORK)/sdc_$*.log; exit 1; }
+	touch $@
+
+$(VIEWS_DIR)/npa_scan_chains.txt: $(VIEWS_WORK)/inputs.sha
+	@mkdir -p $(@D)
+	cp $(SCAN_CHAINS) $@
+
+$(addprefix $(VIEWS_DIR)/npa.,v gds): $(VIEWS_DIR)/npa.%: $(VIEWS_WORK)/inputs.sha
 	@mkdir -p $(@D)
 	cp $(FINAL).$* $@
+
+$(VIEWS_DIR)/npa.spef: $(VIEWS_WORK)/inputs.sha
+	@mkdir -p $(@D)
+	VIEW=spef VIEWS=$(@D) DEF_IN=$(FINAL).def $(call openroad_run,flow/views.tcl,$(VIEWS_WORK)/spef.log) || { tail -n 30 $(VIEWS_WORK)/spef.log; exit 1; }
+	touch $@
+
+# The delivered SDCs with the delivered netlist and SPEF only, against every port path of
+# the last sign-off run, at each of its corners
+SIGNOFF_OUT ?= $(B)/signoff/npa
+SDC_MODES := func shift
+SDC_CORNERS := SS TT FF
+
+.PHONY: check-sdc
+check-sdc: $(addprefix $(VIEWS_DIR)/,npa.v npa.spef npa_func.sdc npa_shift.sdc)
+	@for mode in $(SDC_MODES); do for corner in $(SDC_CORNERS); do \
+	    log=$(VIEWS_WORK)/check_sdc_$${mode}_$$corner.log; \
+	    VIEWS=$(VIEWS_DIR) MODE=$$mode CORNER=$$corner SIGNOFF_TSV=$(SIGNOFF_OUT)/timing/$$mode/$$corner/sta.tsv \
+	    $(STA) scripts/check_sdc.tcl > $$log 2>&1; status=$$?; \
+	    if grep -E 'not found|Error' $$log; then echo "check-sdc: $$log holds an error or an unmatched name"; exit 1; fi; \
+	    grep -h "^check_sdc" $$log; \
+	    test $$status = 0 && grep -q "^check_sdc: $$mode $$corner PASS" $$log || exit 1; \
+	done; done
 
 # Checks of the placed design: constraints in every mode, macros and supplies
 check-placed: $(PLACED).odb
@@ -199,6 +233,12 @@ $(PLACED).v: $(PLACED).odb
 equiv-placed: $(PLACED).v $(SYNTH_NETLIST)
 	$(EQUIV_ENV) $(EQUIV) $(PLACED).v $(PNR_DIR)/equiv $(SYNTH_NETLIST)
 
+# The final netlist (hold buffers, reordered chains) against the synthesized one, as for placement
+equiv-final: $(FINAL).odb $(SYNTH_NETLIST)
+	@start=$$(date +%s); \
+	$(EQUIV_ENV) $(EQUIV) $(FINAL).v $(PNR_DIR)/equiv_final $(SYNTH_NETLIST); status=$$?; \
+	echo "equiv-final: $$(( $$(date +%s) - start )) s"; exit $$status
+
 # Sign-off
 SIGNOFF_CONFIG := signoff/npa.toml
 
@@ -212,7 +252,7 @@ ci: tool-check bench sram-model four-state synth place check-placed equiv equiv-
 
 # The project's own checks run after sign-off even where it or another check fails,
 # so that one failure hides none of the others. make still fails at the end if any did.
-SIGNOFF_SCRIPTS := four-state scan-shift netlist-figures check-floorplan check-clock slvt-share views
+SIGNOFF_SCRIPTS := four-state scan-shift netlist-figures equiv-final check-floorplan check-clock slvt-share views check-sdc
 
 signoff: $(FINAL).odb
 	@failed=0; results=(); \

@@ -12,6 +12,29 @@ if {$view eq "lef"} {
   exit 0
 }
 
+# Parasitics of the final layout
+# The router's own extraction left net capacitance a few percent above the
+# extraction that sign-off runs, and the database holds no via resistance. The
+# delivered SPEF is therefore extracted from the DEF in OpenROAD, with the kit's
+# via resistances (given in kilohms for the placement estimates).
+if {$view eq "spef"} {
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  read_def $::env(DEF_IN)
+  set channel [open $platform/setRC.tcl]
+  set text [read $channel]
+  close $channel
+  foreach {- via kilohms} [regexp -all -inline {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $text] {
+    [[ord::get_db_tech] findLayer $via] setResistance [expr {1000.0 * $kilohms}]
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $views/npa.spef
+  exit 0
+}
+
 # Timing model of one corner
 # Each corner is written in a session of its own, because with several corners
 # loaded every model takes the slow clock-to-output. The SDC is a copy without
@@ -25,6 +48,38 @@ if {$view in {SS TT FF}} {
   set_propagated_clock [all_clocks]
   read_spef $::env(SPEF)
   write_timing_model -library_name npa_$view -cell_name npa $views/npa_$view.lib
+  exit 0
+}
+
+# Plain SDC of one mode
+# The port delays count from the register clock pin nearest the mean clock
+# arrival at both corners, which needs the tree and its parasitics, so the file is
+# written from the final layout with that pin named in place of the procedure.
+if {$view eq "sdc"} {
+  define_corners slow fast
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  foreach {corner kit_corner} {slow SS fast FF} {
+    foreach lib [corner_libs $kit_corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $::env(DB_IN)
+  read_spef $::env(SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set file $views/npa_$::env(MODE).sdc
+  write_sdc -no_timestamp -digits 3 $file
+
+  # The driving cell is named without its library, so that the file serves every corner
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set channel [open $file w]
+  puts -nonewline $channel [regsub -all -- {-library \S+ } $text {}]
+  close $channel
   exit 0
 }
 
@@ -186,6 +241,31 @@ foreach edge {west north east south} {
   }
   lappend counts "[llength [dict get $lef_order $edge]] $edge"
 }
+if {$order eq "in floorplan order"} {
+  set order "in floorplan and interface order"
+}
+# Pin order along each edge, against the interface's port table (bus bits LSB first)
+set channel [open $::env(INTERFACE)]
+set interface_order [dict create west {} east {} north {} south {}]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^``(\w+)``\s+(?:in|out)\s+(\d+)\s+(west|east|north|south)\s} $line -> name width edge]} {
+    if {$width == 1} {
+      dict lappend interface_order $edge $name
+    } else {
+      for {set bit 0} {$bit < $width} {incr bit} {
+        dict lappend interface_order $edge "$name\[$bit\]"
+      }
+    }
+  }
+}
+close $channel
+foreach edge {west north east south} {
+  if {[dict get $lef_order $edge] ne [dict get $interface_order $edge]} {
+    fail "lef: pin order along the $edge edge differs from the interface's port table"
+    set order "out of interface order"
+  }
+}
+
 set supplies [lmap {name count} $supply_shapes {format "%s %d" $name $count}]
 puts "views: npa.lef supply shapes [join $supplies {, }]"
 puts "views: npa.lef [expr {double([$master getWidth]) / $dbu}] x [expr {double([$master getHeight]) / $dbu}] um, pins [join $counts {, }] $order"
