@@ -25,33 +25,53 @@ proc output_net {inst pin} {
   return $net
 }
 
-# Scan flop whose SI a net reaches, directly or through repair buffers
-proc next_flop {net depth} {
-  if {$depth > 4} {
-    return ""
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      return $inst
+# Scan flop whose SI a net reaches, directly or through repair buffers and
+# inverter pairs. Repair may hang an SI behind an inverter pair that it put on a
+# flop's functional fan-out, so every branch is followed, and the chain must not fork.
+proc next_flop {net} {
+  set start [$net getName]
+  set found {}
+  set pending [list [list $net 0 0]]
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] net inverted depth
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [list $inst $inverted]
+      } elseif {$depth < 6 && [string match BUF* $master]} {
+        lappend pending [list [output_net $inst Y] $inverted [expr {$depth + 1}]]
+      } elseif {$depth < 6 && [string match INV* $master]} {
+        lappend pending [list [output_net $inst Y] [expr {!$inverted}] [expr {$depth + 1}]]
+      }
     }
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      set found [next_flop [output_net $inst Y] [expr {$depth + 1}]]
-      if {$found ne ""} {
-        return $found
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list [$bterm getName] $inverted]
       }
     }
   }
-  return ""
+  if {[llength $found] > 1} {
+    reorder_fail "$start reaches [llength $found] scan inputs"
+  }
+  if {[llength $found] == 0} {
+    return ""
+  }
+  lassign [lindex $found 0] next inverted
+  if {$inverted} {
+    if {![string match scan_out* $next]} {
+      set next [$next getName]
+    }
+    reorder_fail "an odd number of inverters leads to $next"
+  }
+  return $next
 }
 
 # Chains as stitched, traced from scan_in to scan_out
 set chains {}
+set traced_flops 0
 for {set index 0} {1} {incr index} {
   set port [$block findBTerm "scan_in\[$index\]"]
   if {$port eq "NULL"} break
@@ -60,18 +80,36 @@ for {set index 0} {1} {incr index} {
     reorder_fail "no scan_in_buffer_$index"
   }
   set flops {}
-  set flop [next_flop [output_net $buffer Y] 0]
-  while {$flop ne ""} {
+  set flop [next_flop [output_net $buffer Y]]
+  while {$flop ne "" && $flop ne "scan_out\[$index\]"} {
+    if {[string match scan_out* $flop]} {
+      reorder_fail "chain $index ends at $flop"
+    }
     lappend flops $flop
     if {[llength $flops] > 20000} {
       reorder_fail "chain $index does not end"
     }
-    set flop [next_flop [output_net $flop QN] 0]
+    set flop [next_flop [output_net $flop QN]]
+  }
+  if {$flop eq ""} {
+    reorder_fail "chain $index ends after [llength $flops] flops, short of scan_out\[$index\]"
   }
   if {[llength $flops] == 0} {
     reorder_fail "chain $index is empty"
   }
+  incr traced_flops [llength $flops]
   lappend chains $flops
+}
+
+# Every scan flop is on a chain
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+    incr scan_flops
+  }
+}
+if {$traced_flops != $scan_flops} {
+  reorder_fail "chains hold $traced_flops flops of $scan_flops"
 }
 
 # Units that stay together: a synchronizer's first stage and its second stage
@@ -200,7 +238,7 @@ proc next_scan_out {last_net index} {
   return $driver
 }
 
-# A repair buffer left without loads goes, and so does the one before it
+# A repair buffer or inverter left without loads goes, and so does the one before it
 proc remove_if_unloaded {net} {
   if {[llength [$net getBTerms]] > 0} return
   set driver ""
@@ -216,7 +254,8 @@ proc remove_if_unloaded {net} {
     return
   }
   set inst [$driver getInst]
-  if {![string match BUF* [[$inst getMaster] getName]] || [string match scan_* [$inst getName]]} {
+  set master [[$inst getMaster] getName]
+  if {!([string match BUF* $master] || [string match INV* $master]) || [string match scan_* [$inst getName]]} {
     return
   }
   set input [[$inst findITerm A] getNet]
@@ -230,8 +269,8 @@ proc remove_if_unloaded {net} {
 
 # Restitch
 set ::removed_buffers 0
-# Every SI goes onto its new predecessor's QN net. A repair buffer that fed only
-# an SI is removed with its net.
+# Every SI goes onto its new predecessor's QN net. A repair buffer or inverter that
+# fed only an SI is removed with its net.
 set new_chains {}
 set hops_before 0
 set hops_after 0
