@@ -327,7 +327,11 @@ write-data copies and hold buffers can sit there.
 
 Signals route on M1 to M7. The power grid has M1/M2 rails, M5/M6 straps over cells
 and macros (reaching the macros' M4 pins), and an M8/M9 mesh that carries the current
-and holds the block's supply pins.
+and holds the block's supply pins. M6 and M8 both run east to west, so M7 stripes
+(0.544 um at a 10.8 um pitch) join them. The stripes take 11.6% of the M7 tracks,
+and signal routing needs few of them. Without the stripes the only buildable grid
+joins M5 straps straight to the mesh and drops the M6 straps, and its static drop
+rose from 0.90% to 1.29%.
 
 Sizes
 ~~~~~

@@ -8,7 +8,16 @@ set view $::env(VIEW)
 if {$view eq "lef"} {
   read_views SS
   read_db $::env(DB_IN)
-  write_abstract_lef -bloat_occupied_layers $views/npa.lef
+  set file $views/npa.lef
+  write_abstract_lef -bloat_occupied_layers $file
+
+  # The block may be mirrored about either axis, but not turned
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set channel [open $file w]
+  puts -nonewline $channel [regsub {(\n\s*CLASS BLOCK ;\n)} $text "\\1  SYMMETRY X Y ;\n"]
+  close $channel
   exit 0
 }
 
