@@ -82,11 +82,34 @@ if {$view eq "sdc"} {
   set file $views/npa_$::env(MODE).sdc
   write_sdc -no_timestamp -digits 3 $file
 
+  # Reasons of the exceptions, from the project's constraints, as a header
+  set header [list "# npa $::env(MODE) mode, written from the final layout (ps, fF)" \
+    "# Case analysis and exceptions below, with their reasons:"]
+  foreach source [list $::env(SDC) [file dirname $::env(SDC)]/npa_common.sdc] {
+    set channel [open $source]
+    set comments {}
+    foreach line [split [read $channel] \n] {
+      if {[string match "#*" $line]} {
+        lappend comments $line
+      } elseif {[regexp {^(set_case_analysis|set_max_delay|set_false_path|set_multicycle_path)} $line]} {
+        if {[info exists ::reset_budget]} {
+          set line [string map [list {$reset_budget} $::reset_budget] $line]
+        }
+        lappend header "#" {*}$comments "#   $line"
+        set comments {}
+      } else {
+        set comments {}
+      }
+    }
+    close $channel
+  }
+
   # The driving cell is named without its library, so that the file serves every corner
   set channel [open $file]
   set text [read $channel]
   close $channel
   set channel [open $file w]
+  puts $channel [join $header \n]
   puts -nonewline $channel [regsub -all -- {-library \S+ } $text {}]
   close $channel
   exit 0
