@@ -252,7 +252,7 @@ ci: tool-check bench sram-model four-state synth place check-placed equiv equiv-
 
 # The project's own checks run after sign-off even where it or another check fails,
 # so that one failure hides none of the others. make still fails at the end if any did.
-SIGNOFF_SCRIPTS := four-state scan-shift netlist-figures equiv-final check-floorplan check-clock slvt-share views check-sdc
+SIGNOFF_SCRIPTS := four-state scan-shift netlist-figures equiv equiv-final check-floorplan check-clock slvt-share views check-sdc
 
 signoff: $(FINAL).odb
 	@failed=0; results=(); \
