@@ -43,7 +43,9 @@ port               dir   width  edge    function
                                         functional mode
 ``scan_in``        in    8      south   scan chain inputs
 ``clk``            in    1      south   core clock, 800 MHz
-``scan_out``       out   8      south   scan chain outputs, 0 until the chains are stitched
+``scan_out``       out   8      south   scan chain outputs, tied low in the RTL, driven by
+                                        each chain's last flop once stitched (they toggle
+                                        in functional mode too)
 =================  ====  =====  ======  ==================================================
 
 Port timing in functional mode, counted from the mean clock arrival at the block's
@@ -219,8 +221,13 @@ A ``COMMAND`` write holds ``apb_pready`` low until the command is done:
    initialization, at the macro edge that writes the last context (edge t+17 of the
    last slot t); for a readback, once the word has been captured at the merge stage
    (14 cycles after its slot is issued).
-5. The APB side copies the readback word into ``RB*`` (readback only), completes the
-   transfer with OKAY and drops the request. The core then drops the acknowledge.
+5. ``apb_pready`` rises with OKAY at the third or fourth ``pclk`` edge after the
+   ``clk`` edge that raises the acknowledge. The acknowledge passes a two-flop
+   synchronizer, and the response is registered at the edge after it. Because the
+   clocks are asynchronous, the first flop may miss the first ``pclk`` edge after the
+   acknowledge and take it one edge later. At the edge that raises ``apb_pready`` the
+   APB side also copies the readback word into ``RB*`` (readback only) and drops the
+   request. The core then drops the acknowledge.
 
 OKAY on a ``COMMAND`` write therefore means that the command has finished: every
 context of an initialization holds its initial word, and ``RB*`` hold the readback

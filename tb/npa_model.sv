@@ -225,6 +225,7 @@ package npa_model_pkg;
     bit rec_done[64];
     bit rec_tap[64];
     bit [45:0] rec_data[64];
+    bit rec_unsure[64];
     int eval_next;
     int reset_due;
     int reset_delay;
@@ -311,6 +312,7 @@ package npa_model_pkg;
         rec_done[i] = 1'b1;
         rec_tap[i] = 1'b0;
         rec_data[i] = '0;
+        rec_unsure[i] = 1'b0;
       end
       eval_next = 1;
       reset_due = -1;
@@ -423,6 +425,7 @@ package npa_model_pkg;
       rec_kind[r] = KIND_NONE;
       rec_done[r] = 1'b0;
       rec_tap[r] = 1'b0;
+      rec_unsure[r] = 1'b0;
       rec_raw_valid[r] = valid;
       rec_raw_noise[r] = noise;
       rec_raw_nrz[r] = nrz;
@@ -553,11 +556,14 @@ package npa_model_pkg;
       // A slot that could have been taken by the command without a trace at the port.
       // Initialization slots always send taps, readback slots never.
       if ((cmd_pending || (cmd_active && cmd_cut_edge >= 0)) && t >= cmd_earliest
-          && !(have_observation && (cand || init_op)))
+          && !(have_observation && (cand || init_op))) begin
         cmd_blind = 1'b1;
+        rec_unsure[r] = 1'b1;
+      end
 
       // After presetn the core stops issuing command slots within a few edges
       if (cmd_cut_edge >= 0 && (cmd_active || cmd_pending)) begin
+        rec_unsure[r] = 1'b1;
         if (t >= cmd_cut_edge + 6) begin
           if (cmd_blind) doubt_command();
           cmd_active = 1'b0;
@@ -578,6 +584,7 @@ package npa_model_pkg;
         cmd_count++;
         slots_command++;
         if (cmd_count == cmd_total) cmd_active = 1'b0;
+        if (ambiguous) rec_unsure[r] = 1'b1;
         return ambiguous;
       end
 
@@ -628,6 +635,7 @@ package npa_model_pkg;
       rec_config[r] = cfg;
       rec_kind[r] = cand ? KIND_ADAPT : KIND_NONE;
       rec_slot_context[r] = rec_context[r];
+      if (ambiguous) rec_unsure[r] = 1'b1;
       return ambiguous;
     endfunction
 
@@ -751,12 +759,14 @@ package npa_model_pkg;
           if (cmd_pending && candidate(r, cfg)) ambiguous = 1'b1;
           evaluate(t);
           if (ambiguous) begin
+            rec_unsure[r] = 1'b1;
             doubtful.push_back(rec_context[r]);
             doubtful.push_back(rec_slot_context[r]);
           end
         end
         else begin
           rec_kind[r] = KIND_NONE;
+          rec_unsure[r] = 1'b1;
           rec_done[r] = 1'b1;
           eval_next = t + 1;
         end

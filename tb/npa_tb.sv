@@ -140,6 +140,8 @@ module npa_tb;
     $write("INFO adaptations by merge source distance (0 = store):");
     for (int d = 0; d < 14; d++) $write(" %0d", model.distance_count[d]);
     $display("; read-write collisions %0d", model.collision_count);
+    $display("INFO macro reads %0d, slots checked against them %0d, slots left unchecked %0d",
+             reads_total, slots_read_checked, slots_read_skipped);
     if (errors == 0 && model.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish;
@@ -249,6 +251,65 @@ module npa_tb;
     det_valid = valid;
   endfunction
 
+  // Macro reads at each clk edge, from the counts that the SRAM model keeps
+  bit reads_armed = 1'b0;
+  int reads_first_edge = 0;
+  bit reads_unplaced = 1'b0;
+  int unsigned reads_before = 0;
+  int unsigned collisions_before = 0;
+  int unsigned reads_total = 0;
+  int read_log_count[256];
+  bit [6:0] read_log_word[256];
+  int slots_read_checked = 0;
+  int slots_read_skipped = 0;
+
+  always @(negedge clk) begin
+    int count;
+    bit [127:0] words;
+    count = int'(fakeregfile_128x64_pkg::reads - reads_before);
+    words = fakeregfile_128x64_pkg::words_read;
+    read_log_count[edge_count & 255] = count;
+    read_log_word[edge_count & 255] = '0;
+    if (count != 0) for (int w = 0; w < 128; w++) if (words[w]) read_log_word[edge_count & 255] = 7'(w);
+    if (reads_armed) begin
+      reads_total += count;
+      if ($countones(words) > 1)
+        fail($sformatf("macro reads of %0d different words at edge %0d", $countones(words), edge_count));
+      if (fakeregfile_128x64_pkg::collisions != collisions_before)
+        fail($sformatf("a macro read meets a write of the same word at edge %0d", edge_count));
+    end
+    reads_before = fakeregfile_128x64_pkg::reads;
+    collisions_before = fakeregfile_128x64_pkg::collisions;
+    fakeregfile_128x64_pkg::words_read = '0;
+  end
+
+  // A slot that reads the store reads one macro in each stage at edge t+4, at its word.
+  // It reads nothing when the slot 13 before it wrote the same context, because the
+  // bypass gives the word. Any other macro read is an error. A slot that the model
+  // could not place, or one 13 after such a slot, may read or not.
+  function automatic void check_slot_reads(int t);
+    int r = t & 63;
+    int earlier = (t - 13) & 63;
+    int count = read_log_count[(t + 4) & 255];
+    bit [6:0] word = read_log_word[(t + 4) & 255];
+    bit reads_store, collision;
+    if (!reads_armed || t + 4 < reads_first_edge || !model.record_ok(t) || !model.rec_done[r]) return;
+    reads_store = model.rec_kind[r] != KIND_NONE;
+    collision = model.record_ok(t - 13) && model.rec_slot_context[earlier] == model.rec_slot_context[r]
+                && (model.rec_kind[earlier] == KIND_ADAPT || model.rec_kind[earlier] == KIND_INIT);
+    if (count != 0 && count != 3)
+      fail($sformatf("%0d macro reads at edge %0d, expected 0 or one in each stage", count, t + 4));
+    else if (model.rec_unsure[r] || (reads_store && model.rec_unsure[earlier]))
+      slots_read_skipped++;
+    else if (count != ((reads_store && !collision) ? 3 : 0))
+      fail($sformatf("slot %0d (kind %0d, context %0d, collision %b): %0d macro reads at edge %0d", t, model.rec_kind[r],
+                     model.rec_slot_context[r], collision, count, t + 4));
+    else if (count != 0 && word != model.rec_slot_context[r][6:0])
+      fail($sformatf("slot %0d of context %0d reads word %0d at edge %0d", t, model.rec_slot_context[r], word, t + 4));
+    else
+      slots_read_checked++;
+  endfunction
+
   // Core clock loop: compare, reset, capture, drive
   initial begin : core_loop
     model = new();
@@ -266,6 +327,7 @@ module npa_tb;
       tap_log_data[edge_count & 255] = sampled_data;
       if (check_taps) begin
         model.observe(edge_count, sampled_valid, sampled_data);
+        check_slot_reads(edge_count - LATENCY);
         if (sampled_valid) begin
           int magnitude;
           taps_seen++;
@@ -288,6 +350,7 @@ module npa_tb;
       else core_in_reset = 1'b0;
       model.tick(edge_count);
       model.capture(edge_count, det_valid, det_noise, det_nrz, det_set);
+      if (reads_unplaced) model.rec_unsure[edge_count & 63] = 1'b1;
       while (model.messages.size() > 0) fail(model.messages.pop_front());
       if (errors > 200) finish_run();
       #(clk_period / 4.0);
@@ -556,7 +619,8 @@ module npa_tb;
   endtask
 
   // The core acknowledges at the edge that writes the last initialization word or
-  // captures the readback word, and apb_pready rises at the third pclk edge after it
+  // captures the readback word. apb_pready rises at the third pclk edge after it, or at
+  // the fourth when the synchronizer's first flop misses the first edge.
   function automatic void check_ack_timing(int op, int ack_edge);
     int edges = 0;
     if (ack_edge < 0) return;
@@ -566,8 +630,8 @@ module npa_tb;
     end
     for (int i = 0; i < 64; i++)
       if (pclk_rise_time[i] > clk_time[ack_edge & 255] && pclk_rise_time[i] <= ready_time) edges++;
-    if (edges != 3)
-      fail($sformatf("COMMAND op %0d: apb_pready rose %0d pclk edges after the acknowledge at edge %0d, expected 3",
+    if (edges < 3 || edges > 4)
+      fail($sformatf("COMMAND op %0d: apb_pready rose %0d pclk edges after the acknowledge at edge %0d, expected 3 or 4",
                      op, edges, ack_edge));
   endfunction
 
@@ -673,6 +737,8 @@ module npa_tb;
     presetn = 1'b0;
     repeat (4) @(negedge pclk);
     check_taps = 1'b1;
+    reads_armed = 1'b1;
+    reads_first_edge = edge_count + 1;
     apb_checks = 1'b1;
     #2;
     presetn = 1'b1;
@@ -1607,7 +1673,9 @@ module npa_tb;
   task automatic read_lost_context(bit [9:0] context_index, output bit [57:0] word [3]);
     bit [31:0] data;
     bit error, aborted;
+    reads_unplaced = 1'b1;
     apb_access(1'b1, ADDR_COMMAND, {14'h0, 2'd1, 6'h0, context_index}, data, error, aborted);
+    reads_unplaced = 1'b0;
     if (error || aborted) fail($sformatf("readback of context %0d did not complete", context_index));
     for (int i = 0; i < 6; i++) begin
       apb_access(1'b0, 12'(ADDR_RB + 4 * i), 32'h0, data, error, aborted, 1'b1);

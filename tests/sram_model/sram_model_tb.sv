@@ -11,6 +11,8 @@ module sram_model_tb;
   logic [63:0] wdata = '0;
   logic [63:0] wmask = '1;
   int          errors = 0;
+  int unsigned reads_seen = 0;
+  int unsigned collisions_seen = 0;
 
   // Three copies: both ports on one clock, and each port in turn clocked later
   // within the same time step, so that either port can be the first to see an edge
@@ -91,6 +93,23 @@ module sram_model_tb;
       end
   endtask
 
+  // Package counts of the three copies since the last call
+  task automatic expect_counts(input string what, input int reads, input int collisions,
+                               input bit [127:0] words);
+    int read_delta = int'(fakeregfile_128x64_pkg::reads - reads_seen);
+    int collision_delta = int'(fakeregfile_128x64_pkg::collisions - collisions_seen);
+    if (read_delta != reads || collision_delta != collisions
+        || fakeregfile_128x64_pkg::words_read != words) begin
+      $display("FAIL %s: %0d reads of words %h and %0d collisions counted, expected %0d of %h and %0d",
+               what, read_delta, fakeregfile_128x64_pkg::words_read, collision_delta, reads, words,
+               collisions);
+      errors++;
+    end
+    reads_seen = fakeregfile_128x64_pkg::reads;
+    collisions_seen = fakeregfile_128x64_pkg::collisions;
+    fakeregfile_128x64_pkg::words_read = '0;
+  endtask
+
   initial begin
     // Fill words 0 to 7
     for (int i = 0; i < 8; i++) begin
@@ -108,6 +127,7 @@ module sram_model_tb;
       idle();
       expect_data($sformatf("read of word %0d", i), 64'h0123_4567_89ab_cdef ^ {8{8'(i)}});
     end
+    expect_counts("fill and plain reads", 24, 0, 128'hFF);
 
     // Output holds while the read port is idle, and while writes go on
     @(negedge clk);
@@ -151,6 +171,7 @@ module sram_model_tb;
     @(negedge clk);
     idle();
     expect_data("word written beside a read", 64'h6666_6666_6666_6666);
+    expect_counts("reads beside a write", 12, 0, 128'h78);
 
     // Read and write of one word at the same edge
     @(negedge clk);
@@ -159,6 +180,7 @@ module sram_model_tb;
     @(negedge clk);
     idle();
     expect_spoiled("collision", 64'h0123_4567_89ab_cdef ^ {8{8'd1}}, 64'h1111_2222_3333_4444);
+    expect_counts("collision", 3, 3, 128'h2);
     @(negedge clk);
     expect_spoiled("collision held", 64'h0123_4567_89ab_cdef ^ {8{8'd1}},
                    64'h1111_2222_3333_4444);
