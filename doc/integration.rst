@@ -1,0 +1,261 @@
+npa integration notes
+=====================
+
+npa is a hard block in the read-channel strip, with one identical instance in each
+read channel of the dual-actuator drive. The equalizer abuts the west edge, where the
+detector's samples (``det_*``) arrive, and the detector's tap table lies across a
+routing channel to the east (``tap_*``). APB comes in from the north, and clocks,
+resets and scan from the south. The ports are described in the document "npa
+interface", section "Ports".
+
+Unless a row says otherwise, a figure comes from the whole sign-off run r10 (SIGNOFF
+PASS) on the routed layout that ``make views`` turns into the hand-off set. Figures
+marked as estimates rest on the abstract SRAM model.
+
+============================  ========================================================
+file                          contents
+============================  ========================================================
+``npa.gds``                   layout, with the 24 ``fakeregfile_128x64`` macros as
+                              empty cells, since the kit has no drawn view of them
+``npa.v``                     final netlist, flat, without supply ports or
+                              physical-only cells
+``npa.spef``                  parasitics of the final layout
+``npa_func.sdc``              plain SDC, functional mode (``clk`` 1.25 ns, ``pclk`` 10 ns)
+``npa_shift.sdc``             plain SDC, scan shift (both clocks 10 ns)
+``npa.lef``                   abstract with the pin order described below
+``npa_SS.lib``, TT, FF        timing models at SS, TT and FF
+``npa_scan_chains.txt``       scan chains and the order of their flops
+============================  ========================================================
+
+The port delays in both SDC files name the internal register clock pin nearest the
+mean clock arrival (``-reference_pin``), so they serve to time the block with its own
+netlist and SPEF. Each file opens with its case analysis and exceptions and the reason
+for each. ``make check-sdc`` reads them with only the hand-off netlist, SPEF and the
+kit's Liberty, and finds every port path's slack within 3 ps of sign-off's.
+
+Outline and pins
+----------------
+
+The die (the LEF's ``SIZE``, origin at 0 0) is 232.632 x 104.760 um, and the core
+is 228.312 x 100.440 um, 2.16 um in from each edge. The LEF has class ``BLOCK`` and 192
+signal pins, listed below in R0 in their order along each edge, bus bits LSB first.
+
+=====  =====  ======================================================  ====================  =====
+edge   layer  pins, in order                                          centres (um)          pitch
+=====  =====  ======================================================  ====================  =====
+west   M4     south to north: ``det_valid``, ``det_noise[0..31]``,    y 42.060 to 61.740    0.480
+              ``det_nrz[0..3]``, ``det_set[0..4]``
+east   M4     south to north: ``tap_valid``, ``tap_data[0..45]``      y 40.860 to 62.940    0.480
+north  M5     west to east: ``apb_psel``, ``apb_penable``,            x 9.708 to 49.068     0.480
+              ``apb_pwrite``, ``apb_paddr[0..11]``,
+              ``apb_pwdata[0..31]``, ``apb_prdata[0..31]``,
+              ``apb_pready``, ``apb_pslverr``, ``pclk``, ``presetn``
+south  M5     west to east: ``rst_n``, ``scan_en``, ``test_mode``,    x 112.092 to 119.388  0.384
+              ``scan_in[0..7]``, ``clk``, ``scan_out[0..7]``
+=====  =====  ======================================================  ====================  =====
+
+``clk`` sits at the centre of the south edge (x = 116.316 um). Every pin shape is
+24 x 84 nm and touches the edge, with its centre on the kit's M4 or M5 tracks (48 nm
+pitch, 12 nm offset) counted from the block origin. An origin on a multiple of 48 nm
+keeps the pins on the top's tracks in every orientation.
+
+Orientation
+~~~~~~~~~~~
+
+Every timing and IR figure holds in all four orientations. What changes is which
+neighbour each edge faces:
+
+===========  =============  =============  ========================================================
+orientation  ``det_*`` at   ``tap_*`` at   other effects
+===========  =============  =============  ========================================================
+R0           west           east           as in the table above
+MX           west           east           APB south, clocks and scan north. West and east orders run
+                                           north to south, and both pin bands move up by 0.96 um
+                                           (west y 43.020 to 62.700, ``det_valid`` at the top)
+MY           east           west           north and south orders run east to west, ``clk`` stays
+                                           at the centre
+R180         east           west           both of the above
+===========  =============  =============  ========================================================
+
+Only R0 and MX keep the detector pins toward the equalizer and the tap pins toward
+the tap table in a channel laid out as above. A channel built as the mirror image of
+it (equalizer to the east) takes MY or R180, and the abutting equalizer must then follow
+the reversed bit order. MY and R180 also shift the supply straps (see below). The LEF
+declares ``SYMMETRY X Y``: the block may be mirrored but not turned by 90 degrees,
+because its pins sit on the tracks of M4 and M5 in their own directions.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are pins on M9 alone: eleven vertical straps each, 1.6 um wide,
+running the full height of the die (y = 0 to 104.760 um), so that the top's M9 straps
+on the same tracks continue them across the north and south edges. In R0 their left edges are at x = 5.36 + 21.6 k um for
+``VSS`` and x = 8.56 + 21.6 k um for ``VDD`` (k = 0 to 10). In MY and R180 they become
+x = 6.472 + 21.6 k for ``VDD`` and 9.672 + 21.6 k for ``VSS``. The top must feed all 22
+straps, because the drop below was computed with ideal supplies at every one of them.
+
+The block's own grid, as the power-grid script builds it:
+
+=====  =========================================  ========  ========
+layer  use                                        width um  pitch um
+=====  =========================================  ========  ========
+M1/M2  rails along the cell rows                  0.018     row
+M5     straps over cells, and over each macro     0.120     5.40,
+       onto its M4 supply bars                              2.16
+M6     straps                                     0.288     5.40
+M7     stripes joining M6 to M8 (11.6% of the     0.544     10.80
+       M7 tracks)
+M8     mesh                                       1.600     21.60
+M9     mesh and block pins                        1.600     21.60
+=====  =========================================  ========  ========
+
+Static IR drop (estimate, run r10) at the typical 0.70 V with the workload's 81.9 mW,
+61.9 mW of it in the macros:
+
+=====  ========  =========  ==================  ===========================
+rail   drop      of 0.70 V  share of 3% limit   left for the top's own drop
+=====  ========  =========  ==================  ===========================
+VDD    5.71 mV   0.82%      27%                 2.18% (15.3 mV)
+VSS    6.30 mV   0.90%      30%                 2.10% (14.7 mV)
+=====  ========  =========  ==================  ===========================
+
+Both rails are worst at the stage-2 macro ``u_store/g_stage[1].g_bank[2].u_ram/u_macro``
+(north row, near 98.5, 85 um). The top's own drop down to the M9 pins adds to these,
+so it must stay within the last column.
+
+Clocks
+------
+
+``clk`` and ``pclk`` are asynchronous to each other. The port budgets in the document
+"npa interface", section "Ports", count from the mean clock arrival at the block's
+registers, so the top balances the clock of its own port registers (the equalizer's
+launch flops, the tap table's capture flops and the APB side) to that arrival. Run r10
+gives the mean arrival, with the SDC's BUFx2 driver on each clock port, and the largest
+offset of a port register from it (103 registers on ``clk``, limit 62.5 ps, and 119 on
+``pclk``, limit 500 ps):
+
+======  ==========  ==========  ===========  ===========
+corner  clk mean    clk port    pclk mean    pclk port
+        arrival     offset      arrival      offset
+======  ==========  ==========  ===========  ===========
+SS      217.1 ps    1.9 ps      134.1 ps     2.1 ps
+TT      160.6 ps    2.2 ps      100.8 ps     1.4 ps
+FF      128.6 ps    2.6 ps      82.1 ps      1.5 ps
+======  ==========  ==========  ===========  ===========
+
+The ``clk`` skew over the block's own registers (macros excluded) is 8.9 ps, and the
+worst clock-pin slew is 31.9 ps at TT (r10). For example, at SS the samples must reach
+the ``det_*`` pins within 560 ps of the ``clk`` edge reaching the block's registers,
+217 ps after the ``clk`` pin. Equalizer flops clocked at that same moment have the
+whole 560 ps for clock-to-output and wire. Clocking them later takes the difference
+out of the 560 ps, and clocking them earlier costs hold, because the minimum input
+delay is 0 ps.
+
+The timing models carry the tree as clock-tree arcs without the port driver and the
+derates, so they read lower (``npa_SS.lib``: 169 to 191 ps for a sharp ``clk`` edge).
+
+The bounds below act inside the block. They are in both SDC files, but not in the
+timing models:
+
+========================  ========================  =========  ==========  ===========
+from                      to                        func       shift       hold
+========================  ========================  =========  ==========  ===========
+``pclk`` registers        ``clk`` registers         1250 ps    1250 ps     not checked
+``clk`` registers         ``pclk`` registers        1250 ps    1250 ps     not checked
+``rst_n``, ``presetn``    their synchronizers       1250 ps    5000 ps     not checked
+========================  ========================  =========  ==========  ===========
+
+Each is a ``set_max_delay -ignore_clock_latency``. A flat top-level run must keep
+them, which ``set_clock_groups`` between ``clk`` and ``pclk`` would not.
+
+Resets and test mode
+--------------------
+
+Both resets are active low and asynchronous to both clocks, and each passes a
+two-flop synchronizer in each domain for assertion and release alike. The document
+"npa interface", sections "Resets" and "Test mode", gives the full behaviour. The
+numbers the top needs are:
+
+====================  ====================================================================
+item                  value
+====================  ====================================================================
+minimum pulse         three ``pclk`` cycles (30 ns), for either reset
+``rst_n`` asserted    core registers clear two ``clk`` edges after the first edge that
+                      samples it low
+``rst_n`` released    ``det_*`` discarded until the configuration is loaded again
+                      (``STATUS.READY``)
+``presetn`` released  ``apb_pready`` low until its synchronizer releases (up to three
+                      wait states)
+``test_mode`` = 1     synchronizers bypassed, each reset acts at the next edge of each
+                      clock (0 in functional mode)
+====================  ====================================================================
+
+Scan
+----
+
+All 8,750 flops are on eight chains, and no chain crosses a clock domain.
+
+=====  =====  ===============  ================  ======
+chain  clock  input            output            length
+=====  =====  ===============  ================  ======
+0..6   clk    ``scan_in[N]``   ``scan_out[N]``   1197
+7      pclk   ``scan_in[7]``   ``scan_out[7]``   371
+=====  =====  ===============  ================  ======
+
+In ``npa_scan_chains.txt``, after two comment lines, each chain has a line
+``chain N CLOCK scan_in[N] scan_out[N] LENGTH`` followed by its flops in shift order,
+``flop N POSITION INSTANCE``. Position 0 is the flop that ``scan_in[N]``
+feeds through buffers, and position LENGTH - 1 drives ``scan_out[N]`` with no further
+inversion::
+
+    chain 7 pclk scan_in[7] scan_out[7] 371
+    flop 7 0 u_apb/rb[0][28]$_SDFFE_PP0P_
+    ...
+    flop 7 370 u_apb/rb[0][21]$_SDFFE_PP0P_
+
+Every scan flop is an ``SDFHx`` cell, which has only a ``QN`` output, and each flop's
+scan input takes the previous flop's ``QN``. The data therefore inverts at every
+stage. A bit applied at ``scan_in[N]`` before a shift edge reaches ``scan_out[N]``
+after LENGTH shift edges, counting that edge, and comes out inverted when LENGTH is
+odd. All eight lengths are odd, so every chain delivers the complement: a bit applied
+before the first edge of chain 7 appears inverted after the 371st edge. After a full
+load, the flop at position p holds the bit applied before shift edge LENGTH - 1 - p
+(counted from 0), inverted p times. The project's scan shift test expects exactly this.
+
+In shift mode ``scan_en`` and ``test_mode`` are 1, ``rst_n`` and ``presetn`` are held
+high, and both clocks run at 100 MHz. The scan ports are budgeted at 3.0 ns input and
+output delay in shift and 0.5 ns in functional mode, from the mean arrival of their
+chain's clock. Note that ``scan_out`` follows the last flop of each chain, so it
+toggles in functional mode too.
+
+Timing models
+-------------
+
+Each model is written from the functional SDC at one corner, in a session of its own,
+because with several corners loaded every model took the slow clock-to-output. It
+holds the port arcs only (setup and hold, clock-to-output, the clock-tree arcs, and
+minimum period and pulse width on both clocks). It leaves out:
+
+* the SDC's derates and ``set_driving_cell``, which the top applies itself;
+* the bounds between ``clk`` and ``pclk`` and from the resets. ``rst_n`` and
+  ``presetn`` carry setup arcs against both clocks instead, which the top must replace
+  with its own asynchronous reset bound;
+* the shift mode. ``scan_en`` and ``test_mode`` carry no arcs, so timing scan shift at
+  the top needs the netlist, the SPEF and ``npa_shift.sdc``;
+* ``apb_paddr[1:0]``, which the block does not read.
+
+The macros have a typical timing view only, which the SDC derates by 10%, and their
+Liberty gives clock-pin energy alone, to which sign-off adds 2 mW per macro. Every
+figure that involves them is an estimate: macro read and write timing, the hold margin at the
+macro inputs, power and IR drop. Run r10 gives setup slack +134.1 ps at SS and hold
+slack +10.9 ps at FF in functional mode.
+
+Routing over the block
+----------------------
+
+The block routes its signals on M2 to M7 (r10 found no signal wire on M8 or M9), and
+its grid uses M1, M2 and M5 to M9. The LEF obstructs M1 to M9 over the whole outline
+apart from the pins, so the top routes no signal across the block. The top's M9
+supply straps may cross the block only on the tracks of its supply pins, which they
+then join, at x = 5.36 + 21.6 k um (``VSS``) and 8.56 + 21.6 k um (``VDD``) in R0. The
+top's M8 straps stop at the block's edges.
