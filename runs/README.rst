@@ -16,7 +16,17 @@ run                        commit   stage reached   WNS    TNS     hold   overfl
 `second review`_           fe90968  sign-off        +194   0       +8.8   0         0        6,231
 `scan order`_ r6           1f38bce  sign-off        +134   0       +7.1   0         0        6,047
 `scan order`_ r8           888760d  sign-off        +134   0       +10.9  0         0        6,078
+outline goal r9            6041306  sign-off        +134   0       +10.9  0         0        6,078
+`power grid`_ no M6/M7     6041306  detailed route  +84    0       +7.0   0         7,666/0  n/a
+`power grid`_ r10          7d1cf5a  sign-off        +134   0       +10.9  0         0        6,078
 =========================  =======  ==============  =====  ======  =====  ========  =======  =========
+
+Run r9 is the first whole sign-off against the limits with the outline goal (die
+area at most 24,371 um2), on a fresh build of commit 6041306; its verdict was
+``SIGNOFF PASS npa: 30 passed; not applicable: frozen, antenna, rebuilt, levels``.
+The row without the M6/M7 straps gives the flow's own slacks after routing, since
+that layout was not signed off; its cell area was not kept. Run r10 is the layout
+with the M9 supply pins run to the die edges, written with ``--record``.
 
 The synthesis slack is the tool's plain report, with ideal clocks and wires by
 fan-out, before any repair. Its layout estimate met the clock with 9 ps to spare.
@@ -28,3 +38,4 @@ fan-out, before any repair. Its layout estimate met the clock with 9 ps to spare
 .. _sign-off pass: signoff_pass.rst
 .. _second review: signoff_review.rst
 .. _scan order: scan_order.rst
+.. _power grid: power_grid.rst

@@ -5,7 +5,7 @@ npa,bench_latency_cycles,21
 npa,bench_rw_distance,13
 npa,bench_traffic_end_ns,8802
 npa,bench_traffic_start_ns,1927
-npa,cell_area_um2,6078.33
+npa,cell_area_um2,6078.26
 npa,core_area_um2,22931.7
 npa,die_area_um2,24370.5
 npa,excepted_endpoints,2156
@@ -17,4 +17,4 @@ npa,power_mw,81.9278
 npa,setup_slack_ns,0.134134
 npa,synth_cells,33652
 npa,timed_endpoints,38830
-npa,wire_length_um,289861
+npa,wire_length_um,289860
