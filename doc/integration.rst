@@ -8,9 +8,9 @@ routing channel to the east (``tap_*``). APB comes in from the north, and clocks
 resets and scan from the south. The ports are described in the document "npa
 interface", section "Ports".
 
-Unless a row says otherwise, a figure comes from the whole sign-off run r10 (SIGNOFF
-PASS) on the routed layout that ``make views`` turns into the hand-off set. Figures
-marked as estimates rest on the abstract SRAM model.
+Unless a row says otherwise, a figure comes from the release run, the ``make signoff``
+of release 1.0 (SIGNOFF PASS), on the routed layout that ``make views`` turns into the
+hand-off set. Figures marked as estimates rest on the abstract SRAM model.
 
 ============================  ========================================================
 file                          contents
@@ -109,7 +109,7 @@ M8     mesh                                       1.600     21.60
 M9     mesh and block pins                        1.600     21.60
 =====  =========================================  ========  ========
 
-Static IR drop (estimate, run r10) at the typical 0.70 V with the workload's 81.9 mW,
+Static IR drop (estimate, the release run) at the typical 0.70 V with the workload's 81.9 mW,
 61.9 mW of it in the macros:
 
 =====  ========  =========  ==================  ===========================
@@ -129,7 +129,7 @@ Clocks
 ``clk`` and ``pclk`` are asynchronous to each other. The port budgets in the document
 "npa interface", section "Ports", count from the mean clock arrival at the block's
 registers, so the top balances the clock of its own port registers (the equalizer's
-launch flops, the tap table's capture flops and the APB side) to that arrival. Run r10
+launch flops, the tap table's capture flops and the APB side) to that arrival. The release run
 gives the mean arrival, with the SDC's BUFx2 driver on each clock port, and the largest
 offset of a port register from it (103 registers on ``clk``, limit 62.5 ps, and 119 on
 ``pclk``, limit 500 ps):
@@ -144,7 +144,7 @@ FF      128.6 ps    2.6 ps      82.1 ps      1.5 ps
 ======  ==========  ==========  ===========  ===========
 
 The ``clk`` skew over the block's own registers (macros excluded) is 8.9 ps, and the
-worst clock-pin slew is 31.9 ps at TT (r10). For example, at SS the samples must reach
+worst clock-pin slew is 31.9 ps at TT (release run). For example, at SS the samples must reach
 the ``det_*`` pins within 560 ps of the ``clk`` edge reaching the block's registers,
 217 ps after the ``clk`` pin. Equalizer flops clocked at that same moment have the
 whole 560 ps for clock-to-output and wire. Clocking them later takes the difference
@@ -247,13 +247,13 @@ minimum period and pulse width on both clocks). It leaves out:
 The macros have a typical timing view only, which the SDC derates by 10%, and their
 Liberty gives clock-pin energy alone, to which sign-off adds 2 mW per macro. Every
 figure that involves them is an estimate: macro read and write timing, the hold margin at the
-macro inputs, power and IR drop. Run r10 gives setup slack +134.1 ps at SS and hold
+macro inputs, power and IR drop. The release run gives setup slack +134.1 ps at SS and hold
 slack +10.9 ps at FF in functional mode.
 
 Routing over the block
 ----------------------
 
-The block routes its signals on M2 to M7 (r10 found no signal wire on M8 or M9), and
+The block routes its signals on M2 to M7 (the release run found no signal wire on M8 or M9), and
 its grid uses M1, M2 and M5 to M9. The LEF obstructs M1 to M9 over the whole outline
 apart from the pins, so the top routes no signal across the block. The top's M9
 supply straps may cross the block only on the tracks of its supply pins, which they

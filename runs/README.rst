@@ -19,6 +19,7 @@ run                        commit   stage reached   WNS    TNS     hold   overfl
 outline goal r9            6041306  sign-off        +134   0       +10.9  0         0        6,078
 `power grid`_ no M6/M7     6041306  detailed route  +84    0       +7.0   0         7,666/0  n/a
 `power grid`_ r10          7d1cf5a  sign-off        +134   0       +10.9  0         0        6,078
+`release`_                 4d97fad  sign-off        +134   0       +10.9  0         0        6,078
 =========================  =======  ==============  =====  ======  =====  ========  =======  =========
 
 Run r9 is the first whole sign-off against the limits with the outline goal (die
@@ -26,7 +27,8 @@ area at most 24,371 um2), on a fresh build of commit 6041306; its verdict was
 ``SIGNOFF PASS npa: 30 passed; not applicable: frozen, antenna, rebuilt, levels``.
 The row without the M6/M7 straps gives the flow's own slacks after routing, since
 that layout was not signed off; its cell area was not kept. Run r10 is the layout
-with the M9 supply pins run to the die edges, written with ``--record``.
+with the M9 supply pins run to the die edges, written with ``--record``. The release
+run is ``make signoff`` in a fresh clone.
 
 The synthesis slack is the tool's plain report, with ideal clocks and wires by
 fan-out, before any repair. Its layout estimate met the clock with 9 ps to spare.
@@ -39,3 +41,4 @@ fan-out, before any repair. Its layout estimate met the clock with 9 ps to spare
 .. _second review: signoff_review.rst
 .. _scan order: scan_order.rst
 .. _power grid: power_grid.rst
+.. _release: release.rst

@@ -32,17 +32,17 @@ SS, by up to 12.3 ps. Two causes showed in the path reports:
 
 Result on the layout of run r9:
 
-====  ======  ===========  ==========  =====================  ====================
-mode  corner  port paths   largest     least setup slack      least hold slack
-                           difference
-====  ======  ===========  ==========  =====================  ====================
-func  SS      495          1.1 ps      428.0 ps tap_data[4]   30.2 ps scan_in[7]
-func  TT      492          0.7 ps      479.0 ps tap_data[4]   23.1 ps apb_pwdata[18]
-func  FF      492          0.6 ps      507.9 ps tap_data[4]   15.0 ps apb_pwdata[18]
-shift SS      746          1.1 ps      4402.8 ps presetn      30.2 ps scan_in[7]
-shift TT      743          0.7 ps      4582.3 ps presetn      23.1 ps apb_pwdata[18]
-shift FF      743          0.6 ps      4680.7 ps presetn      15.0 ps apb_pwdata[18]
-====  ======  ===========  ==========  =====================  ====================
+=====  ======  ===========  ==========  =====================  ====================
+mode   corner  port paths   largest     least setup slack      least hold slack
+                            difference
+=====  ======  ===========  ==========  =====================  ====================
+func   SS      495          1.1 ps      428.0 ps tap_data[4]   30.2 ps scan_in[7]
+func   TT      492          0.7 ps      479.0 ps tap_data[4]   23.1 ps apb_pwdata[18]
+func   FF      492          0.6 ps      507.9 ps tap_data[4]   15.0 ps apb_pwdata[18]
+shift  SS      746          1.1 ps      4402.8 ps presetn      30.2 ps scan_in[7]
+shift  TT      743          0.7 ps      4582.3 ps presetn      23.1 ps apb_pwdata[18]
+shift  FF      743          0.6 ps      4680.7 ps presetn      15.0 ps apb_pwdata[18]
+=====  ======  ===========  ==========  =====================  ====================
 
 Seen failing: a copy of ``npa_func.sdc`` with the reference pin renamed
 (``merge_word[600]``) stops at the first port delay with "pin not found", and the

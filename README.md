@@ -13,10 +13,12 @@ for ASAP7 and closed at SS, 0.63 V, 100 C.
 
 ## Release 1.0
 
-Release 1.0 is signed off on the whole sign-off run `r10` ([runs/README.rst](runs/README.rst)),
-which gave `SIGNOFF PASS npa` (29 checks passed, none open, the record written), and
-the project's own checks passed on the same layout. No item is pending, so there is
-no `signoff/pending`. Every figure below comes from `r10` unless its row names another.
+Release 1.0 is signed off. `make signoff` in a fresh clone of commit 4d97fad, with an
+empty `build/`, built every stage to GDS and the hand-off set, gave
+`SIGNOFF PASS npa` (30 checks passed, none open, four not applicable) and passed
+every own check, in 35 minutes ([runs/release.rst](runs/release.rst)). Every figure
+below comes from that run unless its row names another. No item is pending, so there
+is no `signoff/pending`.
 
 The hand-off set in `build/views/` holds the GDS, the final netlist, the SPEF, one
 plain SDC per mode (`npa_func.sdc`, `npa_shift.sdc`), the abstract LEF, one timing
@@ -45,7 +47,7 @@ abstract SRAM model, which has a typical view only, and are estimates.
 | read-to-write distance | exactly 13 | 13 (bench); 13 at the routed netlist's macro pins |
 | port budgets | det 560 ps in, tap 625 ps out, APB 4.0 ns | met; port registers within 2.6 ps of the mean clock arrival |
 | clock slew | 60 ps (kit) | 31.9 ps |
-| starting utilization | 54% | 53.98% (54.57% with taps) |
+| starting utilization | 54% | 54.00% at the floorplan, 54.58% with taps and scan flops (`make check-floorplan`) |
 | outline | fixed at RTL freeze, die at most 24,371 um2 | die 232.632 x 104.760 um (24,371 um2), core 228.312 x 100.440 um |
 | layers | signals M1 to M7, power M8 and M9 | met; the grid also has M1/M2 rails and M5 to M7 straps ([runs/power_grid.rst](runs/power_grid.rst)) |
 | SLVT share | at most 32% of cells | 1.8% of the routed cells |
@@ -69,8 +71,9 @@ outline unchanged.
 
 Open, with little margin, or not checked:
 
-* Hold slack at FF is +10.9 ps on flop-to-flop paths after 1,295 hold buffers, and
-  the macro inputs' hold rests on a typical view only.
+* Hold slack at FF is +10.9 ps on flop-to-flop paths after 1,295 hold buffers (168
+  toward scan inputs, `make hold-buffers`), and the macro inputs' hold rests on a
+  typical view only.
 * Detailed routing reaches zero markers at the macro pins only in its last passes
   ([runs/pin_access.rst](runs/pin_access.rst)).
 * The IR drop is the block's own, fed at all its M9 supply pins; the top adds its own
@@ -111,7 +114,7 @@ SRAM model's own test, the four-state run, synthesis, the layout through placeme
 the placed-design checks, two equivalence proofs, the early sign-off and the
 floorplan check, in about 7 to 9 minutes on this machine's 15 cores. `make signoff`
 builds every stage to GDS and the hand-off set, runs the whole sign-off and then the
-project's own checks.
+project's own checks, in 35 minutes here (release run).
 
 The flow needs the `signoff` command, OpenROAD and OpenSTA, and the tools listed in
 [tools/README.rst](tools/README.rst), with the ASAP7 platform under `$FLOW_HOME`.
