@@ -72,8 +72,8 @@ outline unchanged.
 Open, with little margin, or not checked:
 
 * Hold slack at FF is +10.9 ps on flop-to-flop paths after 1,295 hold buffers (168
-  toward scan inputs, `make hold-buffers`), and the macro inputs' hold rests on a
-  typical view only.
+  toward scan inputs, `make hold-buffers` on the same layout in run r10), and the
+  macro inputs' hold rests on a typical view only.
 * Detailed routing reaches zero markers at the macro pins only in its last passes
   ([runs/pin_access.rst](runs/pin_access.rst)).
 * The IR drop is the block's own, fed at all its M9 supply pins; the top adds its own
@@ -82,7 +82,8 @@ Open, with little margin, or not checked:
   three selects in the reference (handshake registers of the core and APB sides) as
   any value. Sign-off's own proof of the routed netlist leaves 364 of 29,883 compare
   points in stage 3's gradient products to random cycles; the project's register-by-
-  register proof of the final netlist against the synthesized one is complete.
+  register proof of the final netlist against the synthesized one, with `scan_en`
+  held at 0, is complete.
 * The timing models hold the port arcs only. The clk-to-pclk and reset bounds act
   inside the block and are not in them, and `rst_n` and `presetn` appear as
   synchronous inputs there.
