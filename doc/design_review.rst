@@ -90,3 +90,56 @@ SR-4  medium    An initialization sends no tap         Every initialization slot
                 taps for a frozen, initialized set     the normal latency, readback      updates, detector table equals
                 while readback shows k = 0             slots send none                   readback; fault ``init_without_taps``
 ====  ========  =====================================  ================================  =====================================
+
+Release 1.1 command handshake
+-----------------------------
+
+The change to the command handshake (specification, "Release 1.1: command outcome
+across a core reset") was reviewed before its patch was written, by a reviewer who had
+no part in it and was given only the requirements, the specification's handshake and
+reset sections, the interface's command and reset sections and the plan. The cases
+worked were a core reset just before, at and after the last write and the readback
+capture, a long core reset, ``presetn`` during the wait, both resets, a second command
+right after the first, a pending configuration transfer, test mode and a minimum-length
+reset pulse. Two findings name behaviour that the 1.0 RTL already has and the plan did
+not state, so the plan now states it.
+
+======  ========  =====================================  ================================  =====================================
+id      severity  failing case                           fix                               covered by
+======  ========  =====================================  ================================  =====================================
+ECO-1   high      Readback captured at e+1: if the core  Already so: the readback word     bench ``review``: rst_n swept over
+                  reset cleared the word register at     register has no reset and holds   every edge around the capture, RB
+                  e+2, RB would load the reset value     until the next capture; the plan  equal to the context's word exactly
+                  under OKAY                             now says so                       when the write ends with OKAY
+ECO-2   high      30 ns reset pulse: a sequencer reset   Already so: the reset puts the    bench ``review``: minimum-length
+                  to ``CMD_IDLE`` serves the request     sequencer into ``CMD_WAIT_LOW``,  rst_n pulse during an initialize-set
+                  still held high, re-runs the command   left only on a low request seen   and a readback, then a readback of
+                  after PSLVERR, and its acknowledge     after release; the plan now says  another context, whose RB must be
+                  completes the next write with a        so                                that context's word
+                  stale RB
+ECO-3   medium    Interface says a reset seen before     Interface rewritten (Commands,    bench ``review`` checks the new
+                  the acknowledge gives PSLVERR, which   Where requests meet, Resets)      outcome, seen failing on 1.0
+                  1.1 answers with OKAY
+ECO-4   low       Acknowledge bound loose (P5, is P4)    Timing argument restated with P4  specification, timing argument
+                  and clock condition miscomputed        and P7, condition clk period up
+                  (2.4 ns)                               to about 4.8 ns
+ECO-5   low       Test mode: rst_n, unsynchronized,      Interface requires the resets to  no bench case; the bench's
+                  can clear the last write's enable one  change away from clock edges in   ``test_mode`` run drives resets away
+                  edge before the acknowledge's inputs,  test mode, as a tester drives     from clock edges
+                  giving OKAY with no write              them
+ECO-6   medium    Ambiguous counter: one that counts     Plan states that the first edge   bench ``review``: minimum-length
+                  only while CORE_RESET is high hangs    that sees CORE_RESET starts it,   pulse; eight-cycle bound asserted in
+                  on a short pulse; one that holds at    it then counts every edge, and    every reset trial
+                  4 fails later writes                   it clears at the write's end
+ECO-7   medium    Ambiguous "waits": counting only       Plan states that the wait runs    bench ``review``: resets during a
+                  while the request is high lets a       from the accepting edge, also     command that waits for a
+                  write that waits for a configuration   while the write waits for a       configuration transfer
+                  transfer outlast the eight-cycle       configuration transfer or the
+                  bound                                  previous acknowledge
+ECO-8   low       A duplicated reset synchronizer for    Already so: one synchronizer      sign-off crossings (reset scheme)
+                  the acknowledge and the write enables  (``u_core_reset``) drives both
+                  could split the outcome rule
+ECO-9   low       New sinks load an existing ``pclk``    Sign-off times every path of the  sign-off ``npa_eco``: setup and hold
+                  leaf, which hold repair on the new     ECO layout; the ECO stage         in both modes
+                  paths alone misses                     reports whole-design slack
+======  ========  =====================================  ================================  =====================================

@@ -234,14 +234,22 @@ context of an initialization holds its initial word, and ``RB*`` hold the readba
 word.
 
 A command write completes with ``apb_pslverr`` high and does nothing if ``OP`` is 0 or
-``STATUS.CORE_RESET`` is 1. If the core reset reaches the APB side before the
-acknowledge does, the write completes with ``apb_pslverr`` high (if both arrive at the
-same ``pclk`` edge, it completes with OKAY, since the acknowledge was given before the
-reset), ``RB*`` keep their values, and slots already issued complete unless the reset
-clears them. After ``apb_pslverr`` some contexts of an initialization may keep their
-old words, and software repeats the command. The write never waits longer than the
-command's slots plus the synchronizers: a core reset ends it. An initialize-all
-transfer takes about 1,045 ``clk`` cycles plus the synchronizers.
+``STATUS.CORE_RESET`` is 1 when it starts. A core reset during the write ends it with
+OKAY if the command finished before the reset acted in the core, that is if the last
+initialization word was written or the readback word captured at the edge where the
+reset clears the core (e+2 under Resets) or earlier, and with ``apb_pslverr``
+otherwise. The core keeps its acknowledge through its own reset, and the APB side
+waits four ``pclk`` edges after it first sees ``CORE_RESET``, which is long enough for
+any acknowledge given before the reset to pass its synchronizer. After
+``apb_pslverr`` ``RB*`` keep their values, slots already issued complete unless the
+reset clears them, some contexts of an initialization may keep their old words, and
+software repeats the command. In release 1.0 the write ended with ``apb_pslverr``
+whenever ``CORE_RESET`` reached the APB side before the acknowledge, also for some
+commands that had finished.
+
+The write never waits longer than the command's slots plus the synchronizers, and a
+core reset ends it within eight ``pclk`` cycles of the fall of ``rst_n``. An
+initialize-all transfer takes about 1,045 ``clk`` cycles plus the synchronizers.
 
 Where requests meet
 -------------------
@@ -277,11 +285,11 @@ configuration write, then command          the command sees the new configuratio
                                            configuration transfer)
 freeze of set s, then initialization of s  every initialization slot sends its zero
                                            taps although s is frozen
-``rst_n`` during a command                 OKAY only if the reset comes after the last
-                                           write or the readback capture; a reset
-                                           before that, or one that reaches the APB
-                                           side before the acknowledge, gives
-                                           ``apb_pslverr``
+``rst_n`` during a command                 OKAY exactly when the last write or the
+                                           readback capture is at or before the edge
+                                           where the reset clears the core (e+2),
+                                           ``apb_pslverr`` otherwise, within eight
+                                           ``pclk`` cycles of the reset's fall
 ``det_valid`` low for g cycles             the first delivery after the gap adapts
                                            nothing, later ones adapt normally; the phase
                                            continues
@@ -312,8 +320,12 @@ wait states.
 * keeps the memory contents. Writes due at macro edges up to e+2 still land, because
   the macros sample the write enable registered at the edge before; later writes of
   slots in flight are dropped;
-* is seen by the APB side as ``CORE_RESET``: a command waiting for the core ends with
-  ``apb_pslverr``, and the configuration is marked pending;
+* keeps the command handshake. The core holds its acknowledge and leaves its wait for
+  a low request only after release, and the APB side holds the request until the
+  write ends;
+* is seen by the APB side as ``CORE_RESET``. The configuration is marked pending, and
+  a waiting ``COMMAND`` write ends four ``pclk`` edges after ``CORE_RESET`` is first
+  seen, with ``apb_pslverr`` unless the acknowledge arrived first (see Commands);
 * after release, the APB side sends the configuration, the core sets ``READY`` once
   it is loaded and issues no slot before that.
 
@@ -331,8 +343,9 @@ Test mode
 With ``test_mode`` high and ``scan_en`` low the block works as in functional mode,
 except that each reset synchronizer is bypassed: ``rst_n`` and ``presetn`` reset
 the logic of both domains directly, at the next edge of each clock, and release it
-the same way. Scan shift holds ``scan_en`` and ``test_mode`` high and both resets
-inactive.
+the same way. The resets must then change away from the clock edges, as a tester
+drives them, because they reach the synchronous resets of the flops directly. Scan
+shift holds ``scan_en`` and ``test_mode`` high and both resets inactive.
 
 Macro instances
 ---------------

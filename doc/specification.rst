@@ -360,3 +360,112 @@ input at every corner, so their address and data copies sit beside each bank.
 
 Figures that involve the macros (read timing, power, IR drop) rest on the abstract
 SRAM model and are estimates.
+
+Release 1.1: command outcome across a core reset
+------------------------------------------------
+
+In release 1.0 a ``COMMAND`` write can end with ``apb_pslverr`` although the command
+finished. The core acknowledges at the edge that writes the last initialization word
+or captures the readback word, but its own reset clears the acknowledge one or two
+``clk`` cycles later. A pulse that short can slip between two ``pclk`` edges, and the
+APB side decides on ``CORE_RESET`` alone, so in the bench's sweep 5 of 76 reset
+positions give PSLVERR for a finished command. A second case has the same result: the
+last write lands at the reset edge itself (edge e+2 below), but the acknowledge flop is
+cleared at that edge instead of set. Software then repeats a whole initialization, or
+throws away a readback word that was captured.
+
+Release 1.1 changes both halves of the command handshake. The configuration
+handshake stays as it is.
+
+Core half (``npa_core_ctrl``):
+
+* The acknowledge is cleared only by ``presetn`` (through the core's copy of the APB
+  reset) or, as before, once the request is seen low in ``CMD_IDLE``. A core reset
+  keeps it.
+* A command that finishes at the edge where the core reset acts (a readback captured,
+  or the last initialization word written, at edge e+2) still raises the acknowledge.
+* As in 1.0, the core reset puts the sequencer into ``CMD_WAIT_LOW``, which it leaves
+  only once the request is seen low after the reset is released, so a request that is
+  still high from before the reset is never served. The readback word register has
+  no reset and keeps a captured word until the next readback captures another.
+
+APB half (``npa_apb_regs``):
+
+* The command request is cleared only by ``presetn`` and by the end of the write. A
+  core reset no longer clears it, so the four phases always complete.
+* A ``COMMAND`` write waits from the edge that accepts it to the edge that raises
+  ``apb_pready``, including the time it waits for a configuration transfer or for the
+  previous acknowledge to fall. The first edge at which a waiting write sees
+  ``CORE_RESET`` starts a new 3-bit counter (``reset_wait``). The counter then counts
+  every edge, whether ``CORE_RESET`` is still high or not, and the edge after it
+  reaches 4 ends the write with ``apb_pslverr``. The synchronized acknowledge ends it
+  with OKAY at any earlier edge and at that edge too. The request drops and the counter
+  clears at the edge that ends the write, and ``presetn`` clears them as well.
+* No request is raised while ``CORE_RESET`` is high or the counter runs.
+
+``rst_n`` alone therefore ends a waiting ``COMMAND`` write with OKAY exactly when the
+command finished, within eight ``pclk`` cycles of the reset's fall. ``presetn`` still
+ends the write with no response and clears both halves, as in 1.0.
+
+Timing argument
+~~~~~~~~~~~~~~~
+
+Let ``rst_n`` fall at time t0, and let P1 be the first ``pclk`` edge after t0, P2 the
+next, and so on. The clock periods are 1.25 ns and 10 ns.
+
+* Core. The first flop of the core's reset synchronizer samples the low level at edge
+  e, the first ``clk`` edge after t0 or, if it misses that one, the next, so e is at
+  most t0 + 2.5 ns. The sequencer and the acknowledge flop see the reset at e+2, at
+  most t0 + 5.0 ns. The last edge that can raise the acknowledge is e+2, the same edge
+  as the last macro write that still lands, so the acknowledge rises before
+  t0 + 5.6 ns (clock-to-output and the block's internal delays of under 0.5 ns
+  included), or not at all.
+* APB side, acknowledge. An acknowledge that rises before P1 is taken by the first
+  synchronizer flop at P1, or at P2 if it misses P1. One that rises after P1 still
+  leads P2 by more than 4.4 ns, because P2 is more than 10 ns after t0, so it is taken
+  at P2. The second flop follows one edge later, and the transfer logic acts at the
+  next edge, at P4 at the latest.
+* APB side, reset. The APB-side reset synchronizer samples ``rst_n`` low at P1 at
+  the earliest, ``CORE_RESET`` is high after P2, and a waiting write first sees it at
+  P3. The counter is 4 after P6 and the error is decided at P7 at the earliest, three
+  edges after the latest acknowledge.
+
+If the acknowledge and the end of the count meet at one edge, the acknowledge wins.
+The margin of three edges means that even an acknowledge rising just before P3 would
+still reach the transfer logic by P6, so the argument holds for any ``clk`` period up
+to about 4.8 ns (four cycles plus 0.6 ns within 20 ns).
+
+With ``test_mode`` high the synchronizers are bypassed. The core clears at the first
+``clk`` edge after t0, so the acknowledge rises before t0 + 1.9 ns and reaches the
+transfer logic at P4 at the latest. ``CORE_RESET`` is the pin itself, the counter
+starts at P1 and the error falls at P5 at the earliest. In test mode ``rst_n`` must
+change away from ``clk`` edges, as a tester drives it, because the pin then reaches
+the synchronous resets of every flop directly. An edge inside a flop's setup window
+could clear the write enable of the last slot one edge before the acknowledge's
+inputs, and the write would end with OKAY although the word was not written.
+
+The longest wait after ``rst_n`` falls is to P8: the reset synchronizer misses P1,
+``CORE_RESET`` is seen at P4, and the count reaches 4 after P7.
+
+Implementation as an ECO
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.0 RTL and layout stay as they are. The change is a patch that make
+applies to a copy of the RTL, and the patched RTL is synthesized with the 1.0 script.
+The ECO stage then works on the routed 1.0 database:
+
+* Registers whose next state changes: ``u_ctrl/cmd_ack``, ``u_apb/apb_pready``,
+  ``u_apb/apb_pslverr``, ``u_apb/cmd_busy`` and ``u_apb/cmd_req``. Each keeps its
+  flop, place and clock pin, and its data input is driven by the cone that synthesis
+  gave the patched RTL. The sequencer state and the readback word register keep
+  their 1.0 logic.
+* Added registers: ``u_apb/reset_wait[2:0]``, scan flops like the others, clocked
+  from the nearest ``pclk`` leaf and inserted into the ``pclk`` scan chain next to
+  their nearest chain neighbour.
+* Cells of the old cones that drive nothing after the change are removed. New cells
+  are placed next to the pins they connect, in room taken from filler cells, and no
+  cell of the 1.0 layout moves. Only nets with a changed pin are rerouted. Hold is
+  repaired on the new paths, then the rows are filled again. The three new sinks add
+  load to one ``pclk`` leaf, which moves its other flops' clock arrival by a fraction
+  of a picosecond, so sign-off times every path of the ECO layout, not only the new
+  ones.
