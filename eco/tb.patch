@@ -1,0 +1,576 @@
+diff --git a/tb/models/fakeregfile_128x64.sv b/tb/models/fakeregfile_128x64.sv
+index 4ae517e..065080d 100644
+--- a/tb/models/fakeregfile_128x64.sv
++++ b/tb/models/fakeregfile_128x64.sv
+@@ -2,12 +2,16 @@
+ /* verilator lint_off BLKSEQ */
+ /* verilator lint_off PROCASSINIT */
+ 
+-// Reads and read-write collisions of all instances, for the testbench. They are kept
+-// in a package because the instance names differ between the RTL and the netlists.
++// Reads, writes and read-write collisions of all instances, for the testbench. They are
++// kept in a package because the instance names differ between the RTL and the netlists.
++// The data of the last eight writes sit in a ring indexed by the write count.
+ package fakeregfile_128x64_pkg;
+   int unsigned reads = 0;
+   bit [127:0]  words_read = '0;
+   int unsigned collisions = 0;
++  int unsigned writes = 0;
++  bit [127:0]  words_written = '0;
++  bit [63:0]   data_written [8];
+ endpackage
+ 
+ module fakeregfile_128x64 (
+@@ -51,6 +55,9 @@ module fakeregfile_128x64 (
+   always @(posedge wclk) begin
+     if (wen_in === 1'b1 && !$isunknown(waddr_in)) begin
+       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
++      fakeregfile_128x64_pkg::data_written[fakeregfile_128x64_pkg::writes % 8] = wdata_in;
++      fakeregfile_128x64_pkg::writes++;
++      fakeregfile_128x64_pkg::words_written[waddr_in] = 1'b1;
+       write_done = 1'b1;
+       write_time = $time;
+       write_word = waddr_in;
+diff --git a/tb/npa_model.sv b/tb/npa_model.sv
+index a8e2f74..2d0c631 100644
+--- a/tb/npa_model.sv
++++ b/tb/npa_model.sv
+@@ -260,7 +260,7 @@ package npa_model_pkg;
+     int cmd_cut_edge;
+     bit cmd_blind;
+     bit cmd_placed;
+-    bit cmd_cut_by_reset;
++    int cmd_reset_edge;
+     int cmd_maybe_start;
+     int cmd_config_mark;
+     word_t rb_word[3];
+@@ -341,7 +341,7 @@ package npa_model_pkg;
+       cmd_cut_edge = -1;
+       cmd_blind = 1'b0;
+       cmd_placed = 1'b0;
+-      cmd_cut_by_reset = 1'b0;
++      cmd_reset_edge = -1;
+       cmd_maybe_start = -1;
+       for (int m = 0; m < 3; m++) rb_word[m] = '0;
+       rb_valid = 1'b0;
+@@ -782,7 +782,7 @@ package npa_model_pkg;
+         rb_valid = 1'b1;
+       end
+       if (cmd_pending) doubt_command();
+-      if (cmd_active) cmd_cut_by_reset = 1'b1;
++      if (cmd_reset_edge < 0) cmd_reset_edge = e;
+       cmd_pending = 1'b0;
+       cmd_active = 1'b0;
+ 
+@@ -848,7 +848,7 @@ package npa_model_pkg;
+       cmd_cut_edge = -1;
+       cmd_blind = 1'b0;
+       cmd_placed = 1'b0;
+-      cmd_cut_by_reset = 1'b0;
++      cmd_reset_edge = -1;
+       cmd_maybe_start = -1;
+       cmd_config_mark = cfg_written;
+       rb_valid = 1'b0;
+@@ -861,13 +861,21 @@ package npa_model_pkg;
+       return cmd_t0 + cmd_total - 1 + WRITE_EDGE;
+     endfunction
+ 
++    // A placed command has finished when its last write or the readback capture comes no
++    // later than the edge at which a core reset clears the core: 1 finished, 0 cut, -1 unknown
++    function int cmd_finished();
++      if (!cmd_placed) return -1;
++      return (cmd_reset_edge < 0 || cmd_ack_edge() <= cmd_reset_edge) ? 1 : 0;
++    endfunction
++
+     // APB completion of a command at edge e; returns 0 when the model cannot place it
+     function bit cmd_complete(int e);
+       if (cmd_placed) begin
+         if (cmd_active)
+           fail($sformatf("edge %0d: command completed with OKAY after %0d of its %0d slots", e, cmd_count, cmd_total));
+-        if (cmd_cut_by_reset)
+-          fail($sformatf("edge %0d: command completed with OKAY although rst_n dropped some of its writes", e));
++        if (cmd_finished() == 0)
++          fail($sformatf("edge %0d: command completed with OKAY, but rst_n cleared the core at edge %0d, before its end at %0d",
++                         e, cmd_reset_edge, cmd_ack_edge()));
+         while (cfg_queue.size() > 0) take_config();
+         return 1'b1;
+       end
+@@ -912,6 +920,13 @@ package npa_model_pkg;
+       return 1'b1;
+     endfunction
+ 
++    // APB completion with pslverr at edge e, which a core reset gives only to a command that
++    // it kept from finishing
++    function void cmd_error(int e);
++      if (cmd_finished() == 1)
++        fail($sformatf("edge %0d: command ended with pslverr although it finished at edge %0d", e, cmd_ack_edge()));
++    endfunction
++
+     // Initialization slots the model could not place: targets not already holding the
+     // initial word become unknown, together with any write of theirs still in flight
+     function void doubt_command();
+diff --git a/tb/npa_tb.sv b/tb/npa_tb.sv
+index 5d6a641..1d77efa 100644
+--- a/tb/npa_tb.sv
++++ b/tb/npa_tb.sv
+@@ -133,6 +133,14 @@ module npa_tb;
+     if (errors <= 40) $display("BENCH FAIL t=%0t edge=%0d %s", $time, edge_count, text);
+   endfunction
+ 
++  function automatic string response_name(bit okay);
++    return okay ? "OKAY" : "pslverr";
++  endfunction
++
++  function automatic string end_name(bit finished);
++    return finished ? "finished" : "cut";
++  endfunction
++
+   task automatic finish_run();
+     while (model.messages.size() > 0) fail(model.messages.pop_front());
+     $display("INFO taps checked %0d, adaptation slots %0d, command slots %0d, no-step merges %0d, model errors %0d",
+@@ -251,7 +259,7 @@ module npa_tb;
+     det_valid = valid;
+   endfunction
+ 
+-  // Macro reads at each clk edge, from the counts that the SRAM model keeps
++  // Macro reads and writes at each clk edge, from the counts that the SRAM model keeps
+   bit reads_armed = 1'b0;
+   int reads_first_edge = 0;
+   bit reads_unplaced = 1'b0;
+@@ -262,10 +270,16 @@ module npa_tb;
+   bit [6:0] read_log_word[256];
+   int slots_read_checked = 0;
+   int slots_read_skipped = 0;
++  int unsigned writes_before = 0;
++  int write_log_count[256];
++  bit [6:0] write_log_word[256];
++  bit [63:0] write_log_data[256];
++  bit write_log_mixed[256];
+ 
+   always @(negedge clk) begin
+     int count;
+     bit [127:0] words;
++    bit [63:0] data;
+     count = int'(fakeregfile_128x64_pkg::reads - reads_before);
+     words = fakeregfile_128x64_pkg::words_read;
+     read_log_count[edge_count & 255] = count;
+@@ -281,6 +295,24 @@ module npa_tb;
+     reads_before = fakeregfile_128x64_pkg::reads;
+     collisions_before = fakeregfile_128x64_pkg::collisions;
+     fakeregfile_128x64_pkg::words_read = '0;
++
++    // Writes of one slot, the same word in each stage
++    count = int'(fakeregfile_128x64_pkg::writes - writes_before);
++    words = fakeregfile_128x64_pkg::words_written;
++    write_log_count[edge_count & 255] = count;
++    write_log_word[edge_count & 255] = '0;
++    write_log_data[edge_count & 255] = '0;
++    write_log_mixed[edge_count & 255] = count > 8;
++    if (count != 0) for (int w = 0; w < 128; w++) if (words[w]) write_log_word[edge_count & 255] = 7'(w);
++    for (int i = 0; i < count && i < 8; i++) begin
++      data = fakeregfile_128x64_pkg::data_written[(fakeregfile_128x64_pkg::writes - 1 - i) % 8];
++      if (i == 0) write_log_data[edge_count & 255] = data;
++      else if (data != write_log_data[edge_count & 255]) write_log_mixed[edge_count & 255] = 1'b1;
++    end
++    if (reads_armed && $countones(words) > 1)
++      fail($sformatf("macro writes of %0d different words at edge %0d", $countones(words), edge_count));
++    writes_before = fakeregfile_128x64_pkg::writes;
++    fakeregfile_128x64_pkg::words_written = '0;
+   end
+ 
+   // A slot that reads the store reads one macro in each stage at edge t+4, at its word.
+@@ -583,6 +615,13 @@ module npa_tb;
+   bit last_command_error = 1'b0;
+   bit last_command_aborted = 1'b0;
+ 
++  // First fall of rst_n while a COMMAND write waits
++  bit command_waiting = 1'b0;
++  realtime command_reset_fall = -1.0;
++  int longest_reset_wait = 0;
++
++  always @(negedge rst_n) if (command_waiting && command_reset_fall < 0.0) command_reset_fall = $realtime;
++
+   task automatic command(int op, bit [9:0] context_index, bit back_to_back = 1'b0);
+     bit [31:0] rdata;
+     bit error, aborted;
+@@ -590,12 +629,16 @@ module npa_tb;
+     int resets_before = apb_resets;
+     int core_resets_before = core_resets;
+     if (op != 0) model.cmd_request(op, context_index, start);
++    command_waiting = 1'b1;
++    command_reset_fall = -1.0;
+     apb_access(1'b1, ADDR_COMMAND, {14'h0, 2'(op), 6'h0, context_index}, rdata, error, aborted, back_to_back);
++    command_waiting = 1'b0;
+     last_command_error = error;
+     last_command_aborted = aborted;
+     if (debug) $display("DEBUG command op %0d context %h from edge %0d to %0d: pslverr %b aborted %b, first slot %0d",
+                         op, context_index, start, edge_count, error, aborted, model.cmd_t0);
+     if (aborted) return;
++    check_reset_wait(op);
+     if (op == 0) begin
+       if (!error) fail("COMMAND with OP 0 was accepted");
+       return;
+@@ -603,6 +646,7 @@ module npa_tb;
+     if (error) begin
+       if (core_resets == core_resets_before && rst_n)
+         fail($sformatf("COMMAND op %0d context %0d ended with pslverr and no core reset", op, context_index));
++      model.cmd_error(edge_count);
+       model.cmd_abandon();
+       return;
+     end
+@@ -635,6 +679,19 @@ module npa_tb;
+                      op, edges, ack_edge));
+   endfunction
+ 
++  // A core reset ends a waiting COMMAND write by the eighth pclk edge after rst_n falls. The
++  // error is registered at the seventh, or at the eighth when the reset synchronizer misses
++  // the first one.
++  function automatic void check_reset_wait(int op);
++    int edges = 0;
++    if (command_reset_fall < 0.0 || ready_time < command_reset_fall) return;
++    for (int i = 0; i < 64; i++)
++      if (pclk_rise_time[i] > command_reset_fall && pclk_rise_time[i] <= ready_time) edges++;
++    if (edges > longest_reset_wait) longest_reset_wait = edges;
++    if (edges > 8)
++      fail($sformatf("COMMAND op %0d: apb_pready rose %0d pclk edges after rst_n fell, expected at most 8", op, edges));
++  endfunction
++
+   task automatic expect_command_ok(int op, bit [9:0] context_index);
+     command(op, context_index);
+     if (last_command_error || last_command_aborted)
+@@ -1343,12 +1400,13 @@ module npa_tb;
+     write_reg(ADDR_FREEZE, 32'h0);
+     settle_config();
+ 
+-    // Initialize-all racing with traffic and rst_n asserted around its last slot. The core
+-    // acknowledges at the last write, 17 edges after that slot, and clears two edges after
+-    // it samples rst_n, so with a lead of -15 or more the write must end with pslverr.
++    // Initialize-all racing with traffic and rst_n asserted around its last slot. The last
++    // write comes 17 edges after that slot, and the core clears two edges after it samples
++    // rst_n, still writing at that edge, so the write ends with OKAY exactly when the lead
++    // is -15 or less.
+     use_sets(0, 31, 1);
+-    for (int k = 0; k < 13; k++) begin
+-      int lead[13] = '{24, 16, 8, 3, 2, 1, 0, -2, -4, -8, -16, -24, -40};
++    for (int k = 0; k < 15; k++) begin
++      int lead[15] = '{24, 16, 8, 3, 2, 1, 0, -2, -4, -8, -14, -15, -16, -24, -40};
+       int reset_edge;
+       gen_on = 1'b1;
+       cycles(40);
+@@ -1367,8 +1425,9 @@ module npa_tb;
+         end
+       join
+       $display("INFO rst_n %0d edges before the last initialization slot: pslverr %b", lead[k], last_command_error);
+-      if (lead[k] >= -15 && !last_command_error)
+-        fail($sformatf("initialize-all completed with OKAY although rst_n came %0d edges before its last slot", lead[k]));
++      if (last_command_error != (lead[k] > -15))
++        fail($sformatf("initialize-all ended with %s although rst_n came %0d edges before its last slot",
++                       response_name(!last_command_error), lead[k]));
+       wait_ready();
+       stream(150);
+     end
+@@ -1631,6 +1690,22 @@ module npa_tb;
+     end
+     readback_check({5'd12, 5'd7});
+     stream(200);
++
++    // rst_n across the end of an initialize-set. The core clears at the edge that samples
++    // rst_n, so the command finishes from position 17 on.
++    sweep_start();
++    for (int position = 10; position <= 26; position++) begin
++      bit okay, finished;
++      int seen, first;
++      gen_on = 1'b1;
++      cycles(20);
++      command_reset_trial(2, {5'd20, 5'd0}, position, clk_offsets[sweep_trials % 6], okay, finished, seen, first);
++      sweep_count(okay, finished, seen);
++      wait_ready();
++      if (!okay) expect_command_ok(2, {5'd20, 5'd0});
++      reinit_unknown();
++    end
++    sweep_report("initialize-set in test mode");
+     quiesce();
+   endtask
+ 
+@@ -1823,13 +1898,39 @@ module npa_tb;
+     end
+   endtask
+ 
++  // First macro read of a word from edge from on, or -1
++  function automatic int store_read_edge(bit [6:0] word, int from);
++    for (int e = (from > edge_count - 255) ? from : edge_count - 255; e <= edge_count; e++)
++      if (read_log_count[e & 255] != 0 && read_log_word[e & 255] == word) return e;
++    return -1;
++  endfunction
++
++  // One slot's write of a word with the same data in every stage at edge e
++  function automatic bit store_written(int e, bit [6:0] word, bit [63:0] data);
++    return e > edge_count - 256 && e <= edge_count && write_log_count[e & 255] == 3 && !write_log_mixed[e & 255]
++           && write_log_word[e & 255] == word && write_log_data[e & 255] == data;
++  endfunction
++
+   // Command with rst_n sampled low first at edge (last slot + position). The first slot is
+   // predicted from the request, raised at the second pclk edge of the transfer and seen by
+   // the core three clk edges later. Once the tap stream shows the slots, the model's
+-  // placement replaces the prediction.
++  // placement replaces the prediction. A readback slot that the stream cannot show is placed
++  // by its macro read at edge t+4, so no other slot may read that word during the trial.
++  //
++  // The command has finished when the macros took its last initialization word at edge t+17
++  // of the last slot, or when the merge stage captured the readback word at that edge. rst_n
++  // sampled at edge e clears the core at e+2, an edge that still writes and captures, so a
++  // command finishes from position 15 on.
+   task automatic command_reset_trial(int op, bit [9:0] context_index, int position, real before_ns,
+-                                     output bit okay, output int seen_position, output int first);
++                                     output bit okay, output bit finished, output int seen_position,
++                                     output int first);
+     int slots = (op == 1) ? 1 : (op == 2) ? 32 : 1024;
++    int request = edge_count;
++    int last_position = WRITE_EDGE - model.reset_delay;
++    bit [9:0] last_context = (op == 1) ? context_index : (op == 2) ? {context_index[9:5], 5'd31} : 10'h3FF;
++    bit [63:0] initial_data = {6'h0, shadow.init_power, shadow.init_power, 18'h0};
++    int read_edge = -1;
++    int write_edge = -1;
+     fork
+       command(op, context_index);
+       begin
+@@ -1848,16 +1949,40 @@ module npa_tb;
+       end
+     join
+     okay = !last_command_error && !last_command_aborted;
+-    if (model.cmd_placed) first = model.cmd_t0;
++    if (op == 1) read_edge = store_read_edge(last_context[6:0], request);
++    if (model.cmd_placed) begin
++      first = model.cmd_t0;
++      if (op == 1 && read_edge != first + 4)
++        fail($sformatf("readback slot %0d of context %0d, but the first macro read of its word is at edge %0d",
++                       first, last_context, read_edge));
++    end
++    else if (read_edge >= 0) first = read_edge - 4;
+     seen_position = reset_sample_edge - (first + slots - 1);
+-    if (debug) $display("DEBUG op %0d position %0d aimed, %0d seen, placed %b: %s", op, position, seen_position,
+-                        model.cmd_placed, okay ? "OKAY" : "PSLVERR");
+-
+-    // The core acknowledges at the last write (or the capture) at edge t+17, and rst_n
+-    // sampled at edge e clears the acknowledge at e+2
+-    if (okay && model.cmd_placed && seen_position < 16)
+-      fail($sformatf("COMMAND op %0d completed with OKAY although rst_n was sampled %0d edges after its last slot",
+-                     op, seen_position));
++
++    // Finished or not, from the macros and the slot's place
++    if (op == 1) finished = read_edge >= 0 && seen_position >= last_position;
++    else begin
++      if (model.cmd_placed) begin
++        if (store_written(model.cmd_ack_edge(), last_context[6:0], initial_data)) write_edge = model.cmd_ack_edge();
++        if ((write_edge >= 0) != (seen_position >= last_position))
++          fail($sformatf("rst_n sampled %0d edges after the last initialization slot, but its write at edge %0d %s",
++                         seen_position, model.cmd_ack_edge(), (write_edge >= 0) ? "landed" : "was dropped"));
++      end
++      else begin
++        for (int e = edge_count; e >= request && e > edge_count - 256 && write_edge < 0; e--)
++          if (store_written(e, last_context[6:0], initial_data)) write_edge = e;
++      end
++      finished = write_edge >= 0;
++    end
++    if (debug) $display("DEBUG op %0d position %0d aimed, %0d seen, placed %b: %s, %s", op, position, seen_position,
++                        model.cmd_placed, response_name(okay), end_name(finished));
++    if (okay != finished && !last_command_aborted) begin
++      string what;
++      if (op == 1) what = finished ? "its word was captured" : "its word was not captured";
++      else what = finished ? "its last write landed" : "its last write did not land";
++      fail($sformatf("COMMAND op %0d ended with %s, but with rst_n at position %0d %s", op, response_name(okay),
++                     seen_position, what));
++    end
+   endtask
+ 
+   // rst_n while initialization and adaptation slots pass the merge stage: every context
+@@ -1867,7 +1992,7 @@ module npa_tb;
+     int positions[6] = '{-44, -36, -26, -18, -8, 4};
+     bit [4:0] target_set = 5'd9;
+     bit [57:0] word [3];
+-    bit okay;
++    bit okay, finished;
+     int seen, first, checked;
+     configure(1'b1, 16'h5555, 32'h0, powers[1]);
+     quiesce();
+@@ -1881,7 +2006,7 @@ module npa_tb;
+       configure(1'b1, 16'h5555, 32'h0, power);
+       gen_on = 1'b1;
+       cycles(30);
+-      command_reset_trial(2, {target_set, 5'd0}, positions[i], clk_offsets[i], okay, seen, first);
++      command_reset_trial(2, {target_set, 5'd0}, positions[i], clk_offsets[i], okay, finished, seen, first);
+ 
+       // Contexts whose slots were between read and write at the reset
+       cut = reset_sample_edge;
+@@ -1973,36 +2098,71 @@ module npa_tb;
+     quiesce();
+   endtask
+ 
+-  // rst_n across the end of each command: OKAY means the command finished
++  // Sweep counts
++  int sweep_trials, sweep_okay, sweep_finished, sweep_wrong;
++  int sweep_okay_from, sweep_okay_to, sweep_finished_from, sweep_finished_to;
++
++  function automatic void sweep_start();
++    sweep_trials = 0;
++    sweep_okay = 0;
++    sweep_finished = 0;
++    sweep_wrong = 0;
++    sweep_okay_from = 1000;
++    sweep_okay_to = -1000;
++    sweep_finished_from = 1000;
++    sweep_finished_to = -1000;
++  endfunction
++
++  function automatic void sweep_count(bit okay, bit finished, int position);
++    sweep_trials++;
++    if (okay != finished) sweep_wrong++;
++    if (okay) begin
++      sweep_okay++;
++      if (position < sweep_okay_from) sweep_okay_from = position;
++      if (position > sweep_okay_to) sweep_okay_to = position;
++    end
++    if (finished) begin
++      sweep_finished++;
++      if (position < sweep_finished_from) sweep_finished_from = position;
++      if (position > sweep_finished_to) sweep_finished_to = position;
++    end
++  endfunction
++
++  function automatic string position_range(int from, int to);
++    return (from > to) ? "no position" : $sformatf("positions %0d to %0d", from, to);
++  endfunction
++
++  function automatic void sweep_report(string what);
++    $display("INFO rst_n across %s: %0d trials, %0d OKAY (%s), %0d pslverr, %0d finished (%s), %0d responses wrong",
++             what, sweep_trials, sweep_okay, position_range(sweep_okay_from, sweep_okay_to), sweep_trials - sweep_okay,
++             sweep_finished, position_range(sweep_finished_from, sweep_finished_to), sweep_wrong);
++  endfunction
++
++  // rst_n across the end of each command: OKAY exactly when the command finished
+   task automatic reset_during_commands();
+     bit [19:0] powers[2] = '{20'h03456, 20'h04567};
+     bit [4:0] target_set = 5'd11;
+     bit [57:0] word [3], target_word [3], rb_word [3];
+-    bit okay;
+-    int seen, first, trials, okay_count, okay_from, okay_to;
++    bit okay, finished;
++    int seen, first;
++    longest_reset_wait = 0;
+ 
+     // Initialize-set, every edge from 40 before its last slot to 26 after, then every other
+     // edge until the transfer has ended
+-    trials = 0;
+-    okay_count = 0;
+-    okay_from = 1000;
+-    okay_to = -1000;
++    sweep_start();
+     configure(1'b1, 16'h5555, 32'h0, powers[1]);
+     quiesce();
+     expect_command_ok(2, {target_set, 5'd0});
+     use_sets(16, 23, 1);
+     for (int position = -40; position <= 44; position += (position < 26) ? 1 : 2) begin
+-      bit [19:0] power = powers[trials % 2];
++      bit [19:0] power = powers[sweep_trials % 2];
+       configure(1'b1, 16'h5555, 32'h0, power);
+       gen_on = 1'b1;
+       cycles(20);
+-      command_reset_trial(2, {target_set, 5'd0}, position, clk_offsets[trials % 6], okay, seen, first);
+-      trials++;
++      command_reset_trial(2, {target_set, 5'd0}, position, clk_offsets[sweep_trials % 6], okay, finished, seen, first);
++      sweep_count(okay, finished, seen);
+       wait_ready();
+       if (okay) begin
+-        okay_count++;
+-        if (seen < okay_from) okay_from = seen;
+-        if (seen > okay_to) okay_to = seen;
+         for (int c = 0; c < 32; c++) begin
+           read_context({target_set, 5'(c)}, word);
+           if (!initialized(word, power))
+@@ -2013,25 +2173,22 @@ module npa_tb;
+       else expect_command_ok(2, {target_set, 5'd0});
+       reinit_unknown();
+     end
+-    $display("INFO rst_n across initialize-set: %0d trials, %0d OKAY (positions %0d to %0d), %0d pslverr",
+-             trials, okay_count, okay_from, okay_to, trials - okay_count);
++    sweep_report("initialize-set");
+ 
+     // Initialize-all at a few positions, with no traffic so that every context keeps its word
+     // after the command. The contexts written last and a sample of the others are read back.
+-    trials = 0;
+-    okay_count = 0;
++    sweep_start();
+     for (int i = 0; i < 5; i++) begin
+       int positions[5] = '{-20, 0, 15, 18, 24};
+       bit [19:0] power = powers[i % 2];
+       configure(1'b1, 16'h5555, 32'h0, powers[(i + 1) % 2]);
+       expect_command_ok(3, 10'h0);
+       configure(1'b1, 16'h5555, 32'h0, power);
+-      command_reset_trial(3, 10'h0, positions[i], clk_offsets[i], okay, seen, first);
+-      trials++;
++      command_reset_trial(3, 10'h0, positions[i], clk_offsets[i], okay, finished, seen, first);
++      sweep_count(okay, finished, seen);
+       wait_ready();
+-      $display("INFO rst_n at position %0d of initialize-all: %s", seen, okay ? "OKAY" : "pslverr");
++      $display("INFO rst_n at position %0d of initialize-all: %s, %s", seen, response_name(okay), end_name(finished));
+       if (okay) begin
+-        okay_count++;
+         for (int j = 0; j < 40; j++) begin
+           bit [9:0] c = (j < 32) ? 10'(1023 - j) : 10'(rand32());
+           read_context(c, word);
+@@ -2041,21 +2198,19 @@ module npa_tb;
+         end
+       end
+     end
+-    $display("INFO rst_n across initialize-all: %0d trials, %0d OKAY, %0d pslverr", trials, okay_count,
+-             trials - okay_count);
++    sweep_report("initialize-all");
+ 
+     // Readback of a context whose word differs from the one in RB: OKAY means RB holds it,
+-    // pslverr means RB kept its old value
++    // pslverr means RB kept its old value. The traffic adapts condition 31 only, so that
++    // the readback slot is the only one that reads word 7.
+     for (int i = 1; i >= 0; i--) begin
+       configure(1'b1, 16'h5555, 32'h0, powers[i]);
+       expect_command_ok(2, {5'(12 + i), 5'd0});
+     end
+     read_context({5'd12, 5'd7}, target_word);
+     rb_word = target_word;
+-    trials = 0;
+-    okay_count = 0;
+-    okay_from = 1000;
+-    okay_to = -1000;
++    gen_nrz = NRZ_ONE;
++    sweep_start();
+     for (int position = -12; position <= 44; position += (position < 26) ? 1 : 2) begin
+       if (rb_word == target_word) begin
+         read_context({5'd13, 5'd8}, word);
+@@ -2063,14 +2218,11 @@ module npa_tb;
+       end
+       gen_on = 1'b1;
+       cycles(20);
+-      command_reset_trial(1, {5'd12, 5'd7}, position, clk_offsets[trials % 6], okay, seen, first);
+-      trials++;
++      command_reset_trial(1, {5'd12, 5'd7}, position, clk_offsets[sweep_trials % 6], okay, finished, seen, first);
++      sweep_count(okay, finished, seen);
+       wait_ready();
+       read_rb(word);
+       if (okay) begin
+-        okay_count++;
+-        if (seen < okay_from) okay_from = seen;
+-        if (seen > okay_to) okay_to = seen;
+         if (word != target_word) fail($sformatf("readback OKAY with rst_n at position %0d, but RB hold %h %h %h",
+                                                 seen, word[0], word[1], word[2]));
+       end
+@@ -2080,8 +2232,9 @@ module npa_tb;
+       rb_word = word;
+       reinit_unknown();
+     end
+-    $display("INFO rst_n across readback: %0d trials, %0d OKAY (positions %0d to %0d), %0d pslverr",
+-             trials, okay_count, okay_from, okay_to, trials - okay_count);
++    gen_nrz = NRZ_RANDOM;
++    sweep_report("readback");
++    $display("INFO longest COMMAND wait after rst_n fell: %0d pclk edges", longest_reset_wait);
+   endtask
+ 
+   // Initialization of a frozen set: zero taps for every context, and none for a readback
