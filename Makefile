@@ -70,7 +70,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 # Layout: one database a stage under build/pnr, each stage a script in flow/
 PNR_DIR := $(B)/pnr
 STAGE_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/place.tcl flow/cts.tcl flow/route.tcl flow/final.tcl
-FLOW_SHARED = $(filter-out $(STAGE_SCRIPTS) flow/views.tcl flow/picture.tcl,$(wildcard flow/*.tcl)) flow/gds_merge.py
+FLOW_SHARED = $(filter-out $(STAGE_SCRIPTS) flow/views.tcl flow/picture.tcl flow/eco.tcl,$(wildcard flow/*.tcl)) flow/gds_merge.py
 PNR_SETTINGS = $(PNR_VERSION) $(THREADS) $(FLOW_HOME)
 
 # The stage scripts read these
@@ -102,6 +102,9 @@ $(eval $(call pnr_stage,7_final,flow/final.tcl,$(PNR_DIR)/6_route.odb))
 PLACED := $(PNR_DIR)/4_place
 FINAL := $(PNR_DIR)/7_final
 
+# The floorplan that checks compare a layout with; an ECO layout keeps that of 1.0
+FLOORPLAN_DIR := $(PNR_DIR)
+
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn: $(PNR_DIR)/3_pdn.odb
 place: $(PLACED).odb
@@ -124,7 +127,7 @@ VIEW_CORNERS := SS TT FF
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/,npa.lef $(VIEW_CORNERS:%=npa_%.lib) npa.v npa.spef npa.gds npa_func.sdc npa_shift.sdc npa_scan_chains.txt)
 
 views: $(VIEW_FILES)
-	VIEW=check VIEWS=$(VIEWS_DIR) DEF_IN=$(FINAL).def FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def INTERFACE=doc/interface.rst \
+	VIEW=check VIEWS=$(VIEWS_DIR) DEF_IN=$(FINAL).def FLOORPLAN_DEF=$(FLOORPLAN_DIR)/1_floorplan.def INTERFACE=doc/interface.rst \
 	$(call openroad_run,flow/views.tcl,$(VIEWS_WORK)/check.log) || { grep -h "^views" $(VIEWS_WORK)/check.log; tail -n 5 $(VIEWS_WORK)/check.log; exit 1; }
 	@grep -h "^views" $(VIEWS_WORK)/check.log
 
@@ -203,7 +206,7 @@ check-placed: $(PLACED).odb
 	tclsh scripts/cell_mix.tcl $(PLACED).def $(MAX_SLVT_PCT) | tee $(PNR_DIR)/cell_mix.txt
 
 check-floorplan: $(PLACED).odb
-	PLACED_DEF=$(PLACED).def FLOORPLAN_DEF=$(PNR_DIR)/2_scan_swap.def $(call openroad_run,scripts/check_floorplan.tcl,$(PNR_DIR)/check_floorplan.log) || { tail -n 30 $(PNR_DIR)/check_floorplan.log; exit 1; }
+	PLACED_DEF=$(PLACED).def FLOORPLAN_DEF=$(FLOORPLAN_DIR)/2_scan_swap.def $(call openroad_run,scripts/check_floorplan.tcl,$(PNR_DIR)/check_floorplan.log) || { tail -n 30 $(PNR_DIR)/check_floorplan.log; exit 1; }
 	@grep -h "^check_floorplan" $(PNR_DIR)/check_floorplan.log
 
 # Clock insertion delay and skew of the final layout
@@ -239,6 +242,71 @@ equiv-final: $(FINAL).odb $(SYNTH_NETLIST)
 	$(EQUIV_ENV) $(EQUIV) $(FINAL).v $(PNR_DIR)/equiv_final $(SYNTH_NETLIST); status=$$?; \
 	echo "equiv-final: $$(( $$(date +%s) - start )) s"; exit $$status
 
+# ECO of release 1.1
+# The patches of eco/ act on copies of the RTL and the bench under $(ECO_B). The
+# patched RTL is synthesized as the 1.0 RTL is, and flow/eco.tcl brings the changed
+# registers' cones into the routed 1.0 database, timed first on sign-off's parasitics
+# of the 1.0 layout. The project's checks then run on the ECO layout through a second
+# make with the ECO's paths.
+ECO_B := $(B)/eco
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_B)/rtl/%,$(RTL_FILES))
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_FINAL := $(ECO_B)/pnr/8_eco
+ECO_PARASITICS := $(B)/signoff/npa/parasitics
+ECO_SIGNOFF_CONFIG := signoff/npa_eco.toml
+ECO_MAKE = $(MAKE) --no-print-directory B=$(ECO_B) RTL_FILES="$(ECO_RTL_FILES)" FINAL=$(ECO_FINAL) \
+    PLACED=$(ECO_FINAL) FLOORPLAN_DIR=$(PNR_DIR) SIGNOFF_OUT=$(B)/signoff/npa_eco
+CELL_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+    asap7sc7p5t_28_R_1x_220121a.lef fakeregfile_128x64.lef)
+
+.PHONY: eco-sources eco-synth eco eco-bench eco-lef-pins
+eco-sources: $(ECO_B)/rtl/npa.sv
+
+$(ECO_B)/sources.sha: FORCE
+	@$(call stamp,$(wildcard rtl/*.sv tb/*.sv tb/models/*.sv) $(ECO_PATCHES),)
+
+$(ECO_B)/rtl/npa.sv: $(ECO_B)/sources.sha
+	rm -rf $(ECO_B)/rtl $(ECO_B)/tb
+	cp -r rtl tb $(ECO_B)/
+	for patch in $(ECO_PATCHES); do patch --no-backup-if-mismatch -s -p1 -d $(ECO_B) < $$patch || exit 1; done
+	touch $@
+
+eco-synth: eco-sources
+	$(ECO_MAKE) synth
+
+$(ECO_B)/stage.sha: FORCE | eco-synth $(FINAL).odb
+	@for spef in $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef; do \
+	    test -s $$spef || { echo "eco: $$spef is missing; the stage starts from sign-off's parasitics of the 1.0 layout"; exit 1; }; \
+	done
+	@$(call stamp,$(ECO_B)/synth/npa.v $(SYNTH_NETLIST) $(FINAL).odb $(FINAL).v $(SCAN_CHAINS) \
+	    $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef eco/registers.txt scripts/eco_cones.py flow/eco.tcl \
+	    $(FLOW_SHARED) $(SDC_FILES),$(PNR_SETTINGS))
+
+$(ECO_FINAL).odb: $(ECO_B)/stage.sha
+	@mkdir -p $(ECO_B)/pnr/reports
+	python3 scripts/eco_cones.py $(ECO_B)/synth/npa.v $(SYNTH_NETLIST) $(FINAL).v eco/registers.txt \
+	    $(ECO_B)/cones.tcl $(CELL_LEFS)
+	DB_IN=$(FINAL).odb SIGNOFF_PARASITICS=$(ECO_PARASITICS) CONES=$(ECO_B)/cones.tcl CHAINS_IN=$(SCAN_CHAINS) \
+	RESULTS=$(ECO_B)/pnr/reports DB_OUT=$@ DEF_OUT=$(ECO_FINAL).def GDS_OUT=$(ECO_FINAL).gds \
+	$(call pnr_run,flow/eco.tcl,$(ECO_FINAL).log) || { tail -n 30 $(ECO_FINAL).log; exit 1; }
+	@test -s $@ && test -s $(ECO_FINAL).def && touch $@
+	@grep -v "^  removed" $(ECO_B)/pnr/reports/eco.rpt
+
+eco: $(ECO_FINAL).odb
+
+# The testbench on the patched RTL, as CI runs it for 1.0
+eco-bench: eco-sources
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench
+
+# The ECO's abstract keeps every pin of 1.0: the pin sections of the two LEFs are equal
+eco-lef-pins:
+	@$(ECO_MAKE) $(ECO_B)/views/npa.lef > /dev/null
+	@$(MAKE) --no-print-directory $(VIEWS_DIR)/npa.lef > /dev/null
+	@diff <(sed -n '/^  PIN /,/^  END /p' $(VIEWS_DIR)/npa.lef) <(sed -n '/^  PIN /,/^  END /p' $(ECO_B)/views/npa.lef) > $(ECO_B)/lef_pins.diff \
+	    || { echo "eco-lef-pins: the pins of $(ECO_B)/views/npa.lef differ from 1.0's, see $(ECO_B)/lef_pins.diff"; exit 1; }
+	@test "$$(grep -c '^  PIN ' $(ECO_B)/views/npa.lef)" -gt 0 || { echo "eco-lef-pins: no pin in $(ECO_B)/views/npa.lef"; exit 1; }
+	@echo "eco-lef-pins: $$(grep -c '^  PIN ' $(ECO_B)/views/npa.lef) pins equal to 1.0's"
+
 # Sign-off
 SIGNOFF_CONFIG := signoff/npa.toml
 
@@ -248,7 +316,7 @@ bench:
 early: $(PLACED).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def
 
-ci: tool-check bench sram-model four-state synth place check-placed equiv equiv-placed early check-floorplan
+ci: tool-check bench eco-bench sram-model four-state synth place check-placed equiv equiv-placed early check-floorplan
 
 # The project's own checks run after sign-off even where it or another check fails,
 # so that one failure hides none of the others. make still fails at the end if any did.
@@ -256,15 +324,23 @@ SIGNOFF_SCRIPTS := four-state scan-shift netlist-figures equiv equiv-final check
 
 signoff: $(FINAL).odb
 	@failed=0; results=(); \
-	if signoff run $(SIGNOFF_CONFIG); then results+=("PASS signoff run"); else results+=("FAIL signoff run"); failed=1; fi; \
+	if signoff run $(SIGNOFF_CONFIG); then results+=("PASS signoff run npa"); else results+=("FAIL signoff run npa"); failed=1; fi; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 	    if $(MAKE) --no-print-directory $$script; then results+=("PASS $$script"); else results+=("FAIL $$script"); failed=1; fi; \
 	done; \
+	if $(MAKE) --no-print-directory eco; then \
+	    results+=("PASS eco stage"); \
+	    if signoff run $(ECO_SIGNOFF_CONFIG); then results+=("PASS signoff run npa_eco"); else results+=("FAIL signoff run npa_eco"); failed=1; fi; \
+	    for script in $(SIGNOFF_SCRIPTS); do \
+	        if $(ECO_MAKE) $$script; then results+=("PASS eco $$script"); else results+=("FAIL eco $$script"); failed=1; fi; \
+	    done; \
+	    if $(MAKE) --no-print-directory eco-lef-pins; then results+=("PASS eco-lef-pins"); else results+=("FAIL eco-lef-pins"); failed=1; fi; \
+	else results+=("FAIL eco stage"); failed=1; fi; \
 	printf 'signoff: %s\n' "$${results[@]}"; \
 	exit $$failed
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(VIEWS_DIR) $(VIEWS_WORK)
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(VIEWS_DIR) $(VIEWS_WORK) $(ECO_B)
 
 # Test of the two-port SRAM model
 .PHONY: sram-model four-state
