@@ -22,10 +22,13 @@ set results $::env(RESULTS)
 file mkdir $results
 set report [open $results/eco.rpt w]
 
+# Constraints behind the tree, with the chains' hold timed
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
+source $::env(CONES)
 
 proc slack_line {label} {
   set line [format "%-7s" $label]
@@ -38,10 +41,14 @@ proc slack_line {label} {
   return $line
 }
 
-# Start layout on sign-off's parasitics
-read_spef -corner slow $::env(SIGNOFF_PARASITICS)/SS.spef
-read_spef -corner fast $::env(SIGNOFF_PARASITICS)/FF.spef
-puts $report [slack_line start]
+# Worst setup and hold slack at these pins of the ECO's registers
+proc endpoint_lines {label pins} {
+  foreach pin $pins {
+    set sta_pin [get_pins $pin]
+    puts $::report [format "%-7s %-45s setup %7.1f  hold %6.1f ps" $label [string map {\\ {}} $pin] \
+      [get_property $sta_pin slack_max] [get_property $sta_pin slack_min]]
+  }
+}
 
 # Names of the start layout, without the escapes of the database
 set insts [dict create]
@@ -72,6 +79,16 @@ proc start_flop {name} {
   return [dict get $::flops $name]
 }
 
+# Start layout on sign-off's parasitics
+read_spef -corner slow $::env(SIGNOFF_PARASITICS)/SS.spef
+read_spef -corner fast $::env(SIGNOFF_PARASITICS)/FF.spef
+puts $report [slack_line start]
+set register_pins {}
+foreach entry $eco_registers {
+  lappend register_pins "[[start_flop [lindex $entry 0]] getName]/D"
+}
+endpoint_lines start $register_pins
+
 # New names keep the unit's prefix
 proc eco_name {name kind} {
   if {[regexp {^(.*/)?_(\d+)_$} $name -> unit number]} {
@@ -89,8 +106,6 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -allow_congestion
 global_route -start_incremental
 remove_fillers
-
-source $::env(CONES)
 
 # Nets of the new cones
 set touched [dict create]
@@ -506,6 +521,17 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $stem.spef
 read_spef $stem.spef
 puts $report [slack_line eco]
+set scan_pins {}
+foreach flop $added_flops {
+  lappend register_pins "[$flop getName]/D"
+  lappend scan_pins "[$flop getName]/SI"
+  foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend scan_pins "[[$iterm getInst] getName]/SI"
+    }
+  }
+}
+endpoint_lines eco [concat $register_pins [lsort -unique $scan_pins]]
 
 puts $report "cells added [llength $new_insts] (cones [llength $eco_cells], flops [llength $added_flops], hold buffers $hold_buffers)"
 puts $report "cells removed [llength $removed]"
