@@ -18,3 +18,22 @@ npa,setup_slack_ns,0.134134
 npa,synth_cells,33652
 npa,timed_endpoints,38830
 npa,wire_length_um,289860
+npa_eco,adaptations_per_us,800
+npa_eco,bench_adapt_per_kcycle,1000
+npa_eco,bench_latency_cycles,21
+npa_eco,bench_rw_distance,13
+npa_eco,bench_traffic_end_ns,8802
+npa_eco,bench_traffic_start_ns,1927
+npa_eco,cell_area_um2,6082.94
+npa_eco,core_area_um2,22931.7
+npa_eco,die_area_um2,24370.5
+npa_eco,excepted_endpoints,2162
+npa_eco,exceptions,10
+npa_eco,hold_slack_ns,0.010892
+npa_eco,max_delays_ns,6.25
+npa_eco,period_ns,1.25
+npa_eco,power_mw,81.931
+npa_eco,setup_slack_ns,0.134134
+npa_eco,synth_cells,33668
+npa_eco,timed_endpoints,38842
+npa_eco,wire_length_um,291048
