@@ -110,7 +110,7 @@ index a8e2f74..2d0c631 100644
      // initial word become unknown, together with any write of theirs still in flight
      function void doubt_command();
 diff --git a/tb/npa_tb.sv b/tb/npa_tb.sv
-index 5d6a641..1d77efa 100644
+index 5d6a641..4bd89e0 100644
 --- a/tb/npa_tb.sv
 +++ b/tb/npa_tb.sv
 @@ -133,6 +133,14 @@ module npa_tb;
@@ -179,7 +179,23 @@ index 5d6a641..1d77efa 100644
    end
  
    // A slot that reads the store reads one macro in each stage at edge t+4, at its word.
-@@ -583,6 +615,13 @@ module npa_tb;
+@@ -398,6 +430,7 @@ module npa_tb;
+   config_t shadow = CONFIG_RESET;
+   bit [31:0] shadow_rb[6];
+   int last_wait_states = 0;
++  realtime last_setup_time = 0.0;
+   bit allow_waits = 1'b0;
+ 
+   task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
+@@ -418,6 +451,7 @@ module npa_tb;
+     apb_paddr = address;
+     apb_pwdata = wdata;
+     @(posedge pclk);
++    last_setup_time = $realtime;
+     #1;
+     apb_penable = 1'b1;
+     access_edges = presetn_edges;
+@@ -583,6 +617,20 @@ module npa_tb;
    bit last_command_error = 1'b0;
    bit last_command_aborted = 1'b0;
  
@@ -190,10 +206,17 @@ index 5d6a641..1d77efa 100644
 +
 +  always @(negedge rst_n) if (command_waiting && command_reset_fall < 0.0) command_reset_fall = $realtime;
 +
++  // CORE_RESET falls at the second pclk edge after rst_n rises, or at the third when the
++  // synchronizer misses the first, so a COMMAND write set up by then may be refused
++  realtime core_release_time = -1.0;
++  bit last_command_refusable = 1'b0;
++
++  always @(posedge rst_n) core_release_time = $realtime;
++
    task automatic command(int op, bit [9:0] context_index, bit back_to_back = 1'b0);
      bit [31:0] rdata;
      bit error, aborted;
-@@ -590,12 +629,16 @@ module npa_tb;
+@@ -590,19 +638,26 @@ module npa_tb;
      int resets_before = apb_resets;
      int core_resets_before = core_resets;
      if (op != 0) model.cmd_request(op, context_index, start);
@@ -203,6 +226,8 @@ index 5d6a641..1d77efa 100644
 +    command_waiting = 1'b0;
      last_command_error = error;
      last_command_aborted = aborted;
++    last_command_refusable = !rst_n
++                             || (core_release_time >= 0.0 && last_setup_time <= core_release_time + 3.0 * pclk_period);
      if (debug) $display("DEBUG command op %0d context %h from edge %0d to %0d: pslverr %b aborted %b, first slot %0d",
                          op, context_index, start, edge_count, error, aborted, model.cmd_t0);
      if (aborted) return;
@@ -210,15 +235,16 @@ index 5d6a641..1d77efa 100644
      if (op == 0) begin
        if (!error) fail("COMMAND with OP 0 was accepted");
        return;
-@@ -603,6 +646,7 @@ module npa_tb;
+     end
      if (error) begin
-       if (core_resets == core_resets_before && rst_n)
+-      if (core_resets == core_resets_before && rst_n)
++      if (core_resets == core_resets_before && !last_command_refusable)
          fail($sformatf("COMMAND op %0d context %0d ended with pslverr and no core reset", op, context_index));
 +      model.cmd_error(edge_count);
        model.cmd_abandon();
        return;
      end
-@@ -635,6 +679,19 @@ module npa_tb;
+@@ -635,6 +690,19 @@ module npa_tb;
                       op, edges, ack_edge));
    endfunction
  
@@ -238,7 +264,7 @@ index 5d6a641..1d77efa 100644
    task automatic expect_command_ok(int op, bit [9:0] context_index);
      command(op, context_index);
      if (last_command_error || last_command_aborted)
-@@ -1343,12 +1400,13 @@ module npa_tb;
+@@ -1343,12 +1411,13 @@ module npa_tb;
      write_reg(ADDR_FREEZE, 32'h0);
      settle_config();
  
@@ -257,7 +283,7 @@ index 5d6a641..1d77efa 100644
        int reset_edge;
        gen_on = 1'b1;
        cycles(40);
-@@ -1367,8 +1425,9 @@ module npa_tb;
+@@ -1367,8 +1436,9 @@ module npa_tb;
          end
        join
        $display("INFO rst_n %0d edges before the last initialization slot: pslverr %b", lead[k], last_command_error);
@@ -269,7 +295,7 @@ index 5d6a641..1d77efa 100644
        wait_ready();
        stream(150);
      end
-@@ -1631,6 +1690,22 @@ module npa_tb;
+@@ -1631,6 +1701,22 @@ module npa_tb;
      end
      readback_check({5'd12, 5'd7});
      stream(200);
@@ -292,7 +318,7 @@ index 5d6a641..1d77efa 100644
      quiesce();
    endtask
  
-@@ -1823,13 +1898,39 @@ module npa_tb;
+@@ -1823,13 +1909,40 @@ module npa_tb;
      end
    endtask
  
@@ -319,11 +345,12 @@ index 5d6a641..1d77efa 100644
 +  // The command has finished when the macros took its last initialization word at edge t+17
 +  // of the last slot, or when the merge stage captured the readback word at that edge. rst_n
 +  // sampled at edge e clears the core at e+2, an edge that still writes and captures, so a
-+  // command finishes from position 15 on.
++  // command finishes from position 15 on. A low_ns above 0 sets the pulse width in place of
++  // the default.
    task automatic command_reset_trial(int op, bit [9:0] context_index, int position, real before_ns,
 -                                     output bit okay, output int seen_position, output int first);
 +                                     output bit okay, output bit finished, output int seen_position,
-+                                     output int first);
++                                     output int first, input real low_ns = 0.0);
      int slots = (op == 1) ? 1 : (op == 2) ? 32 : 1024;
 +    int request = edge_count;
 +    int last_position = WRITE_EDGE - model.reset_delay;
@@ -334,7 +361,15 @@ index 5d6a641..1d77efa 100644
      fork
        command(op, context_index);
        begin
-@@ -1848,16 +1949,40 @@ module npa_tb;
+@@ -1842,22 +1955,47 @@ module npa_tb;
+         fall_time = edge_time(first + slots - 1 + position) - before_ns;
+         if (fall_time > $realtime) #(fall_time - $realtime);
+         rst_n = 1'b0;
+-        cycles(reset_width(0));
++        if (low_ns > 0.0) #(low_ns);
++        else cycles(reset_width(0));
+         rst_n = 1'b1;
+         gen_on = 1'b0;
        end
      join
      okay = !last_command_error && !last_command_aborted;
@@ -384,7 +419,7 @@ index 5d6a641..1d77efa 100644
    endtask
  
    // rst_n while initialization and adaptation slots pass the merge stage: every context
-@@ -1867,7 +1992,7 @@ module npa_tb;
+@@ -1867,7 +2005,7 @@ module npa_tb;
      int positions[6] = '{-44, -36, -26, -18, -8, 4};
      bit [4:0] target_set = 5'd9;
      bit [57:0] word [3];
@@ -393,7 +428,7 @@ index 5d6a641..1d77efa 100644
      int seen, first, checked;
      configure(1'b1, 16'h5555, 32'h0, powers[1]);
      quiesce();
-@@ -1881,7 +2006,7 @@ module npa_tb;
+@@ -1881,7 +2019,7 @@ module npa_tb;
        configure(1'b1, 16'h5555, 32'h0, power);
        gen_on = 1'b1;
        cycles(30);
@@ -402,7 +437,7 @@ index 5d6a641..1d77efa 100644
  
        // Contexts whose slots were between read and write at the reset
        cut = reset_sample_edge;
-@@ -1973,36 +2098,71 @@ module npa_tb;
+@@ -1973,36 +2111,71 @@ module npa_tb;
      quiesce();
    endtask
  
@@ -487,7 +522,7 @@ index 5d6a641..1d77efa 100644
          for (int c = 0; c < 32; c++) begin
            read_context({target_set, 5'(c)}, word);
            if (!initialized(word, power))
-@@ -2013,25 +2173,22 @@ module npa_tb;
+@@ -2013,25 +2186,22 @@ module npa_tb;
        else expect_command_ok(2, {target_set, 5'd0});
        reinit_unknown();
      end
@@ -518,7 +553,7 @@ index 5d6a641..1d77efa 100644
          for (int j = 0; j < 40; j++) begin
            bit [9:0] c = (j < 32) ? 10'(1023 - j) : 10'(rand32());
            read_context(c, word);
-@@ -2041,21 +2198,19 @@ module npa_tb;
+@@ -2041,21 +2211,19 @@ module npa_tb;
          end
        end
      end
@@ -545,7 +580,7 @@ index 5d6a641..1d77efa 100644
      for (int position = -12; position <= 44; position += (position < 26) ? 1 : 2) begin
        if (rb_word == target_word) begin
          read_context({5'd13, 5'd8}, word);
-@@ -2063,14 +2218,11 @@ module npa_tb;
+@@ -2063,14 +2231,11 @@ module npa_tb;
        end
        gen_on = 1'b1;
        cycles(20);
@@ -562,7 +597,7 @@ index 5d6a641..1d77efa 100644
          if (word != target_word) fail($sformatf("readback OKAY with rst_n at position %0d, but RB hold %h %h %h",
                                                  seen, word[0], word[1], word[2]));
        end
-@@ -2080,8 +2232,9 @@ module npa_tb;
+@@ -2080,8 +2245,197 @@ module npa_tb;
        rb_word = word;
        reinit_unknown();
      end
@@ -571,6 +606,204 @@ index 5d6a641..1d77efa 100644
 +    gen_nrz = NRZ_RANDOM;
 +    sweep_report("readback");
 +    $display("INFO longest COMMAND wait after rst_n fell: %0d pclk edges", longest_reset_wait);
++  endtask
++
++  // Tap port and macros from edge from on: no tap update and no write, and from edge read_from
++  // on only the reads of one readback of word (reads_expected 1) or none (0)
++  function automatic void check_store_quiet(int from, int read_from, bit [6:0] word, int reads_expected, string what);
++    int read_edges = 0;
++    if (edge_count - from > 250) begin
++      fail($sformatf("%s: %0d edges to check, more than the logs hold", what, edge_count - from));
++      return;
++    end
++    for (int e = from; e < edge_count; e++) begin
++      int i = e & 255;
++      if (tap_log_valid[i]) fail($sformatf("%s: tap update %h at edge %0d", what, tap_log_data[i], e));
++      if (write_log_count[i] != 0)
++        fail($sformatf("%s: %0d macro writes of word %0d at edge %0d", what, write_log_count[i], write_log_word[i], e));
++      if (e >= read_from && read_log_count[i] != 0) begin
++        read_edges++;
++        if (read_edges > reads_expected || read_log_word[i] != word || read_log_count[i] != 3)
++          fail($sformatf("%s: %0d macro reads of word %0d at edge %0d", what, read_log_count[i], read_log_word[i], e));
++      end
++    end
++    if (read_edges < reads_expected) fail($sformatf("%s: no macro read of word %0d", what, word));
++  endfunction
++
++  function automatic int pclk_edges_between(realtime from, realtime to);
++    int edges = 0;
++    for (int i = 0; i < 64; i++) if (pclk_rise_time[i] > from && pclk_rise_time[i] <= to) edges++;
++    return edges;
++  endfunction
++
++  // RB as the bench expects it
++  function automatic void rb_expected(output bit [57:0] word [3]);
++    for (int m = 0; m < 3; m++) word[m] = {shadow_rb[2*m + 1][25:0], shadow_rb[2*m]};
++  endfunction
++
++  // COMMAND write as soon as the APB side takes it after a core reset. A write refused because
++  // CORE_RESET may still have been 1 at its start is repeated at once.
++  task automatic command_after_reset(int op, bit [9:0] context_index, output int refused);
++    refused = 0;
++    command(op, context_index, 1'b1);
++    while (last_command_error && !last_command_aborted && last_command_refusable && refused < 6) begin
++      refused++;
++      command(op, context_index, 1'b1);
++    end
++    if (last_command_error || last_command_aborted)
++      fail($sformatf("COMMAND op %0d context %0d after a core reset did not complete with OKAY", op, context_index));
++  endtask
++
++  // Readback targets of the short-reset cases, initialized with powers of their own so that
++  // their words differ from each other and from the initialize-set target (set 23)
++  bit [9:0] probe_contexts[3] = '{{5'd12, 5'd7}, {5'd13, 5'd8}, {5'd14, 5'd9}};
++  bit [19:0] probe_powers[3] = '{20'h01111, 20'h02222, 20'h03333};
++  localparam bit [4:0] SHORT_RESET_SET = 5'd23;
++
++  task automatic prepare_probe_contexts();
++    configure(1'b1, 16'h5555, 32'h0, 20'h04444);
++    quiesce();
++    for (int i = 0; i < 3; i++) begin
++      configure(1'b1, 16'h5555, 32'h0, probe_powers[i]);
++      expect_command_ok(2, {probe_contexts[i][9:5], 5'd0});
++    end
++    configure(1'b1, 16'h5555, 32'h0, 20'h04444);
++    expect_command_ok(2, {SHORT_RESET_SET, 5'd0});
++  endtask
++
++  // Probe context whose word is neither in RB nor that of the context just read back
++  function automatic int other_probe(int avoid);
++    bit [57:0] word [3];
++    rb_expected(word);
++    for (int i = 0; i < 3; i++) if (i != avoid && !initialized(word, probe_powers[i])) return i;
++    return -1;
++  endfunction
++
++  // One command across a minimum-length rst_n pulse (three pclk cycles), then at once a
++  // readback of another probe context. After the reset has acted the only slot allowed is that
++  // readback: a request still high at the release must not be served again.
++  task automatic short_reset_trial(int op, bit [9:0] context_index, int position, int trial, bit expect_finished,
++                                   string what, output bit okay, output int edges);
++    bit [57:0] word [3];
++    bit finished;
++    int seen, first, refused, second, cut;
++    use_sets(16, 18, 1);
++    gen_nrz = NRZ_ONE;
++    gen_on = 1'b1;
++    cycles(20);
++    command_reset_trial(op, context_index, position, clk_offsets[trial % 6], okay, finished, seen, first,
++                        3.0 * pclk_period);
++    edges = pclk_edges_between(command_reset_fall, ready_time);
++    cut = reset_sample_edge;
++    if (finished != expect_finished)
++      fail($sformatf("%s: rst_n at position %0d left the command %s, aimed otherwise", what, seen, end_name(finished)));
++    second = -1;
++    for (int i = 0; i < 3; i++) if (op == 1 && probe_contexts[i] == context_index) second = i;
++    second = other_probe(second);
++    command_after_reset(1, probe_contexts[second], refused);
++    read_rb(word);
++    if (!initialized(word, probe_powers[second]))
++      fail($sformatf("%s: readback of context %0d after the reset left RB %h %h %h", what, probe_contexts[second],
++                     word[0], word[1], word[2]));
++    cycles(2);
++    check_store_quiet(cut + 3, cut + 5, probe_contexts[second][6:0], 1, what);
++    $display("INFO %s: rst_n at position %0d, %s and %s after %0d pclk edges; readback of context %0d: %0d refused, %s",
++             what, seen, end_name(finished), response_name(okay), edges,
++             probe_contexts[second], refused, response_name(!last_command_error));
++    gen_nrz = NRZ_RANDOM;
++    wait_ready();
++    reinit_unknown();
++  endtask
++
++  task automatic short_reset_then_readback();
++    bit okay;
++    int edges;
++    bit [57:0] word [3];
++    prepare_probe_contexts();
++    for (int i = 0; i < 4; i++) begin
++      int positions[4] = '{4, 15, -6, 15};
++      bit readback = i < 2;
++      if (readback) begin
++        read_context(probe_contexts[1], word);
++        short_reset_trial(1, probe_contexts[0], positions[i], i, positions[i] >= 15, "short rst_n across readback",
++                          okay, edges);
++      end
++      else
++        short_reset_trial(2, {SHORT_RESET_SET, 5'd0}, positions[i], i, positions[i] >= 15,
++                          "short rst_n across initialize-set", okay, edges);
++    end
++  endtask
++
++  // A second COMMAND write right after one that ended with OKAY across a minimum-length
++  // rst_n pulse. The core keeps its acknowledge through the reset until it sees the request
++  // low, and the APB side must neither take that acknowledge for the second write nor leave
++  // the reset count running into it. A trial whose apb_pready rose four or more pclk edges
++  // after the fall ended while the count ran.
++  task automatic command_after_okay_across_reset();
++    int counted = 0;
++    for (int i = 0; i < 6; i++) begin
++      int positions[6] = '{15, 16, 18, 15, 16, 17};
++      bit okay;
++      int edges;
++      bit readback = i < 3;
++      bit [9:0] target = readback ? probe_contexts[1] : {SHORT_RESET_SET, 5'd0};
++      short_reset_trial(readback ? 1 : 2, target, positions[i], i + 2, 1'b1, "second command after OKAY", okay, edges);
++      if (!okay) fail($sformatf("first command at position %0d ended with pslverr", positions[i]));
++      if (edges >= 4) counted++;
++    end
++    $display("INFO second command after OKAY across rst_n: %0d of 6 first writes ended while the reset count ran",
++             counted);
++    if (counted == 0) fail("no first command ended with OKAY while the reset count ran");
++  endtask
++
++  // rst_n while a COMMAND write still waits for the configuration transfer of the INIT_POWER
++  // write just before it, back to back. The write ends with pslverr within eight pclk edges of
++  // the fall, and none of its slots is issued.
++  task automatic reset_while_command_waits();
++    configure(1'b1, 16'h5555, 32'h0, 20'h04444);
++    quiesce();
++    for (int i = 0; i < 4; i++) begin
++      int op = (i % 2 == 0) ? 1 : 2;
++      bit [9:0] target = (op == 1) ? probe_contexts[0] : {SHORT_RESET_SET, 5'd0};
++      real delay = 4.0 + 11.0 * i;
++      int start = edge_count;
++      int edges;
++      fork
++        begin
++          write_reg(ADDR_INIT_POWER, {12'h0, 20'h05000 + 20'(i)});
++          command(op, target, 1'b1);
++        end
++        begin
++          wait (apb_psel === 1'b1 && apb_paddr == ADDR_COMMAND);
++          @(posedge pclk);
++          #(delay);
++          rst_n = 1'b0;
++          #(3.0 * pclk_period);
++          rst_n = 1'b1;
++        end
++      join
++      edges = pclk_edges_between(command_reset_fall, ready_time);
++      if (command_reset_fall < 0.0) fail("rst_n fell before the COMMAND write started");
++      else if (!last_command_error || last_command_aborted || edges > 8)
++        fail($sformatf("COMMAND op %0d waiting for the configuration: %s %0d pclk edges after rst_n fell", op,
++                       last_command_aborted ? "aborted" : response_name(!last_command_error), edges));
++      cycles(40);
++      check_store_quiet(start, start, '0, 0, "rst_n while a command waits for the configuration");
++      $display("INFO rst_n %0.1f ns into a COMMAND op %0d waiting for the configuration: %s after %0d pclk edges",
++               delay, op, response_name(!last_command_error), edges);
++      wait_ready();
++      reinit_unknown();
++    end
    endtask
  
    // Initialization of a frozen set: zero taps for every context, and none for a readback
+@@ -2174,6 +2528,9 @@ module npa_tb;
+     frozen_initialization();
+     reset_in_flight();
+     reset_during_commands();
++    short_reset_then_readback();
++    reset_while_command_waits();
++    command_after_okay_across_reset();
+   endtask
+ 
+   // Watchdog
