@@ -143,3 +143,13 @@ ECO-9   low       New sinks load an existing ``pclk``    Sign-off times every pa
                   leaf, which hold repair on the new     ECO layout; the ECO stage         in both modes
                   paths alone misses                     reports whole-design slack
 ======  ========  =====================================  ================================  =====================================
+
+The new bench cases were seen failing on deliberately wrong copies of the 1.1 RTL: a
+sequencer reset to ``CMD_IDLE`` (re-issued slots and a stale RB, also caught by older
+checks), a reset wait that counts only while ``CORE_RESET`` is high (the write never
+ends), one that counts only while the request is high (OKAY 17 ``pclk`` edges after
+the reset for a command that waited for the configuration), one not cleared on OKAY,
+and an acknowledge cleared by the core reset. Dropping the guard that keeps the
+request low during the wait changes nothing at the ports, because the configuration
+transfer that a core reset asks for always outlasts the wait, so no test catches it
+(sign-off's mutant 93 survives for this reason).

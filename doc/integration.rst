@@ -259,3 +259,22 @@ apart from the pins, so the top routes no signal across the block. The top's M9
 supply straps may cross the block only on the tracks of its supply pins, which they
 then join, at x = 5.36 + 21.6 k um (``VSS``) and 8.56 + 21.6 k um (``VDD``) in R0. The
 top's M8 straps stop at the block's edges.
+
+Release 1.1
+-----------
+
+Release 1.1 changes only the command handshake: a ``COMMAND`` write now ends with
+OKAY exactly when the command finished, also when a core reset falls during it, and a
+core reset ends it within eight ``pclk`` cycles (document "npa interface", section
+"Commands"). Software can therefore take PSLVERR after a core reset as "repeat the
+command" and OKAY as done, with ``RB*`` valid for a readback.
+
+The 1.1 hand-off set is written from the ECO layout to ``build/eco/views/``, with the
+same files as 1.0. Outline, pins, pin order, supply pins, macro places and every cell
+of 1.0 but the 19 that the ECO replaced are unchanged, and ``make eco-lef-pins`` finds
+the pin sections of the two LEFs equal, so a top floorplanned with the 1.0 abstract
+takes the 1.1 views as they are. Scan chain 7 (``pclk``) has 374 flops, the three
+flops of the new core-reset wait counter (``u_apb/reset_wait``) at positions 73, 220
+and 221; the other chains are as in 1.0. The timing figures above hold for 1.1 as
+well: its release run gives the same setup and hold slack, and ``make check-sdc`` on
+the 1.1 views finds every port path within 1.6 ps of sign-off's.

@@ -20,6 +20,9 @@ outline goal r9            6041306  sign-off        +134   0       +10.9  0     
 `power grid`_ no M6/M7     6041306  detailed route  +84    0       +7.0   0         7,666/0  n/a
 `power grid`_ r10          7d1cf5a  sign-off        +134   0       +10.9  0         0        6,078
 `release`_                 4d97fad  sign-off        +134   0       +10.9  0         0        6,078
+`ECO`_ e0                  (draft)  sign-off        +134   0       +10.9  0         0        6,083
+`ECO`_ e1                  23ae54e  sign-off        +134   0       +10.9  0         0        6,083
+`ECO`_ release 1.1         5f904ad  sign-off        +134   0       +10.9  0         0        6,083
 =========================  =======  ==============  =====  ======  =====  ========  =======  =========
 
 Run r9 is the first whole sign-off against the limits with the outline goal (die
@@ -29,6 +32,14 @@ The row without the M6/M7 straps gives the flow's own slacks after routing, sinc
 that layout was not signed off; its cell area was not kept. Run r10 is the layout
 with the M9 supply pins run to the die edges, written with ``--record``. The release
 run is ``make signoff`` in a fresh clone.
+
+The ECO rows are sign-offs of ``npa_eco``, the routed 1.0 layout after the release
+1.1 ECO. Run e0 ran on the first version of the stage, before its commit, with the 1.0
+bench; it passed every layout, timing, equivalence and frozen check, failed the bench
+on the new behaviour as the 1.0 bench should, and failed the electrical check on
+nine APB input ports that the new logic met without their buffers, which the
+committed stage mends. Run e1, with ``--record``, gave ``SIGNOFF PASS npa_eco``. The
+release 1.1 run is ``make signoff`` in a fresh clone, which signs off both layouts.
 
 The synthesis slack is the tool's plain report, with ideal clocks and wires by
 fan-out, before any repair. Its layout estimate met the clock with 9 ps to spare.
@@ -42,3 +53,4 @@ fan-out, before any repair. Its layout estimate met the clock with 9 ps to spare
 .. _scan order: scan_order.rst
 .. _power grid: power_grid.rst
 .. _release: release.rst
+.. _ECO: eco.rst

@@ -11,20 +11,43 @@ for ASAP7 and closed at SS, 0.63 V, 100 C.
 
 ![routed layout](runs/layout.png)
 
+## Release 1.1
+
+Release 1.1 is release 1.0 with one functional ECO. A `COMMAND` write now ends with
+OKAY exactly when the command finished, also when a core reset (`rst_n`) falls during
+it, and the reset ends the write within eight `pclk` cycles (doc/interface.rst,
+"Commands"). In 1.0 a core reset that fell between the command's end and the
+acknowledge's arrival on the APB side gave PSLVERR for a finished command.
+
+The change is a patch in `eco/` that make applies to copies of the RTL and the
+testbench under `build/eco/`. The patched RTL is synthesized with the 1.0 script, and
+the scripted ECO stage (`flow/eco.tcl`) brings the new logic of five changed registers
+and three added flops into the routed 1.0 database: 63 cells added, 19 removed, none
+moved or resized, 163 nets rerouted, in about 40 seconds
+([runs/eco.rst](runs/eco.rst)). `signoff/npa_eco.toml` signs off the ECO layout with
+the same locked limits and a frozen table against the routed 1.0 layout.
+
+`make signoff` in a fresh clone of commit 5f904ad, with an empty `build/`, rebuilt
+release 1.0, applied the ECO, gave `SIGNOFF PASS npa` (29 checks passed; its lock check
+was not applicable in the clone and passed in a lock-only run there afterwards) and
+`SIGNOFF PASS npa_eco` (31 passed, the frozen check among them), and passed every own
+check on both layouts, in 79 minutes ([runs/eco.rst](runs/eco.rst)). Figures below
+are of the 1.1 ECO layout in that run unless a row names another; where 1.0 differs,
+the row says so. No item is pending, so there is no `signoff/pending`.
+
+The 1.1 hand-off set is in `build/eco/views/`: GDS, final netlist, SPEF, one plain SDC
+per mode (`npa_func.sdc`, `npa_shift.sdc`), the abstract LEF, whose pins equal
+1.0's, one timing model per corner (SS, TT, FF) and the scan chain order
+(`npa_scan_chains.txt`). [doc/integration.rst](doc/integration.rst) tells the chip team
+how to place, feed, clock, reset and test the block.
+
 ## Release 1.0
 
-Release 1.0 is signed off. `make signoff` in a fresh clone of commit 4d97fad, with an
-empty `build/`, built every stage to GDS and the hand-off set, gave
-`SIGNOFF PASS npa` (30 checks passed, none open, four not applicable) and passed
-every own check, in 35 minutes ([runs/release.rst](runs/release.rst)). Every figure
-below comes from that run unless its row names another. No item is pending, so there
-is no `signoff/pending`.
-
-The hand-off set in `build/views/` holds the GDS, the final netlist, the SPEF, one
-plain SDC per mode (`npa_func.sdc`, `npa_shift.sdc`), the abstract LEF, one timing
-model per corner (SS, TT, FF) and the scan chain order (`npa_scan_chains.txt`).
-[doc/integration.rst](doc/integration.rst) tells the chip team how to place, feed,
-clock, reset and test the block.
+Release 1.0 stays buildable: `rtl/`, `tb/` and the 1.0 stage scripts are unchanged, `make final
+views` rebuilds its layout and hand-off set in `build/views/`, and `make signoff` signs
+it off before it applies the ECO. It was first signed off by `make signoff` in a fresh
+clone of commit 4d97fad ([runs/release.rst](runs/release.rst)), and the 1.1 release
+run signed off the same layout again with the same figures.
 
 ## Memory release change
 
@@ -52,28 +75,37 @@ abstract SRAM model, which has a typical view only, and are estimates.
 | layers | signals M1 to M7, power M8 and M9 | met; the grid also has M1/M2 rails and M5 to M7 straps ([runs/power_grid.rst](runs/power_grid.rst)) |
 | SLVT share | at most 32% of cells | 1.8% of the routed cells |
 | static IR drop | at most 3% per rail | 0.90% (6.3 mV), estimate, fed at the block's M9 pins |
-| power | (none) | 81.9 mW on the workload, macros 61.9 mW, estimate |
-| size | about 50,000 cells | 33,652 synthesized, 38,466 placed (without fill) |
-| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches |
-| mutants | 85% of 30, 70% of 20 in control | 100%, 100% |
+| power | (none) | 81.9 mW on the workload, macros 61.9 mW (release 1.0 run), estimate |
+| size | about 50,000 cells | 33,668 synthesized, 38,510 placed (without fill); 1.0: 33,652 and 38,466 |
+| coverage | 90% of lines and branches | 100% of lines, 100% of branches (1.0: 99.6%) |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 95% (one survivor, see Status); 1.0: 100%, 100% |
 
 ## Status
 
-Closed: every target above, the sign-off command's 30 checks, and the project's own
-checks, which `make signoff` runs after it: the four-state run, the scan shift
-through all eight chains, latency and read-to-write distance on the routed netlist,
-the proofs of the synthesized netlist against the RTL and of the final netlist
-against the synthesized one, the floorplan check, clock skew and insertion, the SLVT
-share, the hand-off views, and the check that the delivered SDCs reproduce sign-off's
-port slacks with only the delivered views. RTL freeze was declared at commit 930b234;
-the second design review changed the RTL once after it (commit 91f0b5f), with the
-outline unchanged.
+Closed: every target above, the sign-off command's checks (30 for 1.0, 31 with the
+frozen check for 1.1), and the project's own checks, which `make signoff` runs after
+it: the four-state run, the scan shift through all eight chains, latency and
+read-to-write distance on the routed netlist, the proofs of the synthesized netlist
+against the RTL and of the final netlist against the synthesized one, the floorplan
+check, clock skew and insertion, the SLVT share, the hand-off views, and the check
+that the delivered SDCs reproduce sign-off's port slacks with only the delivered
+views. `make signoff` runs all of these on the 1.0 layout and again on the 1.1 ECO
+layout, and checks that the ECO abstract's pins equal 1.0's. RTL freeze was declared at commit 930b234; the second design review
+changed the RTL once after it (commit 91f0b5f), with the outline unchanged, and the
+1.0 RTL is now locked, so release 1.1 changes it only through `eco/`.
+
+Closed in release 1.1: a core reset between a command's end and the acknowledge's
+arrival on the APB side no longer gives PSLVERR for a finished command. With the
+bench's check that the write ends with OKAY exactly when the command finished, the
+1.0 RTL gives 15 wrong responses in the 129 reset positions of run `review`, and the
+1.1 RTL none ([runs/eco.rst](runs/eco.rst)).
 
 Open, with little margin, or not checked:
 
 * Hold slack at FF is +10.9 ps on flop-to-flop paths after 1,295 hold buffers (168
-  toward scan inputs, `make hold-buffers` on the same layout in run r10), and the
-  macro inputs' hold rests on a typical view only.
+  toward scan inputs, `make hold-buffers` on the 1.0 layout in run r10; the ECO
+  removed two of them with the old cones), and the macro inputs' hold rests on a
+  typical view only.
 * Detailed routing reaches zero markers at the macro pins only in its last passes
   ([runs/pin_access.rst](runs/pin_access.rst)).
 * The IR drop is the block's own, fed at all its M9 supply pins; the top adds its own
@@ -91,16 +123,30 @@ Open, with little margin, or not checked:
   slots cut by a reset or taken by a command that leaves no trace get weaker checks
   (up to 26% of slots in run `review`). Without cell delays the acknowledge always
   takes three `pclk` edges, so the four-edge case of the interface never runs.
-* A core reset between the last initialization write and the acknowledge's arrival on
-  the APB side gives PSLVERR for a command that did finish (bench `review`, 5 of 76
-  reset positions).
+* Mutant 93 of release 1.1 (`!reset_waiting` stuck at 1 in the term that raises the
+  command request) survives. A core reset also marks the configuration pending, so
+  with the mutant the request can rise only at the edge where `CORE_RESET` is first
+  seen, when the core is already in reset. The core then waits in `CMD_WAIT_LOW` until
+  the request falls at the end of the wait, and the next command waits for the
+  configuration transfer, so the ports show no difference. The term is kept as a
+  guard.
+* Without cell delays no synchronizer misses an edge, so the bench sees at most 7 of
+  the 8 `pclk` edges that a core reset may add to a command write, and never the
+  acknowledge and the end of the reset wait at one edge. Those cases rest on the
+  timing argument in the specification.
+* The bench's short-reset cases retry a readback that is refused because
+  `CORE_RESET` is still 1, and take a refused write to end without wait states, as the
+  RTL does; the interface does not state that. They run in the `review` run's one
+  seed, in functional mode only.
+* In test mode the resets must change away from clock edges, as a tester drives them
+  (design review ECO-5); the bench's test-mode run does so, and nothing checks other
+  timing of the resets there.
 * The release of `rst_n` in the `clk` domain has no effect at a fixed edge at the
   ports and is not checked there.
 * Scan is checked by shifting every chain on the routed netlist; no capture-mode test
   or fault coverage figure exists.
 * The west and east pin bands are centred 0.48 um below the die's centre line, so a
   mirrored instance's pins sit 0.96 um from an unmirrored one's.
-* No ECO stage exists, because the routed database had no violation left.
 * The kit has no antenna rules, and its DRC deck leaves 34,361 markers of the kinds
   that stock blocks also show, which the sign-off command counts apart.
 
@@ -111,22 +157,26 @@ The test command, which CI runs from a clean clone:
     make ci
 
 It runs the sign-off command's lock, design, bench, mutant and coverage checks, the
-SRAM model's own test, the four-state run, synthesis, the layout through placement,
-the placed-design checks, two equivalence proofs, the early sign-off and the
-floorplan check, in about 7 to 9 minutes on this machine's 15 cores. `make signoff`
-builds every stage to GDS and the hand-off set, runs the whole sign-off and then the
-project's own checks, in 35 minutes here (release run).
+lock, design and bench checks of the 1.1 configuration on the patched RTL and bench,
+the SRAM model's own test, the four-state run, synthesis, the layout through
+placement, the placed-design checks, two equivalence proofs, the early sign-off and
+the floorplan check, in about 11 minutes on this machine's 15 cores.
+`make signoff` builds every stage of 1.0 to GDS and its hand-off set, signs it off and
+runs the project's own checks, then does the same for the ECO layout of 1.1
+(`make eco` alone builds that layout from the routed 1.0 database and sign-off's
+parasitics of it), in 79 minutes here (release 1.1 run).
 
 The flow needs the `signoff` command, OpenROAD and OpenSTA, and the tools listed in
 [tools/README.rst](tools/README.rst), with the ASAP7 platform under `$FLOW_HOME`.
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog, one module per file (release 1.0, locked) |
+| `eco/` | release 1.1 patches of the RTL and bench, changed registers, configuration of the patched design |
 | `tb/` | testbench, reference model, SRAM model |
 | `constraints/` | SDC for the functional and scan-shift modes |
-| `flow/` | floorplan, scan, power grid, placement, clock tree, routing, finishing and hand-off stages |
-| `scripts/` | own checks |
+| `flow/` | floorplan, scan, power grid, placement, clock tree, routing, finishing, ECO and hand-off stages |
+| `scripts/` | own checks, and the ECO's cone extraction |
 | `signoff/` | sign-off configuration and locked limits |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records and layout picture |
