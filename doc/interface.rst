@@ -136,7 +136,8 @@ before any write at the same edge.
 APB registers
 -------------
 
-APB3 transfers are zero-wait-state, except for ``COMMAND`` writes. ``apb_pready``,
+APB3 transfers are zero-wait-state, except for ``COMMAND`` writes that start a
+command. A refused ``COMMAND`` write has no wait state either. ``apb_pready``,
 ``apb_prdata`` and ``apb_pslverr`` are driven in the access phase
 (``apb_psel`` and ``apb_penable`` high). ``apb_prdata`` is 0 outside the access phase
 of a read, and ``apb_pslverr`` is 0 unless ``apb_pready`` is high. Addresses that
@@ -233,8 +234,8 @@ OKAY on a ``COMMAND`` write therefore means that the command has finished: every
 context of an initialization holds its initial word, and ``RB*`` hold the readback
 word.
 
-A command write completes with ``apb_pslverr`` high and does nothing if ``OP`` is 0 or
-``STATUS.CORE_RESET`` is 1 when it starts. A core reset during the write ends it with
+A command write completes with ``apb_pslverr`` high, without wait states, and does
+nothing if ``OP`` is 0 or ``STATUS.CORE_RESET`` is 1 when it starts. A core reset during the write ends it with
 OKAY if the command finished before the reset acted in the core, that is if the last
 initialization word was written or the readback word captured at the edge where the
 reset clears the core (e+2 under Resets) or earlier, and with ``apb_pslverr``
