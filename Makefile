@@ -259,7 +259,7 @@ ECO_MAKE = $(MAKE) --no-print-directory B=$(ECO_B) RTL_FILES="$(ECO_RTL_FILES)" 
 CELL_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
     asap7sc7p5t_28_R_1x_220121a.lef fakeregfile_128x64.lef)
 
-.PHONY: eco-sources eco-synth eco eco-bench eco-lef-pins
+.PHONY: eco-sources eco-synth eco eco-bench eco-lef-pins eco-picture
 eco-sources: $(ECO_B)/rtl/npa.sv
 
 $(ECO_B)/sources.sha: FORCE
@@ -293,6 +293,13 @@ $(ECO_FINAL).odb: $(ECO_B)/stage.sha
 	@grep -v "^  removed" $(ECO_B)/pnr/reports/eco.rpt
 
 eco: $(ECO_FINAL).odb
+
+# Pictures of the ECO layout with its cells marked
+eco-picture: $(ECO_B)/pnr/8_eco.png
+
+$(ECO_B)/pnr/8_eco.png: $(ECO_FINAL).odb flow/eco_picture.py
+	klayout -zz -r flow/eco_picture.py -rd gds_file=$(ECO_FINAL).gds -rd def_file=$(ECO_FINAL).def \
+	    -rd macro_lef=$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef -rd image=$@ -rd zoom_image=$(ECO_B)/pnr/8_eco_zoom.png
 
 # The testbench on the patched RTL, as CI runs it for 1.0
 eco-bench: eco-sources
