@@ -44,3 +44,6 @@ sim_run = $(SIM) sim $(1) --top $(2)
 # Netlist simulation: zero delay, four threads, plusargs in $(3)
 NETSIM_THREADS := 4
 netsim_run = $(SIM) sim -nospecify --threads $(NETSIM_THREADS) $(1) --top $(2) $(3)
+
+# Testbench runs that go several at a time: two threads each
+bench_sim = $(SIM) sim --threads 2 --top $(1)
