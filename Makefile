@@ -259,7 +259,7 @@ ECO_MAKE = $(MAKE) --no-print-directory B=$(ECO_B) RTL_FILES="$(ECO_RTL_FILES)" 
 CELL_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
     asap7sc7p5t_28_R_1x_220121a.lef fakeregfile_128x64.lef)
 
-.PHONY: eco-sources eco-synth eco eco-bench eco-lef-pins eco-picture
+.PHONY: eco-sources eco-synth eco eco-bench eco-lef-pins eco-picture bench-periods bench-review
 eco-sources: $(ECO_B)/rtl/npa.sv
 
 $(ECO_B)/sources.sha: FORCE
@@ -314,6 +314,39 @@ eco-lef-pins:
 	@test "$$(grep -c '^  PIN ' $(ECO_B)/views/npa.lef)" -gt 0 || { echo "eco-lef-pins: no pin in $(ECO_B)/views/npa.lef"; exit 1; }
 	@echo "eco-lef-pins: $$(grep -c '^  PIN ' $(ECO_B)/views/npa.lef) pins equal to 1.0's"
 
+# The testbench at other core periods
+# Sign-off runs the bench at the 1.25 ns of design.json only. These runs repeat every
+# bench run of 1.1 at each period below, and of 1.0 at 1.25 ns, in the simulator.
+BENCH_PERIODS := 1.25 1.111 1.0
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_FILES_1.0 = $(RTL_FILES) $(SIM_MODELS) tb/npa_model.sv tb/npa_tb.sv
+BENCH_FILES_1.1 = $(ECO_RTL_FILES) $(addprefix $(ECO_B)/,$(SIM_MODELS)) $(ECO_B)/tb/npa_model.sv $(ECO_B)/tb/npa_tb.sv
+PERIODS_DIR := $(B)/bench_periods
+
+# One run a line: release, period, plusargs with commas
+$(PERIODS_DIR)/periods.txt: FORCE
+	@mkdir -p $(@D)
+	@{ for period in $(BENCH_PERIODS); do for run in $(BENCH_RUNS); do echo "1.1 $$period $$run"; done; done; \
+	   for run in $(BENCH_RUNS); do echo "1.0 1.25 $$run"; done; } > $@
+
+# The review run at 1.111 ns, which CI repeats on both releases
+$(PERIODS_DIR)/review.txt: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' "1.1 1.111 +test=review,+seed=12" "1.0 1.111 +test=review,+seed=12" > $@
+
+bench-periods bench-review: bench-%: eco-sources $(PERIODS_DIR)/%.txt
+	@rm -f $(PERIODS_DIR)/*.log
+	@while read release period run; do \
+	    case $$release in 1.0) files="$(BENCH_FILES_1.0)";; *) files="$(BENCH_FILES_1.1)";; esac; \
+	    log=$(PERIODS_DIR)/$$release-$$period-$$(echo $$run | tr -d '+' | tr ',=' '-_').log; \
+	    echo "$(call bench_sim,npa_tb) $$files $$(echo $$run | tr ',' ' ') +period_ns=$$period > $$log 2>&1 || echo 'run failed' >> $$log"; \
+	done < $(PERIODS_DIR)/$*.txt | xargs -P 4 -I {} sh -c '{}'
+	@failed=0; for log in $(PERIODS_DIR)/*.log; do \
+	    if grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL\|^run failed" $$log; then echo "PASS $$(basename $$log .log)"; \
+	    else echo "FAIL $$(basename $$log .log)"; failed=1; fi; \
+	done; test $$(ls $(PERIODS_DIR)/*.log | wc -l) -eq $$(wc -l < $(PERIODS_DIR)/$*.txt) || { echo "bench-$*: runs missing"; failed=1; }; \
+	exit $$failed
+
 # Sign-off
 SIGNOFF_CONFIG := signoff/npa.toml
 
@@ -323,7 +356,7 @@ bench:
 early: $(PLACED).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def
 
-ci: tool-check bench eco-bench sram-model four-state synth place check-placed equiv equiv-placed early check-floorplan
+ci: tool-check bench eco-bench bench-review sram-model four-state synth place check-placed equiv equiv-placed early check-floorplan
 
 # The project's own checks run after sign-off even where it or another check fails,
 # so that one failure hides none of the others. make still fails at the end if any did.
@@ -341,8 +374,13 @@ signoff: $(FINAL).odb
 	    for script in $(SIGNOFF_SCRIPTS); do \
 	        if $(ECO_MAKE) $$script; then results+=("PASS eco $$script"); else results+=("FAIL eco $$script"); failed=1; fi; \
 	    done; \
-	    if $(MAKE) --no-print-directory eco-lef-pins; then results+=("PASS eco-lef-pins"); else results+=("FAIL eco-lef-pins"); failed=1; fi; \
+	    for script in eco-lef-pins eco-picture; do \
+	        if $(MAKE) --no-print-directory $$script; then results+=("PASS $$script"); else results+=("FAIL $$script"); failed=1; fi; \
+	    done; \
 	else results+=("FAIL eco stage"); failed=1; fi; \
+	for script in bench-periods; do \
+	    if $(MAKE) --no-print-directory $$script; then results+=("PASS $$script"); else results+=("FAIL $$script"); failed=1; fi; \
+	done; \
 	printf 'signoff: %s\n' "$${results[@]}"; \
 	exit $$failed
 

@@ -109,11 +109,53 @@ index a8e2f74..2d0c631 100644
      // Initialization slots the model could not place: targets not already holding the
      // initial word become unknown, together with any write of theirs still in flight
      function void doubt_command();
+diff --git a/tb/npa_request_rule.sv b/tb/npa_request_rule.sv
+new file mode 100644
+index 0000000..7872d40
+--- /dev/null
++++ b/tb/npa_request_rule.sv
+@@ -0,0 +1,36 @@
++// Command request rule of the APB half: no request while CORE_RESET is high or the count runs
++`timescale 1ns/1ps
++
++module npa_request_rule (
++  input logic       pclk,
++  input logic       core_rst_n_sync,
++  input logic       cmd_req,
++  input logic [2:0] reset_wait
++);
++
++  // Values just before the previous pclk edge
++  logic       request_before = 1'b0;
++  logic       core_reset_before = 1'b0;
++  logic [2:0] wait_before = '0;
++  realtime    edge_before = 0.0;
++
++  // The flops of npa_apb_regs change after this block has read them, so cmd_req here holds
++  // what the previous edge gave it
++  always @(posedge pclk) begin
++    if (cmd_req === 1'b1 && request_before === 1'b0 && (core_reset_before === 1'b1 || wait_before != 3'd0))
++      $error("cmd_req rose at the pclk edge at %0.3f ns with CORE_RESET %b and reset_wait %0d just before it",
++             edge_before, core_reset_before, wait_before);
++    request_before <= cmd_req;
++    core_reset_before <= !core_rst_n_sync;
++    wait_before <= reset_wait;
++    edge_before <= $realtime;
++  end
++
++endmodule
++
++bind npa_apb_regs npa_request_rule u_request_rule (
++  .pclk           (pclk),
++  .core_rst_n_sync(core_rst_n_sync),
++  .cmd_req        (cmd_req),
++  .reset_wait     (reset_wait)
++);
 diff --git a/tb/npa_tb.sv b/tb/npa_tb.sv
-index 5d6a641..4bd89e0 100644
+index f384027..de0cdd8 100644
 --- a/tb/npa_tb.sv
 +++ b/tb/npa_tb.sv
-@@ -133,6 +133,14 @@ module npa_tb;
+@@ -140,6 +140,14 @@ module npa_tb;
      if (errors <= 40) $display("BENCH FAIL t=%0t edge=%0d %s", $time, edge_count, text);
    endfunction
  
@@ -128,7 +170,7 @@ index 5d6a641..4bd89e0 100644
    task automatic finish_run();
      while (model.messages.size() > 0) fail(model.messages.pop_front());
      $display("INFO taps checked %0d, adaptation slots %0d, command slots %0d, no-step merges %0d, model errors %0d",
-@@ -251,7 +259,7 @@ module npa_tb;
+@@ -258,7 +266,7 @@ module npa_tb;
      det_valid = valid;
    endfunction
  
@@ -137,15 +179,15 @@ index 5d6a641..4bd89e0 100644
    bit reads_armed = 1'b0;
    int reads_first_edge = 0;
    bit reads_unplaced = 1'b0;
-@@ -262,10 +270,16 @@ module npa_tb;
-   bit [6:0] read_log_word[256];
+@@ -269,10 +277,16 @@ module npa_tb;
+   bit [6:0] read_log_word[LOG_DEPTH];
    int slots_read_checked = 0;
    int slots_read_skipped = 0;
 +  int unsigned writes_before = 0;
-+  int write_log_count[256];
-+  bit [6:0] write_log_word[256];
-+  bit [63:0] write_log_data[256];
-+  bit write_log_mixed[256];
++  int write_log_count[LOG_DEPTH];
++  bit [6:0] write_log_word[LOG_DEPTH];
++  bit [63:0] write_log_data[LOG_DEPTH];
++  bit write_log_mixed[LOG_DEPTH];
  
    always @(negedge clk) begin
      int count;
@@ -153,8 +195,8 @@ index 5d6a641..4bd89e0 100644
 +    bit [63:0] data;
      count = int'(fakeregfile_128x64_pkg::reads - reads_before);
      words = fakeregfile_128x64_pkg::words_read;
-     read_log_count[edge_count & 255] = count;
-@@ -281,6 +295,24 @@ module npa_tb;
+     read_log_count[edge_count & LOG_MASK] = count;
+@@ -288,6 +302,24 @@ module npa_tb;
      reads_before = fakeregfile_128x64_pkg::reads;
      collisions_before = fakeregfile_128x64_pkg::collisions;
      fakeregfile_128x64_pkg::words_read = '0;
@@ -162,15 +204,15 @@ index 5d6a641..4bd89e0 100644
 +    // Writes of one slot, the same word in each stage
 +    count = int'(fakeregfile_128x64_pkg::writes - writes_before);
 +    words = fakeregfile_128x64_pkg::words_written;
-+    write_log_count[edge_count & 255] = count;
-+    write_log_word[edge_count & 255] = '0;
-+    write_log_data[edge_count & 255] = '0;
-+    write_log_mixed[edge_count & 255] = count > 8;
-+    if (count != 0) for (int w = 0; w < 128; w++) if (words[w]) write_log_word[edge_count & 255] = 7'(w);
++    write_log_count[edge_count & LOG_MASK] = count;
++    write_log_word[edge_count & LOG_MASK] = '0;
++    write_log_data[edge_count & LOG_MASK] = '0;
++    write_log_mixed[edge_count & LOG_MASK] = count > 8;
++    if (count != 0) for (int w = 0; w < 128; w++) if (words[w]) write_log_word[edge_count & LOG_MASK] = 7'(w);
 +    for (int i = 0; i < count && i < 8; i++) begin
 +      data = fakeregfile_128x64_pkg::data_written[(fakeregfile_128x64_pkg::writes - 1 - i) % 8];
-+      if (i == 0) write_log_data[edge_count & 255] = data;
-+      else if (data != write_log_data[edge_count & 255]) write_log_mixed[edge_count & 255] = 1'b1;
++      if (i == 0) write_log_data[edge_count & LOG_MASK] = data;
++      else if (data != write_log_data[edge_count & LOG_MASK]) write_log_mixed[edge_count & LOG_MASK] = 1'b1;
 +    end
 +    if (reads_armed && $countones(words) > 1)
 +      fail($sformatf("macro writes of %0d different words at edge %0d", $countones(words), edge_count));
@@ -179,7 +221,7 @@ index 5d6a641..4bd89e0 100644
    end
  
    // A slot that reads the store reads one macro in each stage at edge t+4, at its word.
-@@ -398,6 +430,7 @@ module npa_tb;
+@@ -405,6 +437,7 @@ module npa_tb;
    config_t shadow = CONFIG_RESET;
    bit [31:0] shadow_rb[6];
    int last_wait_states = 0;
@@ -187,7 +229,7 @@ index 5d6a641..4bd89e0 100644
    bit allow_waits = 1'b0;
  
    task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
-@@ -418,6 +451,7 @@ module npa_tb;
+@@ -425,6 +458,7 @@ module npa_tb;
      apb_paddr = address;
      apb_pwdata = wdata;
      @(posedge pclk);
@@ -195,7 +237,7 @@ index 5d6a641..4bd89e0 100644
      #1;
      apb_penable = 1'b1;
      access_edges = presetn_edges;
-@@ -583,6 +617,20 @@ module npa_tb;
+@@ -590,6 +624,20 @@ module npa_tb;
    bit last_command_error = 1'b0;
    bit last_command_aborted = 1'b0;
  
@@ -216,7 +258,7 @@ index 5d6a641..4bd89e0 100644
    task automatic command(int op, bit [9:0] context_index, bit back_to_back = 1'b0);
      bit [31:0] rdata;
      bit error, aborted;
-@@ -590,19 +638,26 @@ module npa_tb;
+@@ -597,19 +645,26 @@ module npa_tb;
      int resets_before = apb_resets;
      int core_resets_before = core_resets;
      if (op != 0) model.cmd_request(op, context_index, start);
@@ -244,7 +286,7 @@ index 5d6a641..4bd89e0 100644
        model.cmd_abandon();
        return;
      end
-@@ -635,6 +690,19 @@ module npa_tb;
+@@ -642,6 +697,19 @@ module npa_tb;
                       op, edges, ack_edge));
    endfunction
  
@@ -264,7 +306,7 @@ index 5d6a641..4bd89e0 100644
    task automatic expect_command_ok(int op, bit [9:0] context_index);
      command(op, context_index);
      if (last_command_error || last_command_aborted)
-@@ -1343,12 +1411,13 @@ module npa_tb;
+@@ -1351,12 +1419,13 @@ module npa_tb;
      write_reg(ADDR_FREEZE, 32'h0);
      settle_config();
  
@@ -283,7 +325,7 @@ index 5d6a641..4bd89e0 100644
        int reset_edge;
        gen_on = 1'b1;
        cycles(40);
-@@ -1367,8 +1436,9 @@ module npa_tb;
+@@ -1375,8 +1444,9 @@ module npa_tb;
          end
        join
        $display("INFO rst_n %0d edges before the last initialization slot: pslverr %b", lead[k], last_command_error);
@@ -295,7 +337,7 @@ index 5d6a641..4bd89e0 100644
        wait_ready();
        stream(150);
      end
-@@ -1631,6 +1701,22 @@ module npa_tb;
+@@ -1639,6 +1709,22 @@ module npa_tb;
      end
      readback_check({5'd12, 5'd7});
      stream(200);
@@ -318,22 +360,54 @@ index 5d6a641..4bd89e0 100644
      quiesce();
    endtask
  
-@@ -1823,13 +1909,40 @@ module npa_tb;
+@@ -1838,13 +1924,72 @@ module npa_tb;
      end
    endtask
  
 +  // First macro read of a word from edge from on, or -1
 +  function automatic int store_read_edge(bit [6:0] word, int from);
-+    for (int e = (from > edge_count - 255) ? from : edge_count - 255; e <= edge_count; e++)
-+      if (read_log_count[e & 255] != 0 && read_log_word[e & 255] == word) return e;
++    for (int e = (from > edge_count - LOG_MASK) ? from : edge_count - LOG_MASK; e <= edge_count; e++)
++      if (read_log_count[e & LOG_MASK] != 0 && read_log_word[e & LOG_MASK] == word) return e;
 +    return -1;
 +  endfunction
 +
 +  // One slot's write of a word with the same data in every stage at edge e
 +  function automatic bit store_written(int e, bit [6:0] word, bit [63:0] data);
-+    return e > edge_count - 256 && e <= edge_count && write_log_count[e & 255] == 3 && !write_log_mixed[e & 255]
-+           && write_log_word[e & 255] == word && write_log_data[e & 255] == data;
++    return e > edge_count - LOG_DEPTH && e <= edge_count && write_log_count[e & LOG_MASK] == 3
++           && !write_log_mixed[e & LOG_MASK] && write_log_word[e & LOG_MASK] == word
++           && write_log_data[e & LOG_MASK] == data;
 +  endfunction
++
++  // Distance from a time to the nearest rising edge of pclk
++  function automatic real pclk_distance(realtime at);
++    realtime last = pclk_rise_time[(pclk_rises - 1) & 63];
++    real phase = (at - last) - pclk_period * $floor((at - last) / pclk_period);
++    return (phase < pclk_period - phase) ? phase : pclk_period - phase;
++  endfunction
++
++  // Time before clk edge clk_edge at which a reset pin changes, before_ns where it can. In
++  // test mode the pins reach the flops of both domains without a synchronizer, so they change
++  // as a tester drives them: mid-cycle in clk and clear of the rising edges of pclk.
++  function automatic realtime reset_change_time(realtime clk_edge, real before_ns);
++    real candidates[4] = '{before_ns, 0.5 * clk_period, 0.3 * clk_period, 0.7 * clk_period};
++    if (!test_mode) return clk_edge - before_ns;
++    foreach (candidates[i])
++      if (candidates[i] >= 0.3 * clk_period && candidates[i] <= 0.7 * clk_period
++          && pclk_distance(clk_edge - candidates[i]) >= 0.15 * clk_period)
++        return clk_edge - candidates[i];
++    fail($sformatf("no time before the clk edge at %0t clear of pclk", clk_edge));
++    return clk_edge - 0.5 * clk_period;
++  endfunction
++
++  task automatic release_rst_n();
++    realtime at;
++    if (test_mode) begin
++      at = reset_change_time(edge_time(edge_count + 1), 0.5 * clk_period);
++      if (at < $realtime) at = reset_change_time(edge_time(edge_count + 2), 0.5 * clk_period);
++      #(at - $realtime);
++    end
++    rst_n = 1'b1;
++  endtask
 +
    // Command with rst_n sampled low first at edge (last slot + position). The first slot is
    // predicted from the request, raised at the second pclk edge of the transfer and seen by
@@ -361,14 +435,19 @@ index 5d6a641..4bd89e0 100644
      fork
        command(op, context_index);
        begin
-@@ -1842,22 +1955,47 @@ module npa_tb;
-         fall_time = edge_time(first + slots - 1 + position) - before_ns;
+@@ -1854,25 +1999,50 @@ module npa_tb;
+         #0.01;
+         first = edge_count;
+         while (edge_time(first) <= request_time) first++;
+-        fall_time = edge_time(first + slots - 1 + position) - before_ns;
++        fall_time = reset_change_time(edge_time(first + slots - 1 + position), before_ns);
          if (fall_time > $realtime) #(fall_time - $realtime);
          rst_n = 1'b0;
 -        cycles(reset_width(0));
+-        rst_n = 1'b1;
 +        if (low_ns > 0.0) #(low_ns);
 +        else cycles(reset_width(0));
-         rst_n = 1'b1;
++        release_rst_n();
          gen_on = 1'b0;
        end
      join
@@ -402,7 +481,7 @@ index 5d6a641..4bd89e0 100644
 +                         seen_position, model.cmd_ack_edge(), (write_edge >= 0) ? "landed" : "was dropped"));
 +      end
 +      else begin
-+        for (int e = edge_count; e >= request && e > edge_count - 256 && write_edge < 0; e--)
++        for (int e = edge_count; e >= request && e > edge_count - LOG_DEPTH && write_edge < 0; e--)
 +          if (store_written(e, last_context[6:0], initial_data)) write_edge = e;
 +      end
 +      finished = write_edge >= 0;
@@ -419,7 +498,7 @@ index 5d6a641..4bd89e0 100644
    endtask
  
    // rst_n while initialization and adaptation slots pass the merge stage: every context
-@@ -1867,7 +2005,7 @@ module npa_tb;
+@@ -1882,7 +2052,7 @@ module npa_tb;
      int positions[6] = '{-44, -36, -26, -18, -8, 4};
      bit [4:0] target_set = 5'd9;
      bit [57:0] word [3];
@@ -428,7 +507,7 @@ index 5d6a641..4bd89e0 100644
      int seen, first, checked;
      configure(1'b1, 16'h5555, 32'h0, powers[1]);
      quiesce();
-@@ -1881,7 +2019,7 @@ module npa_tb;
+@@ -1896,7 +2066,7 @@ module npa_tb;
        configure(1'b1, 16'h5555, 32'h0, power);
        gen_on = 1'b1;
        cycles(30);
@@ -437,7 +516,7 @@ index 5d6a641..4bd89e0 100644
  
        // Contexts whose slots were between read and write at the reset
        cut = reset_sample_edge;
-@@ -1973,36 +2111,71 @@ module npa_tb;
+@@ -1988,36 +2158,71 @@ module npa_tb;
      quiesce();
    endtask
  
@@ -522,7 +601,7 @@ index 5d6a641..4bd89e0 100644
          for (int c = 0; c < 32; c++) begin
            read_context({target_set, 5'(c)}, word);
            if (!initialized(word, power))
-@@ -2013,25 +2186,22 @@ module npa_tb;
+@@ -2028,25 +2233,22 @@ module npa_tb;
        else expect_command_ok(2, {target_set, 5'd0});
        reinit_unknown();
      end
@@ -553,7 +632,7 @@ index 5d6a641..4bd89e0 100644
          for (int j = 0; j < 40; j++) begin
            bit [9:0] c = (j < 32) ? 10'(1023 - j) : 10'(rand32());
            read_context(c, word);
-@@ -2041,21 +2211,19 @@ module npa_tb;
+@@ -2056,21 +2258,19 @@ module npa_tb;
          end
        end
      end
@@ -580,7 +659,7 @@ index 5d6a641..4bd89e0 100644
      for (int position = -12; position <= 44; position += (position < 26) ? 1 : 2) begin
        if (rb_word == target_word) begin
          read_context({5'd13, 5'd8}, word);
-@@ -2063,14 +2231,11 @@ module npa_tb;
+@@ -2078,14 +2278,11 @@ module npa_tb;
        end
        gen_on = 1'b1;
        cycles(20);
@@ -597,7 +676,7 @@ index 5d6a641..4bd89e0 100644
          if (word != target_word) fail($sformatf("readback OKAY with rst_n at position %0d, but RB hold %h %h %h",
                                                  seen, word[0], word[1], word[2]));
        end
-@@ -2080,8 +2245,197 @@ module npa_tb;
+@@ -2095,8 +2292,266 @@ module npa_tb;
        rb_word = word;
        reinit_unknown();
      end
@@ -612,12 +691,12 @@ index 5d6a641..4bd89e0 100644
 +  // on only the reads of one readback of word (reads_expected 1) or none (0)
 +  function automatic void check_store_quiet(int from, int read_from, bit [6:0] word, int reads_expected, string what);
 +    int read_edges = 0;
-+    if (edge_count - from > 250) begin
++    if (edge_count - from > LOG_DEPTH - 6) begin
 +      fail($sformatf("%s: %0d edges to check, more than the logs hold", what, edge_count - from));
 +      return;
 +    end
 +    for (int e = from; e < edge_count; e++) begin
-+      int i = e & 255;
++      int i = e & LOG_MASK;
 +      if (tap_log_valid[i]) fail($sformatf("%s: tap update %h at edge %0d", what, tap_log_data[i], e));
 +      if (write_log_count[i] != 0)
 +        fail($sformatf("%s: %0d macro writes of word %0d at edge %0d", what, write_log_count[i], write_log_word[i], e));
@@ -706,7 +785,7 @@ index 5d6a641..4bd89e0 100644
 +      fail($sformatf("%s: readback of context %0d after the reset left RB %h %h %h", what, probe_contexts[second],
 +                     word[0], word[1], word[2]));
 +    cycles(2);
-+    check_store_quiet(cut + 3, cut + 5, probe_contexts[second][6:0], 1, what);
++    check_store_quiet(cut + model.reset_delay + 1, cut + model.reset_delay + 3, probe_contexts[second][6:0], 1, what);
 +    $display("INFO %s: rst_n at position %0d, %s and %s after %0d pclk edges; readback of context %0d: %0d refused, %s",
 +             what, seen, end_name(finished), response_name(okay), edges,
 +             probe_contexts[second], refused, response_name(!last_command_error));
@@ -719,17 +798,18 @@ index 5d6a641..4bd89e0 100644
 +    bit okay;
 +    int edges;
 +    bit [57:0] word [3];
++    int finish = WRITE_EDGE - model.reset_delay;
 +    prepare_probe_contexts();
 +    for (int i = 0; i < 4; i++) begin
-+      int positions[4] = '{4, 15, -6, 15};
++      int positions[4] = '{finish - 11, finish, finish - 21, finish};
 +      bit readback = i < 2;
 +      if (readback) begin
 +        read_context(probe_contexts[1], word);
-+        short_reset_trial(1, probe_contexts[0], positions[i], i, positions[i] >= 15, "short rst_n across readback",
++        short_reset_trial(1, probe_contexts[0], positions[i], i, positions[i] >= finish, "short rst_n across readback",
 +                          okay, edges);
 +      end
 +      else
-+        short_reset_trial(2, {SHORT_RESET_SET, 5'd0}, positions[i], i, positions[i] >= 15,
++        short_reset_trial(2, {SHORT_RESET_SET, 5'd0}, positions[i], i, positions[i] >= finish,
 +                          "short rst_n across initialize-set", okay, edges);
 +    end
 +  endtask
@@ -737,23 +817,30 @@ index 5d6a641..4bd89e0 100644
 +  // A second COMMAND write right after one that ended with OKAY across a minimum-length
 +  // rst_n pulse. The core keeps its acknowledge through the reset until it sees the request
 +  // low, and the APB side must neither take that acknowledge for the second write nor leave
-+  // the reset count running into it. A trial whose apb_pready rose four or more pclk edges
-+  // after the fall ended while the count ran.
++  // the reset count running into it. The count starts at the third pclk edge after the fall
++  // (the first in test mode), so a trial whose apb_pready rose after that edge ended while the
++  // count ran. That takes an acknowledge arriving after the first pclk edge, so in functional
++  // mode only clock periods that put a pclk edge within about three clk cycles before the
++  // command's last write can reach it. Test mode reaches it in every trial.
 +  task automatic command_after_okay_across_reset();
++    int finish = WRITE_EDGE - model.reset_delay;
++    int count_start = test_mode ? 1 : 3;
 +    int counted = 0;
 +    for (int i = 0; i < 6; i++) begin
-+      int positions[6] = '{15, 16, 18, 15, 16, 17};
++      int positions[6] = '{finish, finish + 1, finish + 3, finish, finish + 1, finish + 2};
 +      bit okay;
 +      int edges;
 +      bit readback = i < 3;
 +      bit [9:0] target = readback ? probe_contexts[1] : {SHORT_RESET_SET, 5'd0};
 +      short_reset_trial(readback ? 1 : 2, target, positions[i], i + 2, 1'b1, "second command after OKAY", okay, edges);
 +      if (!okay) fail($sformatf("first command at position %0d ended with pslverr", positions[i]));
-+      if (edges >= 4) counted++;
++      if (edges > count_start) counted++;
 +    end
 +    $display("INFO second command after OKAY across rst_n: %0d of 6 first writes ended while the reset count ran",
 +             counted);
-+    if (counted == 0) fail("no first command ended with OKAY while the reset count ran");
++    if (counted == 0 && test_mode) fail("no first command ended with OKAY while the reset count ran");
++    else if (counted == 0)
++      $display("INFO every acknowledge passed its synchronizer before the reset count started at these clock periods");
 +  endtask
 +
 +  // rst_n while a COMMAND write still waits for the configuration transfer of the INIT_POWER
@@ -794,16 +881,98 @@ index 5d6a641..4bd89e0 100644
 +      wait_ready();
 +      reinit_unknown();
 +    end
++  endtask
++
++  // A COMMAND write set up so that CORE_RESET first reads 1 at the pclk edge that accepts it.
++  // rst_n falls at six points of each of the three pclk cycles before that edge: two cycles
++  // before it, CORE_RESET is already 1 there and refuses the write; one cycle before, it rises
++  // at that very edge, and the write is taken but no request may follow; in the last cycle
++  // the request rises just before CORE_RESET, after the core has gone into reset. Every write
++  // ends with pslverr within eight pclk edges of the fall, issues no slot and leaves RB, and a
++  // readback right after READY completes.
++  task automatic command_at_reset_edge();
++    bit [57:0] word [3];
++    int trials = 0;
++    int errors_seen = 0;
++    int refused = 0;
++    int longest = 0;
++    prepare_probe_contexts();
++    read_context(probe_contexts[1], word);
++    for (int cycle = 2; cycle >= 0; cycle--) begin
++      foreach (pclk_offsets[i]) begin
++        int target = other_probe(-1);
++        int start = edge_count;
++        int edges;
++        realtime setup_edge, fall;
++        @(posedge pclk);
++        setup_edge = $realtime + 3.0 * pclk_period;
++        fall = setup_edge - cycle * pclk_period - pclk_offsets[i];
++        fork
++          begin
++            repeat (2) @(posedge pclk);
++            #1;
++            command(1, probe_contexts[target], 1'b1);
++          end
++          begin
++            #(fall - $realtime);
++            rst_n = 1'b0;
++            cycles(reset_width(0));
++            rst_n = 1'b1;
++          end
++        join
++        trials++;
++        edges = pclk_edges_between(fall, ready_time);
++        if (edges > longest) longest = edges;
++        if (last_command_error) errors_seen++;
++        if (last_wait_states == 0) refused++;
++        if (last_command_aborted || !last_command_error || edges > 8
++            || (last_wait_states == 0) != (cycle == 2))
++          fail($sformatf("COMMAND set up %0.3f ns after rst_n fell: %s after %0d pclk edges, %0d wait states",
++                         setup_edge - fall, last_command_aborted ? "aborted" : response_name(!last_command_error),
++                         edges, last_wait_states));
++        check_rb();
++        cycles(2);
++        check_store_quiet(start, start, '0, 0, "COMMAND write at the rise of CORE_RESET");
++        wait_ready();
++        read_context(probe_contexts[target], word);
++        if (!initialized(word, probe_powers[target]))
++          fail($sformatf("readback of context %0d after the reset left RB %h %h %h", probe_contexts[target], word[0],
++                         word[1], word[2]));
++      end
++    end
++    $display("INFO COMMAND at the rise of CORE_RESET: %0d trials, %0d pslverr, %0d refused, up to %0d pclk edges",
++             trials, errors_seen, refused, longest);
    endtask
  
    // Initialization of a frozen set: zero taps for every context, and none for a readback
-@@ -2174,6 +2528,9 @@ module npa_tb;
-     frozen_initialization();
-     reset_in_flight();
+@@ -2191,6 +2646,14 @@ module npa_tb;
      reset_during_commands();
-+    short_reset_then_readback();
-+    reset_while_command_waits();
-+    command_after_okay_across_reset();
    endtask
  
++  // Minimum-length rst_n pulses across the end of a command, each followed at once by another
++  // command
++  task automatic short_reset_cases(bit waiting_command);
++    short_reset_then_readback();
++    if (waiting_command) reset_while_command_waits();
++    command_after_okay_across_reset();
++  endtask
++
    // Watchdog
+   initial begin
+     #(400_000.0);
+@@ -2253,8 +2716,15 @@ module npa_tb;
+       "soak": test_soak();
+       "test_mode": test_test_mode();
+       "review": test_review();
++      "command_at_reset": ;
+       default: fail($sformatf("unknown test %s", test_name));
+     endcase
++
++    // Cases that several tests share are called from here only, because a simulator that
++    // inlines tasks builds a copy of them for every call in the source
++    if (test_name == "review" || test_name == "core_reset" || test_name == "test_mode")
++      short_reset_cases(test_name == "review");
++    if (test_name == "review" || test_name == "command_at_reset") command_at_reset_edge();
+     cycles(40);
+     finish_run();
+   end

@@ -24,8 +24,13 @@ module npa_tb;
   localparam int NRZ_ZERO = 1;
   localparam int NRZ_ONE = 2;
 
-  // Clocks and run options
+  // Clocks and run options. The SRAM model keeps its times in whole ns, so below 1.0 ns two
+  // clk edges can look like one and it reports read-write collisions that are not there.
+  // Above 1.25 ns the review run nears the watchdog.
+  localparam real CLK_PERIOD_MIN = 1.0;
+  localparam real CLK_PERIOD_MAX = 1.25;
   real clk_period = 1.25;
+  real clk_low_phase;
   real pclk_period = 10.0;
   real pclk_offset = 0.37;
   string test_name = "workload";
@@ -82,7 +87,9 @@ module npa_tb;
 
   npa_core_model model;
 
-  // Run state
+  // Run state. The logs keep the last LOG_DEPTH clk edges.
+  localparam int LOG_DEPTH = 512;
+  localparam int LOG_MASK = LOG_DEPTH - 1;
   int errors = 0;
   int edge_count = 0;
   bit check_taps = 1'b0;
@@ -90,15 +97,15 @@ module npa_tb;
   bit core_in_reset = 1'b0;
   bit sampled_valid = 1'b0;
   bit [45:0] sampled_data = '0;
-  bit tap_log_valid[256];
-  bit [45:0] tap_log_data[256];
+  bit tap_log_valid[LOG_DEPTH];
+  bit [45:0] tap_log_data[LOG_DEPTH];
   int taps_seen = 0;
   int first_tap_edge = -1;
   bit first_tap_armed = 1'b0;
   int max_tap_magnitude = 0;
   int core_resets = 0;
   int apb_resets = 0;
-  realtime clk_time[256];
+  realtime clk_time[LOG_DEPTH];
   realtime pclk_rise_time[64];
   int pclk_rises = 0;
   realtime ready_time = 0.0;
@@ -258,8 +265,8 @@ module npa_tb;
   int unsigned reads_before = 0;
   int unsigned collisions_before = 0;
   int unsigned reads_total = 0;
-  int read_log_count[256];
-  bit [6:0] read_log_word[256];
+  int read_log_count[LOG_DEPTH];
+  bit [6:0] read_log_word[LOG_DEPTH];
   int slots_read_checked = 0;
   int slots_read_skipped = 0;
 
@@ -268,9 +275,9 @@ module npa_tb;
     bit [127:0] words;
     count = int'(fakeregfile_128x64_pkg::reads - reads_before);
     words = fakeregfile_128x64_pkg::words_read;
-    read_log_count[edge_count & 255] = count;
-    read_log_word[edge_count & 255] = '0;
-    if (count != 0) for (int w = 0; w < 128; w++) if (words[w]) read_log_word[edge_count & 255] = 7'(w);
+    read_log_count[edge_count & LOG_MASK] = count;
+    read_log_word[edge_count & LOG_MASK] = '0;
+    if (count != 0) for (int w = 0; w < 128; w++) if (words[w]) read_log_word[edge_count & LOG_MASK] = 7'(w);
     if (reads_armed) begin
       reads_total += count;
       if ($countones(words) > 1)
@@ -290,8 +297,8 @@ module npa_tb;
   function automatic void check_slot_reads(int t);
     int r = t & 63;
     int earlier = (t - 13) & 63;
-    int count = read_log_count[(t + 4) & 255];
-    bit [6:0] word = read_log_word[(t + 4) & 255];
+    int count = read_log_count[(t + 4) & LOG_MASK];
+    bit [6:0] word = read_log_word[(t + 4) & LOG_MASK];
     bit reads_store, collision;
     if (!reads_armed || t + 4 < reads_first_edge || !model.record_ok(t) || !model.rec_done[r]) return;
     reads_store = model.rec_kind[r] != KIND_NONE;
@@ -313,7 +320,7 @@ module npa_tb;
   // Core clock loop: compare, reset, capture, drive
   initial begin : core_loop
     model = new();
-    for (int i = 0; i < 256; i++) begin
+    for (int i = 0; i < LOG_DEPTH; i++) begin
       tap_log_valid[i] = 1'b0;
       tap_log_data[i] = '0;
       clk_time[i] = 0.0;
@@ -322,9 +329,9 @@ module npa_tb;
     forever begin
       @(posedge clk);
       edge_count++;
-      clk_time[edge_count & 255] = $realtime;
-      tap_log_valid[edge_count & 255] = sampled_valid;
-      tap_log_data[edge_count & 255] = sampled_data;
+      clk_time[edge_count & LOG_MASK] = $realtime;
+      tap_log_valid[edge_count & LOG_MASK] = sampled_valid;
+      tap_log_data[edge_count & LOG_MASK] = sampled_data;
       if (check_taps) begin
         model.observe(edge_count, sampled_valid, sampled_data);
         check_slot_reads(edge_count - LATENCY);
@@ -629,7 +636,7 @@ module npa_tb;
       return;
     end
     for (int i = 0; i < 64; i++)
-      if (pclk_rise_time[i] > clk_time[ack_edge & 255] && pclk_rise_time[i] <= ready_time) edges++;
+      if (pclk_rise_time[i] > clk_time[ack_edge & LOG_MASK] && pclk_rise_time[i] <= ready_time) edges++;
     if (edges < 3 || edges > 4)
       fail($sformatf("COMMAND op %0d: apb_pready rose %0d pclk edges after the acknowledge at edge %0d, expected 3 or 4",
                      op, edges, ack_edge));
@@ -732,7 +739,7 @@ module npa_tb;
 
   // Start: both resets, READY, then every context initialized with no traffic
   task automatic start_up();
-    #0.2;
+    #(0.16 * clk_period);
     rst_n = 1'b0;
     presetn = 1'b0;
     repeat (4) @(negedge pclk);
@@ -910,13 +917,13 @@ module npa_tb;
         stale_taps = tap_word(stale_word, target);
         fresh_taps = tap_word(fresh_word, target);
         while (edge_count < t2 + LATENCY + 1) @(negedge clk);
-        if (!tap_log_valid[(t2 + LATENCY) & 255]) begin
+        if (!tap_log_valid[(t2 + LATENCY) & LOG_MASK]) begin
           fail($sformatf("rw sweep d=%0d: no tap update for the second hit", d));
           break;
         end
-        if (tap_log_data[(t1 + LATENCY) & 255] !== tap_word(first_word, target))
+        if (tap_log_data[(t1 + LATENCY) & LOG_MASK] !== tap_word(first_word, target))
           fail($sformatf("rw sweep d=%0d: first hit's taps differ from a step on the initial word", d));
-        seen = tap_log_data[(t2 + LATENCY) & 255];
+        seen = tap_log_data[(t2 + LATENCY) & LOG_MASK];
         if (stale_taps == fresh_taps) continue;
         if (seen == fresh_taps) sees[d] = 1;
         else if (seen == stale_taps) sees[d] = 0;
@@ -1235,13 +1242,14 @@ module npa_tb;
     if (last_command_error || last_command_aborted)
       fail($sformatf("COMMAND op %0d right after a FREEZE write did not complete", op));
     cycles(LATENCY + 2);
-    if (edge_count - start > 250) fail("configuration and command took longer than the tap log holds");
+    if (edge_count - start > LOG_DEPTH - 6) fail("configuration and command took longer than the tap log holds");
     for (int e = start + 1; e <= edge_count && first_command < 0; e++) begin
       if (first_tap < 0) begin
-        if (tap_log_valid[e & 255]) first_tap = e;
+        if (tap_log_valid[e & LOG_MASK]) first_tap = e;
       end
-      else if (op == 1 && !tap_log_valid[e & 255]) first_command = e;
-      else if (op != 1 && tap_log_valid[e & 255] && tap_log_data[e & 255] == {36'h0, context_index[9:5], 5'd0})
+      else if (op == 1 && !tap_log_valid[e & LOG_MASK]) first_command = e;
+      else if (op != 1 && tap_log_valid[e & LOG_MASK]
+               && tap_log_data[e & LOG_MASK] == {36'h0, context_index[9:5], 5'd0})
         first_command = e;
     end
     if (first_tap < 0 || first_command < 0) fail("configuration or command not seen in the tap stream");
@@ -1636,11 +1644,17 @@ module npa_tb;
 
   // Reset edges, command completion, configuration order and frozen initialization
 
-  real clk_offsets[6] = '{0.002, 0.005, 0.1, 0.45, 0.8, 1.2};
-  real pclk_offsets[6] = '{0.002, 0.005, 0.7, 3.1, 6.4, 9.9};
+  // Times before a clock edge at which a reset pin changes, as fractions of that clock's
+  // period: just before the edge, mid-cycle and just after the previous edge. At 1.25 ns
+  // they are 0.002, 0.005, 0.1, 0.45, 0.8 and 1.2 ns, and at 10 ns 0.002, 0.005, 0.7,
+  // 3.1, 6.4 and 9.9 ns.
+  real clk_fractions[6] = '{0.0016, 0.004, 0.08, 0.36, 0.64, 0.96};
+  real pclk_fractions[6] = '{0.0002, 0.0005, 0.07, 0.31, 0.64, 0.99};
+  real clk_offsets[6];
+  real pclk_offsets[6];
 
   function automatic realtime edge_time(int edge_number);
-    return clk_time[edge_count & 255] + (edge_number - edge_count) * clk_period;
+    return clk_time[edge_count & LOG_MASK] + (edge_number - edge_count) * clk_period;
   endfunction
 
   function automatic bit initialized(bit [57:0] word [3], bit [19:0] power);
@@ -1718,11 +1732,11 @@ module npa_tb;
       cycles(reset_width(0));
       rst_n = 1'b1;
       gen_on = 1'b0;
-      if (tap_log_valid[(reset_edge + 2) & 255] !== 1'b1 || tap_log_valid[(reset_edge + 3) & 255] !== 1'b0
-          || tap_log_data[(reset_edge + 3) & 255] !== '0)
+      if (tap_log_valid[(reset_edge + 2) & LOG_MASK] !== 1'b1
+          || tap_log_valid[(reset_edge + 3) & LOG_MASK] !== 1'b0 || tap_log_data[(reset_edge + 3) & LOG_MASK] !== '0)
         fail($sformatf("rst_n %0.3f ns before edge %0d: tap port valid %b %b after edges %0d and %0d, expected 1 0",
-                       clk_offsets[i], reset_edge, tap_log_valid[(reset_edge + 2) & 255],
-                       tap_log_valid[(reset_edge + 3) & 255], reset_edge + 1, reset_edge + 2));
+                       clk_offsets[i], reset_edge, tap_log_valid[(reset_edge + 2) & LOG_MASK],
+                       tap_log_valid[(reset_edge + 3) & LOG_MASK], reset_edge + 1, reset_edge + 2));
       wait_ready();
     end
 
@@ -1812,10 +1826,11 @@ module npa_tb;
         end
       join
       cycles(60);
-      if (tap_log_valid[(reset_edge + 20) & 255] !== 1'b1 || tap_log_valid[(reset_edge + 21) & 255] !== 1'b0)
+      if (tap_log_valid[(reset_edge + 20) & LOG_MASK] !== 1'b1
+          || tap_log_valid[(reset_edge + 21) & LOG_MASK] !== 1'b0)
         fail($sformatf("presetn %0.3f ns before edge %0d: initialization taps %b %b at edges %0d and %0d, expected 1 0",
-                       clk_offsets[i], reset_edge, tap_log_valid[(reset_edge + 20) & 255],
-                       tap_log_valid[(reset_edge + 21) & 255], reset_edge + 20, reset_edge + 21));
+                       clk_offsets[i], reset_edge, tap_log_valid[(reset_edge + 20) & LOG_MASK],
+                       tap_log_valid[(reset_edge + 21) & LOG_MASK], reset_edge + 20, reset_edge + 21));
       model.cmd_abandon();
       settle_config();
       reinit_unknown();
@@ -1835,7 +1850,7 @@ module npa_tb;
       begin
         realtime request_time, fall_time;
         wait (apb_psel === 1'b1);
-        request_time = $realtime - 1.0 + 2.0 * pclk_period;
+        request_time = pclk_rise_time[(pclk_rises - 1) & 63] + 2.0 * pclk_period;
         #0.01;
         first = edge_count;
         while (edge_time(first) <= request_time) first++;
@@ -2111,8 +2126,8 @@ module npa_tb;
     gaps = 0;
     last = -1;
     for (int e = start + 1; e <= edge_count; e++) begin
-      bit [45:0] data = tap_log_data[e & 255];
-      if (!tap_log_valid[e & 255]) gaps++;
+      bit [45:0] data = tap_log_data[e & LOG_MASK];
+      if (!tap_log_valid[e & LOG_MASK]) gaps++;
       else if (data[9:5] == 5'd3) begin
         if (data[45:10] != '0 || data[4:0] != 5'(updates) || (updates > 0 && e != last + 1))
           fail($sformatf("tap update %h at edge %0d during the initialization of frozen set 3", data, e));
@@ -2136,8 +2151,8 @@ module npa_tb;
         cycles(LATENCY + 4);
         gaps = 0;
         for (int e = start + 1; e <= edge_count; e++) begin
-          bit [45:0] data = tap_log_data[e & 255];
-          if (!tap_log_valid[e & 255]) gaps++;
+          bit [45:0] data = tap_log_data[e & LOG_MASK];
+          if (!tap_log_valid[e & LOG_MASK]) gaps++;
           else if (data[9:5] != 5'd4) fail($sformatf("tap update %h at edge %0d during a readback", data, e));
         end
         if (gaps != 1) fail($sformatf("%0d missing tap updates around one readback slot", gaps));
@@ -2189,10 +2204,19 @@ module npa_tb;
     debug = $test$plusargs("debug");
     model.debug = debug;
     if ($value$plusargs("period_ns=%f", clk_period)) ;
+    if (clk_period < CLK_PERIOD_MIN || clk_period > CLK_PERIOD_MAX) begin
+      $display("BENCH FAIL clk period %0.3f ns is outside the %0.3f to %0.3f ns that this bench serves", clk_period,
+               CLK_PERIOD_MIN, CLK_PERIOD_MAX);
+      $finish;
+      // A simulator may run on to the end of the time step after $finish
+      wait (1'b0);
+    end
     rng_state = rng_state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
     for (int i = 0; i < 8; i++) void'(rand32());
     if (test_name != "workload") pclk_period = 10.0 + 0.01 * (seed % 7 - 3);
     pclk_offset = 0.37 + 0.53 * (seed % 5);
+    foreach (clk_offsets[i]) clk_offsets[i] = clk_fractions[i] * clk_period;
+    foreach (pclk_offsets[i]) pclk_offsets[i] = pclk_fractions[i] * pclk_period;
     for (int i = 0; i < 6; i++) shadow_rb[i] = '0;
     if (test_name == "test_mode") begin
       test_mode = 1'b1;
@@ -2201,8 +2225,14 @@ module npa_tb;
     $display("INFO test %s seed %0d clk %0.3f ns pclk %0.3f ns", test_name, seed, clk_period, pclk_period);
     if (self_test() != 0) fail("reference model fails its hand-worked cases");
 
+    // Delays round to 1 ps, so the low phase takes the rounded half period and the high phase
+    // the rest, which keeps every rising edge on the exact period (1.111 ns, for example)
+    clk_low_phase = $floor(clk_period * 500.0 + 0.5) / 1000.0;
     fork
-      forever #(clk_period / 2.0) clk = ~clk;
+      forever begin
+        #(clk_low_phase) clk = 1'b1;
+        #(clk_period - clk_low_phase) clk = 1'b0;
+      end
       begin
         #(pclk_offset);
         forever #(pclk_period / 2.0) pclk = ~pclk;
