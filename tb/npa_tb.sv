@@ -38,6 +38,11 @@ module npa_tb;
   logic clk = 1'b0;
   logic pclk = 1'b0;
 
+  // With +missed_edges the synchronizers may take a change one edge late. The check that
+  // runs them copies the core's synchronized reset into core_reset_passed_n.
+  bit missed_edges = 1'b0;
+  logic core_reset_passed_n = 1'b1;
+
   // Ports
   logic        det_valid = 1'b0;
   logic [31:0] det_noise = '0;
@@ -347,11 +352,15 @@ module npa_tb;
           if (first_tap_armed && first_tap_edge < 0) first_tap_edge = edge_count;
         end
       end
-      if (!rst_n) begin
-        if (!core_in_reset && debug) $display("DEBUG rst_n sampled low at edge %0d", edge_count);
-        if (!core_in_reset) model.reset_sampled(edge_count);
-        if (!core_in_reset) reset_sample_edge = edge_count;
-        if (!core_in_reset) core_resets++;
+      // A synchronizer that misses an edge takes rst_n one edge late, so with +missed_edges
+      // the edge comes from its output, as the core clears two edges after the sample
+      if (missed_edges ? !core_reset_passed_n : !rst_n) begin
+        if (!core_in_reset) begin
+          reset_sample_edge = missed_edges ? edge_count - model.reset_delay : edge_count;
+          if (debug) $display("DEBUG rst_n sampled low at edge %0d", reset_sample_edge);
+          model.reset_sampled(reset_sample_edge);
+          core_resets++;
+        end
         core_in_reset = 1'b1;
       end
       else core_in_reset = 1'b0;
@@ -394,8 +403,10 @@ module npa_tb;
         fail($sformatf("apb_prdata %h outside the access phase of a read", apb_prdata));
       if (apb_pslverr === 1'b1 && apb_pready !== 1'b1)
         fail("apb_pslverr high while apb_pready is low");
-      // In test mode presetn acts at the next pclk edge, without the synchronizer
-      if (((!presetn && presetn_low_edges >= (test_mode ? 1 : 3)) || (presetn && presetn_edges < (test_mode ? 1 : 2)))
+      // In test mode presetn acts at the next pclk edge, without the synchronizer, and one
+      // edge later than usual when the synchronizer misses one
+      if (((!presetn && presetn_low_edges >= (test_mode ? 1 : missed_edges ? 4 : 3))
+           || (presetn && presetn_edges < (test_mode ? 1 : 2)))
           && apb_pready !== 1'b0)
         fail("apb_pready high while presetn holds the APB side in reset");
     end
@@ -1732,6 +1743,8 @@ module npa_tb;
       cycles(reset_width(0));
       rst_n = 1'b1;
       gen_on = 1'b0;
+      // A synchronizer that misses an edge samples rst_n one edge late
+      if (missed_edges && reset_sample_edge == reset_edge + 1) reset_edge++;
       if (tap_log_valid[(reset_edge + 2) & LOG_MASK] !== 1'b1
           || tap_log_valid[(reset_edge + 3) & LOG_MASK] !== 1'b0 || tap_log_data[(reset_edge + 3) & LOG_MASK] !== '0)
         fail($sformatf("rst_n %0.3f ns before edge %0d: tap port valid %b %b after edges %0d and %0d, expected 1 0",
@@ -1743,26 +1756,28 @@ module npa_tb;
     // rst_n in pclk: STATUS.CORE_RESET changes two pclk edges after the pin
     foreach (pclk_offsets[i]) begin
       bit late = 1'(i % 2);
+      // With +missed_edges the later read waits one more edge, for a missed one
+      int waits = missed_edges ? 2 * late : late;
       @(posedge pclk);
       #(pclk_period - pclk_offsets[i]);
       rst_n = 1'b0;
       @(posedge pclk);
-      repeat (late) @(posedge pclk);
+      repeat (waits) @(posedge pclk);
       #1;
       apb_access(1'b0, ADDR_STATUS, 32'h0, status, error, aborted, 1'b1);
       if (status[2] != late)
         fail($sformatf("rst_n %0.3f ns before a pclk edge: CORE_RESET %b in the read registered %0d edges later",
-                       pclk_offsets[i], status[2], late + 1));
+                       pclk_offsets[i], status[2], waits + 1));
       repeat (4) @(posedge pclk);
       #(pclk_period - pclk_offsets[i]);
       rst_n = 1'b1;
       @(posedge pclk);
-      repeat (late) @(posedge pclk);
+      repeat (waits) @(posedge pclk);
       #1;
       apb_access(1'b0, ADDR_STATUS, 32'h0, status, error, aborted, 1'b1);
       if (status[2] != !late)
         fail($sformatf("rst_n release %0.3f ns before a pclk edge: CORE_RESET %b in the read registered %0d edges later",
-                       pclk_offsets[i], status[2], late + 1));
+                       pclk_offsets[i], status[2], waits + 1));
       wait_ready();
     end
 
@@ -1802,7 +1817,7 @@ module npa_tb;
       allow_waits = 1'b1;
       apb_access(1'b0, ADDR_STATUS, 32'h0, status, error, aborted, 1'b1);
       allow_waits = 1'b0;
-      if (last_wait_states != 1)
+      if (last_wait_states != 1 && !(missed_edges && last_wait_states == 2))
         fail($sformatf("presetn release %0.3f ns before a pclk edge: %0d wait states, expected 1",
                        pclk_offsets[i], last_wait_states));
       settle_config();
@@ -1826,6 +1841,8 @@ module npa_tb;
         end
       join
       cycles(60);
+      // A missed edge lets one more slot through
+      if (missed_edges && tap_log_valid[(reset_edge + 21) & LOG_MASK] === 1'b1) reset_edge++;
       if (tap_log_valid[(reset_edge + 20) & LOG_MASK] !== 1'b1
           || tap_log_valid[(reset_edge + 21) & LOG_MASK] !== 1'b0)
         fail($sformatf("presetn %0.3f ns before edge %0d: initialization taps %b %b at edges %0d and %0d, expected 1 0",
@@ -2202,6 +2219,7 @@ module npa_tb;
     if ($value$plusargs("test=%s", test_name)) ;
     if ($value$plusargs("seed=%d", seed)) ;
     debug = $test$plusargs("debug");
+    missed_edges = $test$plusargs("missed_edges");
     model.debug = debug;
     if ($value$plusargs("period_ns=%f", clk_period)) ;
     if (clk_period < CLK_PERIOD_MIN || clk_period > CLK_PERIOD_MAX) begin
