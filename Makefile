@@ -259,7 +259,7 @@ ECO_MAKE = $(MAKE) --no-print-directory B=$(ECO_B) RTL_FILES="$(ECO_RTL_FILES)" 
 CELL_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
     asap7sc7p5t_28_R_1x_220121a.lef fakeregfile_128x64.lef)
 
-.PHONY: eco-sources eco-synth eco eco-bench eco-lef-pins eco-picture bench-periods bench-review
+.PHONY: eco-sources eco-synth eco eco-bench eco-lef-pins eco-picture bench-periods bench-review missed-edges
 eco-sources: $(ECO_B)/rtl/npa.sv
 
 $(ECO_B)/sources.sha: FORCE
@@ -347,6 +347,13 @@ bench-periods bench-review: bench-%: eco-sources $(PERIODS_DIR)/%.txt
 	done; test $$(ls $(PERIODS_DIR)/*.log | wc -l) -eq $$(wc -l < $(PERIODS_DIR)/$*.txt) || { echo "bench-$*: runs missing"; failed=1; }; \
 	exit $$failed
 
+# Missed synchronizer edges
+# Release 1.1 runs with models of the synchronizers whose first flop may take a change
+# one edge late, in place of npa_sync and npa_reset_sync, and a monitor that counts the
+# latencies and the end of every COMMAND write across a core reset.
+missed-edges: eco-sources
+	SIM_CMD="$(call bench_sim,npa_tb)" python3 tests/missed_edge/missed_edge.py
+
 # Sign-off
 SIGNOFF_CONFIG := signoff/npa.toml
 
@@ -356,7 +363,7 @@ bench:
 early: $(PLACED).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def
 
-ci: tool-check bench eco-bench bench-review sram-model four-state synth place check-placed equiv equiv-placed early check-floorplan
+ci: tool-check bench eco-bench bench-review missed-edges sram-model four-state synth place check-placed equiv equiv-placed early check-floorplan
 
 # The project's own checks run after sign-off even where it or another check fails,
 # so that one failure hides none of the others. make still fails at the end if any did.
@@ -378,7 +385,7 @@ signoff: $(FINAL).odb
 	        if $(MAKE) --no-print-directory $$script; then results+=("PASS $$script"); else results+=("FAIL $$script"); failed=1; fi; \
 	    done; \
 	else results+=("FAIL eco stage"); failed=1; fi; \
-	for script in bench-periods; do \
+	for script in missed-edges bench-periods; do \
 	    if $(MAKE) --no-print-directory $$script; then results+=("PASS $$script"); else results+=("FAIL $$script"); failed=1; fi; \
 	done; \
 	printf 'signoff: %s\n' "$${results[@]}"; \

@@ -133,6 +133,21 @@ workload = "test=workload,seed=1"
 patch = "tests/faults/eco_ack_cleared_on_core_reset.patch"
 fails = "bench:run/test=review,seed=12"
 
+# Faults of the reset wait, caught by the missed-edge run: a wait of three edges, and
+# the request raised while the wait runs (mutant 93 of the 1.1 draw, which no run with
+# zero-delay synchronizers shows at the ports)
+[[fault]]
+name = "eco_reset_wait_three"
+patch = "tests/faults/eco_reset_wait_three.patch"
+command = "make missed-edges"
+says = "MISSED-EDGE CHECK FAIL"
+
+[[fault]]
+name = "eco_request_during_reset_wait"
+patch = "tests/faults/eco_request_during_reset_wait.patch"
+command = "make missed-edges"
+says = "MISSED-EDGE CHECK FAIL"
+
 # The routed 1.0 layout is the start; the ECO keeps its ports, pins, outline, placement and
 # clock tree, but for these cells
 [frozen]
