@@ -447,6 +447,27 @@ inputs, and the write would end with OKAY although the word was not written.
 The longest wait after ``rst_n`` falls is to P8: the reset synchronizer misses P1,
 ``CORE_RESET`` is seen at P4, and the count reaches 4 after P7.
 
+A synchronizer's first flop can miss only a change that arrives inside its setup and
+hold window, a few tens of picoseconds before the edge, and then takes it one edge
+later. The argument allows one such edge on every crossing, and two of its results
+rest on the miss being that close to the edge:
+
+* The APB-side reset synchronizer misses P1 only when ``rst_n`` fell just before P1.
+  A pulse of the minimum three ``pclk`` cycles then ends close to P4, so a request
+  that a write accepted at P2 raises at P3 reaches the core's synchronizer about
+  10 ns before the core leaves its reset, and the core waits in ``CMD_WAIT_LOW`` for
+  it to fall.
+* An acknowledge that rises after P1 leads P2 by more than 4.4 ns and is taken at
+  P2, so in functional mode it reaches the transfer logic three edges before the
+  earliest error. In test mode the margin is one edge (P4 against P5).
+
+The request rule of the APB half (no request while ``CORE_RESET`` is high or the
+counter runs) is what keeps a write accepted at the edge where ``CORE_RESET`` first
+shows from raising a request after the reset. Without it the request rises at P3
+while the core is in reset, and a core that leaves its reset before the request has
+passed its synchronizer would run the command although the write ends with
+``apb_pslverr``.
+
 Implementation as an ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
