@@ -81,6 +81,22 @@ capacitance)::
     eco     u_apb/apb_pslverr$_SDFFE_PP0P_/D              setup  5466.6  hold   31.6 ps
     eco     u_apb/reset_wait[1]$_SDFFE_PP0P_/SI           setup  9863.5  hold   18.2 ps
 
+Where the ECO's cells are
+-------------------------
+
+``make eco-picture`` draws the ECO layout from its GDS and DEF with KLayout
+(``flow/eco_picture.py``) and marks the 60 added cone cells in red, the three
+counter flops in blue and the five redriven registers in yellow. Macros are dark
+grey. Most of the new logic sits at the north-west, beside the registers of
+``u_apb`` and ``u_ctrl/cmd_ack``. The cells further east belong to the acknowledge's
+cone too: they decode the merge stage's slot kind and context (the last
+initialization write and the readback capture), and each is placed at the mean of
+the pins it joins, since no start cell moved.
+
+.. image:: eco_layout.png
+
+.. image:: eco_layout_zoom.png
+
 Sign-off of release 1.1
 -----------------------
 
