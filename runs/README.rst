@@ -23,6 +23,8 @@ outline goal r9            6041306  sign-off        +134   0       +10.9  0     
 `ECO`_ e0                  (draft)  sign-off        +134   0       +10.9  0         0        6,083
 `ECO`_ e1                  23ae54e  sign-off        +134   0       +10.9  0         0        6,083
 `ECO`_ release 1.1         5f904ad  sign-off        +134   0       +10.9  0         0        6,083
+`bench`_ 1.0               d6edff8  sign-off        +134   0       +10.9  0         0        6,078
+`bench`_ 1.1               d6edff8  sign-off        +134   0       +10.9  0         0        6,083
 =========================  =======  ==============  =====  ======  =====  ========  =======  =========
 
 Run r9 is the first whole sign-off against the limits with the outline goal (die
@@ -41,6 +43,21 @@ nine APB input ports that the new logic met without their buffers, which the
 committed stage mends. Run e1, with ``--record``, gave ``SIGNOFF PASS npa_eco``. The
 release 1.1 run is ``make signoff`` in a fresh clone, which signs off both layouts.
 
+The bench rows are whole sign-offs of ``npa`` and ``npa_eco`` after the testbench
+was made to serve core periods from 1.0 to 1.25 ns, on the layouts of the release
+run; they gave ``SIGNOFF PASS npa: 30 passed`` and ``SIGNOFF PASS npa_eco: 31
+passed`` with every figure within 2% of the record. The bench's own runs, which
+change no layout, are listed apart:
+
+======================  =======  =======  ================  ===========================================
+bench run               commit   RTL      core period (ns)  result
+======================  =======  =======  ================  ===========================================
+`bench`_ before         1f9aeb9  1.0, 1.1 1.111             ``review`` stops at its start on both
+`bench`_ periods        5546564  1.1      1.25, 1.111, 1.0  36 of 36 runs pass, figures equal
+`bench`_ periods        5546564  1.0      1.25              12 of 12 runs pass
+`bench`_ missed edges   f79e963  1.1      1.25              72 runs pass, 381 writes end at P8, 27 ties
+======================  =======  =======  ================  ===========================================
+
 The synthesis slack is the tool's plain report, with ideal clocks and wires by
 fan-out, before any repair. Its layout estimate met the clock with 9 ps to spare.
 
@@ -54,3 +71,4 @@ fan-out, before any repair. Its layout estimate met the clock with 9 ps to spare
 .. _power grid: power_grid.rst
 .. _release: release.rst
 .. _ECO: eco.rst
+.. _bench: bench.rst

@@ -33,7 +33,12 @@ was not applicable in the clone and passed in a lock-only run there afterwards) 
 `SIGNOFF PASS npa_eco` (31 passed, the frozen check among them), and passed every own
 check on both layouts, in 79 minutes ([runs/eco.rst](runs/eco.rst)). Figures below
 are of the 1.1 ECO layout in that run unless a row names another; where 1.0 differs,
-the row says so. No item is pending, so there is no `signoff/pending`.
+the row says so. After the testbench changes below, `make signoff` on commit f79e963,
+in a build whose stages were up to date, gave `SIGNOFF PASS npa` (30 passed) and
+`SIGNOFF PASS npa_eco` (31 passed) with the same figures, and passed every own check,
+the missed-edge check and the bench at three core periods included, in 67 minutes
+([runs/bench.rst](runs/bench.rst)). No item is pending, so there is no
+`signoff/pending`.
 
 The 1.1 hand-off set is in `build/eco/views/`: GDS, final netlist, SPEF, one plain SDC
 per mode (`npa_func.sdc`, `npa_shift.sdc`), the abstract LEF, whose pins equal
@@ -43,11 +48,31 @@ how to place, feed, clock, reset and test the block.
 
 ## Release 1.0
 
-Release 1.0 stays buildable: `rtl/`, `tb/` and the 1.0 stage scripts are unchanged, `make final
+Release 1.0 stays buildable: `rtl/` and the 1.0 stage scripts are unchanged, `make final
 views` rebuilds its layout and hand-off set in `build/views/`, and `make signoff` signs
 it off before it applies the ECO. It was first signed off by `make signoff` in a fresh
 clone of commit 4d97fad ([runs/release.rst](runs/release.rst)), and the 1.1 release
-run signed off the same layout again with the same figures.
+run signed off the same layout again with the same figures. The testbench in `tb/`
+has changed since (next section); the 1.0 bench's output at 1.25 ns is unchanged.
+
+## Testbench at other core periods
+
+The block is to be closed later at a faster core clock, so the testbench now serves
+any core period from 1.0 to 1.25 ns. Its fixed times are fractions of the period,
+and a period outside that range stops it at the start. `make bench-periods` runs the
+twelve runs of `design.json` on the 1.1 RTL at 1.25, 1.111 and 1.0 ns and on the 1.0
+RTL at 1.25 ns: on commit 5546564 all 48 passed, with 1,000 adaptations per 1,000
+cycles, a latency of 21 cycles, a read-to-write distance of 13 and the same sweep
+counts of run `review` at every period ([runs/bench.rst](runs/bench.rst)). CI runs
+`review` at 1.111 ns on both releases.
+
+`make missed-edges` runs the 1.1 bench with models of the synchronizers that take a
+change one edge late at random, and a monitor that counts the latencies. On commit
+f79e963 its 72 runs passed, with the eighth `pclk` edge after a core reset reached in
+381 writes and the acknowledge meeting the end of the reset count in 27 (test mode),
+every response OKAY exactly when the command finished. It is in CI and in
+`make signoff`, and sign-off's fault check of `npa_eco` plants a count of three edges
+and mutant 93 below, both of which it catches.
 
 ## Memory release change
 
@@ -100,6 +125,12 @@ bench's check that the write ends with OKAY exactly when the command finished, t
 1.0 RTL gives 15 wrong responses in the 129 reset positions of run `review`, and the
 1.1 RTL none ([runs/eco.rst](runs/eco.rst)).
 
+Closed since release 1.1, with no change to the RTL or a layout: the bench at core
+periods from 1.0 to 1.25 ns, the missed-edge check, the interface's statement that a
+refused `COMMAND` write ends without wait states (as the short-reset cases assume),
+the short-reset cases in runs `core_reset` and `test_mode` as well as `review`, and
+pictures of the ECO's cells ([runs/eco.rst](runs/eco.rst)).
+
 Open, with little margin, or not checked:
 
 * Hold slack at FF is +10.9 ps on flop-to-flop paths after 1,295 hold buffers (168
@@ -121,23 +152,23 @@ Open, with little margin, or not checked:
   synchronous inputs there.
 * The bench checks macro reads only for slots that its reference model can place;
   slots cut by a reset or taken by a command that leaves no trace get weaker checks
-  (up to 26% of slots in run `review`). Without cell delays the acknowledge always
-  takes three `pclk` edges, so the four-edge case of the interface never runs.
+  (up to 26% of slots in run `review`). The acknowledge's four-edge case of the
+  interface runs only in the missed-edge check.
 * Mutant 93 of release 1.1 (`!reset_waiting` stuck at 1 in the term that raises the
-  command request) survives. A core reset also marks the configuration pending, so
-  with the mutant the request can rise only at the edge where `CORE_RESET` is first
-  seen, when the core is already in reset. The core then waits in `CMD_WAIT_LOW` until
-  the request falls at the end of the wait, and the next command waits for the
-  configuration transfer, so the ports show no difference. The term is kept as a
-  guard.
-* Without cell delays no synchronizer misses an edge, so the bench sees at most 7 of
-  the 8 `pclk` edges that a core reset may add to a command write, and never the
-  acknowledge and the end of the reset wait at one edge. Those cases rest on the
-  timing argument in the specification.
-* The bench's short-reset cases retry a readback that is refused because
-  `CORE_RESET` is still 1, and take a refused write to end without wait states, as the
-  RTL does; the interface does not state that. They run in the `review` run's one
-  seed, in functional mode only.
+  command request) survives sign-off's mutant check. With the mutant, a write
+  accepted at the edge where `CORE_RESET` first shows raises its request while the
+  core is in reset. With zero-delay synchronizers and a reset of at least three
+  `pclk` cycles the request reaches the core before the core leaves its reset, so the
+  ports show nothing, and that check simulates a flattened netlist in which no
+  checker can reach the request. The missed-edge check catches it, at the ports and
+  with a checker of the request rule bound into the APB half, and sign-off's fault
+  check of `npa_eco` plants it on every run ([runs/bench.rst](runs/bench.rst)).
+* The missed-edge check's handshake models miss a change at any phase, which is
+  harsher than a real flop, and the ties it counts (test mode only) and its catch of
+  mutant 93 rest on that. Its reset models miss only a change within half a period
+  of the edge. The tie is aimed, and required, at 1.25 ns only.
+* The bench serves core periods from 1.0 to 1.25 ns. Below that its SRAM model's
+  whole-ns times merge two `clk` edges; above it run `review` nears the watchdog.
 * In test mode the resets must change away from clock edges, as a tester drives them
   (design review ECO-5); the bench's test-mode run does so, and nothing checks other
   timing of the resets there.
@@ -158,11 +189,13 @@ The test command, which CI runs from a clean clone:
 
 It runs the sign-off command's lock, design, bench, mutant and coverage checks, the
 lock, design and bench checks of the 1.1 configuration on the patched RTL and bench,
-the SRAM model's own test, the four-state run, synthesis, the layout through
+run `review` at a 1.111 ns core period on both releases, the missed-edge check, the
+SRAM model's own test, the four-state run, synthesis, the layout through
 placement, the placed-design checks, two equivalence proofs, the early sign-off and
 the floorplan check, in about 11 minutes on this machine's 15 cores.
 `make signoff` builds every stage of 1.0 to GDS and its hand-off set, signs it off and
-runs the project's own checks, then does the same for the ECO layout of 1.1
+runs the project's own checks, then does the same for the ECO layout of 1.1, and
+ends with the missed-edge check and the bench at the three core periods
 (`make eco` alone builds that layout from the routed 1.0 database and sign-off's
 parasitics of it), in 79 minutes here (release 1.1 run).
 
@@ -174,10 +207,11 @@ The flow needs the `signoff` command, OpenROAD and OpenSTA, and the tools listed
 | `rtl/` | SystemVerilog, one module per file (release 1.0, locked) |
 | `eco/` | release 1.1 patches of the RTL and bench, changed registers, configuration of the patched design |
 | `tb/` | testbench, reference model, SRAM model |
+| `tests/` | own simulations (four-state, scan shift, netlist figures, SRAM model, missed edges) and planted faults |
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | floorplan, scan, power grid, placement, clock tree, routing, finishing, ECO and hand-off stages |
 | `scripts/` | own checks, and the ECO's cone extraction |
 | `signoff/` | sign-off configuration and locked limits |
 | `doc/` | specification, interface, integration notes, design review |
-| `runs/` | run table, run records and layout picture |
+| `runs/` | run table, run records and layout pictures |
 | `tools/` | tool commands, synthesis script, versions |
