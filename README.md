@@ -192,7 +192,8 @@ lock, design and bench checks of the 1.1 configuration on the patched RTL and be
 run `review` at a 1.111 ns core period on both releases, the missed-edge check, the
 SRAM model's own test, the four-state run, synthesis, the layout through
 placement, the placed-design checks, two equivalence proofs, the early sign-off and
-the floorplan check, in about 11 minutes on this machine's 15 cores.
+the floorplan check, in 10 minutes on this machine's 15 cores (commit c112a71, from a
+clean clone with an empty HOME).
 `make signoff` builds every stage of 1.0 to GDS and its hand-off set, signs it off and
 runs the project's own checks, then does the same for the ECO layout of 1.1, and
 ends with the missed-edge check and the bench at the three core periods
