@@ -8,8 +8,9 @@ and a monitor bound into the design counts the latencies. The bench's command-re
 is bound too. The script prints the counts and fails on a broken response or bound, on a
 latency that the specification allows but that never occurred (at 1.25 ns also the tie of
 the acknowledge with the end of the count in test mode), on a crash and on a line it cannot
-read. SIM_CMD is the simulator's run command with its options, the top module npa_tb
-included; the files and plusargs follow it.
+read. At any other period it prints which counts it does not require there, and why.
+SIM_CMD is the simulator's run command with its options, the top module npa_tb included;
+the files and plusargs follow it.
 """
 
 import argparse
@@ -48,14 +49,23 @@ PLAIN_LINE = re.compile(r"MISSED-EDGE commands without reset: okay=(\d+) pslverr
 FAULT_LINE = re.compile(r"MISSED-EDGE (odd|wrong|lost) ")
 TEST_LINE = re.compile(r"INFO test (\S+) seed (\d+) clk ([\d.]+) ns pclk ([\d.]+) ns$")
 WAIT_LINE = re.compile(r"INFO first access after presetn: (\d+) wait states$")
+AIM_LINE = re.compile(r"INFO acknowledge against the end of the count in test mode: (\d+) trials")
 
 # Ends of a COMMAND write across a fall of rst_n (specification, "Timing argument")
 LONGEST_WAIT = 8
 SEEN = {"func": (3, 4), "test": (1,)}
 ERROR_EDGES = {"func": (7, 8), "test": (5,)}
 LATEST_ACK = 4
+# The models may miss an acknowledge that rose well before P2, which a real flop takes
+LATEST_OKAY = LATEST_ACK + 1
 # clk period at which the test_mode run can aim an acknowledge at the end of the count (ns)
 TIE_PERIOD = 1.25
+PCLK_PERIOD = 10.0
+# Clock-to-output and internal delay behind the edge that raises the acknowledge (ns)
+ACK_DELAY = 0.5
+# Last write of a readback, an initialize-set and an initialize-all, in clk periods after
+# the first edge that sees the request (one, 32 and 1024 slots, the write at t+17)
+COMMAND_ENDS = {"readback": 17, "initialize-set": 48, "initialize-all": 1040}
 # Wait states of an access that starts as presetn rises (interface, "Resets")
 MOST_WAITS = 3
 
@@ -94,6 +104,7 @@ class Counts:
         self.aimed_ties = 0
         self.plain = Counter()
         self.waits = Counter()
+        self.aims = Counter()
         self.errors = []
 
     def fail(self, text, log=""):
@@ -112,6 +123,9 @@ class Counts:
         synchronizers = set()
         plain = 0
         for line in lines:
+            if match := AIM_LINE.match(line):
+                self.aims[(float(job["period"]), "trials")] += int(match.group(1))
+                self.aims[(float(job["period"]), "runs")] += 1
             if match := WAIT_LINE.match(line):
                 self.waits[int(match.group(1))] += 1
                 if int(match.group(1)) > MOST_WAITS:
@@ -172,6 +186,8 @@ class Counts:
             self.margins[(mode, int(margin))] += 1
             if int(margin) < 0:
                 self.fail(f"{where}, after the count ended at P{seen + 4}", name)
+            if end > LATEST_OKAY:
+                self.fail(f"{where}, later than the acknowledge can arrive (P{LATEST_OKAY} after a missed edge)", name)
 
     def require(self, tests, periods):
         modes = ["func"] + (["test"] if "test_mode" in tests else [])
@@ -243,10 +259,61 @@ def print_tie(counts, periods):
     print("Only test mode can tie: there the count ends at P5, and an acknowledge that rises just after P1 reaches "
           "the transfer logic at P5 when its synchronizer misses P2. In functional mode the count ends at P7 at the "
           "earliest and the acknowledge arrives by P5 even after a miss.")
-    if TIE_PERIOD not in periods:
-        print(f"Not required at these periods: the test_mode run aims the tie at clk {TIE_PERIOD} ns, where a command "
-              "can end just after a pclk edge. At other periods the command lengths seldom allow it, and the run "
-              "says so in an INFO line.")
+    for period in sorted(set(periods), reverse=True):
+        trials, runs = counts.aims[(period, "trials")], counts.aims[(period, "runs")]
+        if runs:
+            print(f"Aimed at the tie at clk {period:g} ns: {trials} COMMAND writes in {runs} test_mode runs.")
+
+
+# A command whose last write lands end ns, plus up to one clk period, after a pclk edge
+def aimable(period, end):
+    window = (0.05 * period, 0.5 * period)
+    return any(end + shift < window[1] and end + shift + period >= window[0] for shift in (-PCLK_PERIOD, 0.0))
+
+
+def print_requirements(tests, periods):
+    test = "test_mode" in tests
+    required = ["2 and 3 edges at every synchronizer", "CORE_RESET first seen at P3 and P4", "pslverr at P7 and P8",
+                "OKAY at P4", "OKAY while the count ran (functional mode)"]
+    if test:
+        required[1:4] = ["the test-mode bypass of every reset synchronizer",
+                         "CORE_RESET first seen at P3 and P4 (P1 in test mode)", "pslverr at P7 and P8 (P5 in test mode)",
+                         "OKAY at P4 in both modes"]
+        if TIE_PERIOD in periods:
+            required.append(f"a tie in test mode at clk {TIE_PERIOD:g} ns")
+    print("\nRequired: " + ", ".join(required) + ".")
+
+    for period in sorted(set(periods), reverse=True):
+        acknowledge = 4 * period + ACK_DELAY
+        print(f"At clk {period:g} ns the acknowledge rises before t0 + {acknowledge:.2f} ns in functional mode (four "
+              f"clk periods and {ACK_DELAY:g} ns). Where rst_n falls less than that ahead of P1 it can rise after P1, "
+              "so it is taken at P2 and ends the write at P4, one edge after the count started at P3. OKAY at P4 "
+              "and while the count ran are therefore required.")
+        if period == TIE_PERIOD or not test:
+            continue
+
+        acknowledge = period + ACK_DELAY
+        print(f"Not required at clk {period:g} ns: a tie in test mode. The design never needs one. In test mode "
+              f"the acknowledge rises before t0 + {acknowledge:.2f} ns, so one that rises after P1 leads P2 by more "
+              f"than {PCLK_PERIOD - acknowledge:.2f} ns. A real flop takes it at P2 and it reaches the transfer logic "
+              "at P4, one edge before the error at P5. Only a model that misses a change that far from its edge "
+              "makes a tie, and which of the two wins is decided in the pclk domain alone, which the check requires "
+              f"at {TIE_PERIOD:g} ns.")
+
+        ends = {kind: (edges * period) % PCLK_PERIOD for kind, edges in COMMAND_ENDS.items()}
+        reachable = [kind for kind, end in ends.items() if aimable(period, end)]
+        if reachable:
+            outcome = (f"Of them only the {' and the '.join(reachable)} can end there. The run says in an INFO line "
+                       "when it finds no start.")
+        else:
+            outcome = "None of them can end there, so the run finds no start and says so in an INFO line."
+        kinds = list(COMMAND_ENDS)
+        print(f"The test_mode run aims the tie by ending a {kinds[0]}, an {kinds[1]} or an {kinds[2]} 0.05 to "
+              f"0.5 clk periods after a pclk edge. Their last writes come "
+              + ", ".join(f"{COMMAND_ENDS[kind] * period:.3f}" for kind in kinds)
+              + " ns after the first clk edge that follows the pclk edge of the request, which puts them "
+              + ", ".join(f"{ends[kind]:.3f}" for kind in kinds)
+              + f" ns after a pclk edge at a pclk period of {PCLK_PERIOD:g} ns, plus up to one clk period. {outcome}")
 
 
 def main():
@@ -305,6 +372,7 @@ def main():
           + (f", fault {args.fault}" if args.fault else ""))
     print_tables(counts)
     print_tie(counts, [float(period) for period in args.periods])
+    print_requirements(args.tests, [float(period) for period in args.periods])
     print(f"\nWall time {time.monotonic() - start:.0f} s, logs in {args.out}")
     if counts.errors:
         logs = defaultdict(list)
