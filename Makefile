@@ -18,9 +18,12 @@ all: place
 
 # Design sources
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC_FUNC := constraints/npa_func.sdc
-SDC_SHIFT := constraints/npa_shift.sdc
-SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/npa_common.sdc
+# A mode's file is $(SDC_PREFIX)MODE.sdc, and each sources $(SDC_COMMON)
+SDC_PREFIX := constraints/npa_
+SDC_FUNC := $(SDC_PREFIX)func.sdc
+SDC_SHIFT := $(SDC_PREFIX)shift.sdc
+SDC_COMMON := $(SDC_PREFIX)common.sdc
+SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON)
 
 # Kit: ASAP7 at the slow corner (SS), LVT first, SLVT for critical paths
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -71,12 +74,15 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 PNR_DIR := $(B)/pnr
 STAGE_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/place.tcl flow/cts.tcl flow/route.tcl flow/final.tcl
 FLOW_SHARED = $(filter-out $(STAGE_SCRIPTS) flow/views.tcl flow/picture.tcl flow/eco.tcl,$(wildcard flow/*.tcl)) flow/gds_merge.py
-PNR_SETTINGS = $(PNR_VERSION) $(THREADS) $(FLOW_HOME)
+PNR_SETTINGS = $(PNR_VERSION) $(THREADS) $(FLOW_HOME)$(if $(CORE_SIZE), core $(CORE_SIZE))
 
 # The stage scripts read these
 export THREADS
 export NETLIST := $(SYNTH_NETLIST)
 export SDC := $(SDC_FUNC)
+# Core width and height in um, for a layout that keeps a given outline; empty, the floorplan sizes the core
+CORE_SIZE :=
+export CORE_SIZE
 export RESULTS := $(PNR_DIR)/reports
 
 # $(1) stage, $(2) script, $(3) input database or netlist
@@ -152,16 +158,16 @@ $(VIEWS_WORK)/npa_func.sdc: $(VIEWS_WORK)/npa_func_inline.sdc
 	grep -v -e '^set_driving_cell' -e '^set_timing_derate' $< > $@
 
 # Each mode as one file, with the shared constraints in place of their source line
-$(VIEWS_WORK)/npa_%_inline.sdc: constraints/npa_%.sdc constraints/npa_common.sdc
+$(VIEWS_WORK)/npa_%_inline.sdc: $(SDC_PREFIX)%.sdc $(SDC_COMMON)
 	@mkdir -p $(@D)
-	sed -e '/^source .*npa_common\.sdc/{r constraints/npa_common.sdc' -e 'd;}' $< > $@
-	@! grep -q "npa_common" $@ || { echo "views: npa_common.sdc is still sourced in $@"; exit 1; }
+	sed -e '/^source .*$(subst .,\.,$(notdir $(SDC_COMMON)))/{r $(SDC_COMMON)' -e 'd;}' $< > $@
+	@! grep -q "$(notdir $(SDC_COMMON))" $@ || { echo "views: $(notdir $(SDC_COMMON)) is still sourced in $@"; exit 1; }
 
 # The integrator gets plain SDC: written from the final layout, with the port delays
 # resolved against the register clock pin nearest the mean clock arrival
 $(VIEWS_DIR)/npa_%.sdc: $(VIEWS_WORK)/inputs.sha $(VIEWS_DIR)/npa.spef
 	@mkdir -p $(@D)
-	VIEW=sdc MODE=$* VIEWS=$(@D) DB_IN=$(FINAL).odb SPEF=$(VIEWS_DIR)/npa.spef SDC=constraints/npa_$*.sdc \
+	VIEW=sdc MODE=$* VIEWS=$(@D) DB_IN=$(FINAL).odb SPEF=$(VIEWS_DIR)/npa.spef SDC=$(SDC_PREFIX)$*.sdc SDC_COMMON=$(SDC_COMMON) \
 	$(call pnr_run,flow/views.tcl,$(VIEWS_WORK)/sdc_$*.log) || { tail -n 30 $(VIEWS_WORK)/sdc_$*.log; exit 1; }
 	touch $@
 
@@ -259,7 +265,7 @@ ECO_MAKE = $(MAKE) --no-print-directory B=$(ECO_B) RTL_FILES="$(ECO_RTL_FILES)" 
 CELL_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
     asap7sc7p5t_28_R_1x_220121a.lef fakeregfile_128x64.lef)
 
-.PHONY: eco-sources eco-synth eco eco-bench eco-lef-pins eco-picture bench-periods bench-review missed-edges
+.PHONY: eco-sources eco-synth eco eco-bench eco-lef-pins eco-picture bench-periods bench-review missed-edges missed-edges-900
 eco-sources: $(ECO_B)/rtl/npa.sv
 
 $(ECO_B)/sources.sha: FORCE
@@ -314,6 +320,56 @@ eco-lef-pins:
 	@test "$$(grep -c '^  PIN ' $(ECO_B)/views/npa.lef)" -gt 0 || { echo "eco-lef-pins: no pin in $(ECO_B)/views/npa.lef"; exit 1; }
 	@echo "eco-lef-pins: $$(grep -c '^  PIN ' $(ECO_B)/views/npa.lef) pins equal to 1.0's"
 
+# Release 1.2: the 900 MHz speed grade
+# Release 1.1's RTL (the copy of eco-sources) laid out afresh with the grade's
+# constraints under $(G900_B), by the same stage scripts through a second make.
+G900_B := $(B)/g900
+G900_SIGNOFF_CONFIG := signoff/npa_900.toml
+G900_MAKE = $(MAKE) --no-print-directory B=$(G900_B) RTL_FILES="$(ECO_RTL_FILES)" SDC_PREFIX=constraints/npa_900_ \
+    SIGNOFF_CONFIG=$(G900_SIGNOFF_CONFIG) SIGNOFF_OUT=$(B)/signoff/npa_900 CORE_SIZE="$(G900_CORE_SIZE)"
+# The core of 1.0, so that the grade keeps its outline, macro places and pins
+G900_CORE_SIZE := 228.312 100.440
+G900_FINAL := $(G900_B)/pnr/7_final
+
+.PHONY: g900-synth g900-place g900 g900-bench g900-lef-pins g900-outline g900-ci
+g900-synth: eco-sources
+	$(G900_MAKE) synth
+
+g900-place: eco-sources
+	$(G900_MAKE) place
+
+g900: eco-sources
+	$(G900_MAKE) final
+
+# Lock, design and bench of the grade; mutants and coverage run on npa_eco, which has the same RTL
+g900-bench: eco-sources
+	signoff run $(G900_SIGNOFF_CONFIG) --only lock,design,bench
+
+# The grade's abstract keeps every pin of 1.0: the pin sections of the two LEFs are equal
+g900-lef-pins: eco-sources
+	@$(G900_MAKE) $(G900_B)/views/npa.lef > /dev/null
+	@$(MAKE) --no-print-directory $(VIEWS_DIR)/npa.lef > /dev/null
+	@diff <(sed -n '/^  PIN /,/^  END /p' $(VIEWS_DIR)/npa.lef) <(sed -n '/^  PIN /,/^  END /p' $(G900_B)/views/npa.lef) > $(G900_B)/lef_pins.diff \
+	    || { echo "g900-lef-pins: the pins of $(G900_B)/views/npa.lef differ from 1.0's, see $(G900_B)/lef_pins.diff"; exit 1; }
+	@test "$$(grep -c '^  PIN ' $(G900_B)/views/npa.lef)" -gt 0 || { echo "g900-lef-pins: no pin in $(G900_B)/views/npa.lef"; exit 1; }
+	@echo "g900-lef-pins: $$(grep -c '^  PIN ' $(G900_B)/views/npa.lef) pins equal to 1.0's"
+
+# The grade's floorplan keeps 1.0's: die area, rows and the 24 macros' places and orientations are equal
+g900-outline: eco-sources
+	@$(G900_MAKE) $(G900_B)/pnr/1_floorplan.odb > /dev/null
+	@$(MAKE) --no-print-directory $(PNR_DIR)/1_floorplan.odb > /dev/null
+	@outline() { sed -n -e '/^DIEAREA/p' -e '/^ROW /p' $$1; sed -n '/^COMPONENTS/,/^END COMPONENTS/p' $$1 | tr '\n' ' ' | tr ';' '\n' \
+	    | grep ' fakeregfile_128x64 ' | sed 's/^ *//' | sort; }; \
+	diff <(outline $(PNR_DIR)/1_floorplan.def) <(outline $(G900_B)/pnr/1_floorplan.def) > $(G900_B)/outline.diff \
+	    || { echo "g900-outline: the grade's floorplan differs from 1.0's, see $(G900_B)/outline.diff"; exit 1; }; \
+	macros=$$(outline $(G900_B)/pnr/1_floorplan.def | grep -c fakeregfile_128x64); \
+	test "$$macros" = 24 || { echo "g900-outline: $$macros macros found, 24 expected"; exit 1; }; \
+	echo "g900-outline: die area, $$(outline $(G900_B)/pnr/1_floorplan.def | grep -c '^ROW ') rows and $$macros macro places equal to 1.0's"
+
+# What CI runs of the grade: bench, and the flow through placement with the checks of 1.0's
+g900-ci: g900-bench g900-outline
+	$(G900_MAKE) synth place check-placed equiv equiv-placed early check-floorplan
+
 # The testbench at other core periods
 # Sign-off runs the bench at the 1.25 ns of design.json only. These runs repeat every
 # bench run of 1.1 at each period below, and of 1.0 at 1.25 ns, in the simulator.
@@ -354,6 +410,10 @@ bench-periods bench-review: bench-%: eco-sources $(PERIODS_DIR)/%.txt
 missed-edges: eco-sources
 	SIM_CMD="$(call bench_sim,npa_tb)" python3 tests/missed_edge/missed_edge.py
 
+# The same at the grade's 1.111 ns
+missed-edges-900: eco-sources
+	SIM_CMD="$(call bench_sim,npa_tb)" python3 tests/missed_edge/missed_edge.py --periods 1.111 --jobs 4 --out $(B)/missed_edge_900
+
 # Sign-off
 SIGNOFF_CONFIG := signoff/npa.toml
 
@@ -363,7 +423,7 @@ bench:
 early: $(PLACED).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def
 
-ci: tool-check bench eco-bench bench-review missed-edges sram-model four-state synth place check-placed equiv equiv-placed early check-floorplan
+ci: tool-check bench eco-bench bench-review missed-edges sram-model four-state synth place check-placed equiv equiv-placed early check-floorplan g900-ci
 
 # The project's own checks run after sign-off even where it or another check fails,
 # so that one failure hides none of the others. make still fails at the end if any did.
@@ -385,14 +445,21 @@ signoff: $(FINAL).odb
 	        if $(MAKE) --no-print-directory $$script; then results+=("PASS $$script"); else results+=("FAIL $$script"); failed=1; fi; \
 	    done; \
 	else results+=("FAIL eco stage"); failed=1; fi; \
-	for script in missed-edges bench-periods; do \
+	if $(MAKE) --no-print-directory g900; then \
+	    results+=("PASS g900 layout"); \
+	    if signoff run $(G900_SIGNOFF_CONFIG) --record; then results+=("PASS signoff run npa_900"); else results+=("FAIL signoff run npa_900"); failed=1; fi; \
+	    for script in $(SIGNOFF_SCRIPTS) picture; do \
+	        if $(G900_MAKE) $$script; then results+=("PASS g900 $$script"); else results+=("FAIL g900 $$script"); failed=1; fi; \
+	    done; \
+	else results+=("FAIL g900 layout"); failed=1; fi; \
+	for script in missed-edges bench-periods g900-outline g900-lef-pins missed-edges-900; do \
 	    if $(MAKE) --no-print-directory $$script; then results+=("PASS $$script"); else results+=("FAIL $$script"); failed=1; fi; \
 	done; \
 	printf 'signoff: %s\n' "$${results[@]}"; \
 	exit $$failed
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(VIEWS_DIR) $(VIEWS_WORK) $(ECO_B)
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(VIEWS_DIR) $(VIEWS_WORK) $(ECO_B) $(G900_B)
 
 # Test of the two-port SRAM model
 .PHONY: sram-model four-state

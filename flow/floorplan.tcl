@@ -98,14 +98,23 @@ set area_width [expr {sqrt(2.0 * $core_area)}]
 set site [[$db findMaster TAPCELL_ASAP7_75t_R] getSite]
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
-if {$row_width >= $area_width} {
+if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
+  # A speed grade keeps the outline of 1.0, given as core width and height in um
+  lassign $::env(CORE_SIZE) core_width core_height
+  set binding "outline given"
+  if {$core_width < $row_width - 1e-6 || abs($core_width - [snap_up $core_width $site_width]) > 1e-6
+      || abs($core_height - [snap_up $core_height $row_height]) > 1e-6} {
+    error "floorplan: core $core_width x $core_height um is off the site grid or narrower than the south row"
+  }
+} elseif {$row_width >= $area_width} {
   set binding "south macro row"
   set core_width [snap_up $row_width $site_width]
+  set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
 } else {
   set binding "area at [expr {$utilization * 100}]% and 2:1"
   set core_width [snap_up $area_width $site_width]
+  set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
 }
-set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
 set start_utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 set halo_x 1.08

@@ -85,7 +85,7 @@ if {$view eq "sdc"} {
   # Reasons of the exceptions, from the project's constraints, as a header
   set header [list "# npa $::env(MODE) mode, written from the final layout (ps, fF)" \
     "# Case analysis and exceptions below, with their reasons:"]
-  foreach source [list $::env(SDC) [file dirname $::env(SDC)]/npa_common.sdc] {
+  foreach source [list $::env(SDC) $::env(SDC_COMMON)] {
     set channel [open $source]
     set comments {}
     foreach line [split [read $channel] \n] {
