@@ -331,7 +331,7 @@ G900_MAKE = $(MAKE) --no-print-directory B=$(G900_B) RTL_FILES="$(ECO_RTL_FILES)
 G900_CORE_SIZE := 228.312 100.440
 G900_FINAL := $(G900_B)/pnr/7_final
 
-.PHONY: g900-synth g900-place g900 g900-bench g900-lef-pins g900-outline g900-ci
+.PHONY: g900-synth g900-place g900 g900-bench g900-lef-pins g900-outline g900-picture g900-ci
 g900-synth: eco-sources
 	$(G900_MAKE) synth
 
@@ -366,9 +366,46 @@ g900-outline: eco-sources
 	test "$$macros" = 24 || { echo "g900-outline: $$macros macros found, 24 expected"; exit 1; }; \
 	echo "g900-outline: die area, $$(outline $(G900_B)/pnr/1_floorplan.def | grep -c '^ROW ') rows and $$macros macro places equal to 1.0's"
 
+# Picture of the grade's final layout, and the copy for runs/ at 640 pixels and 256 colours
+g900-picture: eco-sources
+	$(G900_MAKE) picture
+	convert $(G900_B)/pnr/reports/7_final.png -resize 640x -colors 256 PNG8:$(G900_B)/pnr/layout_900.png
+
 # What CI runs of the grade: bench, and the flow through placement with the checks of 1.0's
 g900-ci: g900-bench g900-outline
 	$(G900_MAKE) synth place check-placed equiv equiv-placed early check-floorplan
+
+# Release 1.1 timed at the grade's clock before any change: the routed ECO layout with
+# sign-off's parasitics of it, both modes at SS and FF. It needs make eco and the sign-off
+# of npa_eco first. make -j2 runs two timers at once, four threads each.
+G900_START := $(B)/g900_start
+G900_PARASITICS := $(B)/signoff/npa_eco/parasitics
+G900_RUNS := func_SS func_FF shift_SS shift_FF
+G900_TABLES := $(addprefix $(G900_START)/,$(addsuffix .tsv,$(G900_RUNS)))
+G900_CHECKS := $(addprefix $(G900_START)/check_1250/,$(addsuffix .tsv,$(G900_RUNS)))
+G900_INPUTS := scripts/period_classes.tcl flow/platform.tcl $(ECO_FINAL).v $(G900_PARASITICS)/SS.spef \
+    $(G900_PARASITICS)/FF.spef
+
+# $(1) the SDC's prefix; the target's stem is MODE_CORNER
+g900_time = NETLIST=$(ECO_FINAL).v SPEF=$(G900_PARASITICS)/$(word 2,$(subst _, ,$*)).spef \
+    SDC=constraints/$(1)$(word 1,$(subst _, ,$*)).sdc CORNER=$(word 2,$(subst _, ,$*)) OUT=$@ WINDOW=100 \
+    $(STA) -threads 4 scripts/period_classes.tcl > $(@:.tsv=.log) 2>&1 || { tail -n 20 $(@:.tsv=.log); exit 1; }
+
+.PHONY: g900-start g900-start-check
+g900-start: $(G900_TABLES)
+	python3 scripts/path_classes.py --window 100 $^ | tee $(G900_START)/classes.txt
+
+$(G900_TABLES): $(G900_START)/%.tsv: $(G900_INPUTS) $(addprefix constraints/npa_900_,func.sdc shift.sdc common.sdc)
+	@mkdir -p $(@D)
+	$(call g900_time,npa_900_)
+
+# The same layout at 1.25 ns with the 1.0 constraints: its worst slacks are sign-off's figures of 1.1
+g900-start-check: $(G900_CHECKS)
+	@grep -H '^# worst' $^
+
+$(G900_CHECKS): $(G900_START)/check_1250/%.tsv: $(G900_INPUTS) $(addprefix constraints/npa_,func.sdc shift.sdc common.sdc)
+	@mkdir -p $(@D)
+	$(call g900_time,npa_)
 
 # The testbench at other core periods
 # Sign-off runs the bench at the 1.25 ns of design.json only. These runs repeat every
@@ -448,11 +485,11 @@ signoff: $(FINAL).odb
 	if $(MAKE) --no-print-directory g900; then \
 	    results+=("PASS g900 layout"); \
 	    if signoff run $(G900_SIGNOFF_CONFIG) --record; then results+=("PASS signoff run npa_900"); else results+=("FAIL signoff run npa_900"); failed=1; fi; \
-	    for script in $(SIGNOFF_SCRIPTS) picture; do \
+	    for script in $(SIGNOFF_SCRIPTS); do \
 	        if $(G900_MAKE) $$script; then results+=("PASS g900 $$script"); else results+=("FAIL g900 $$script"); failed=1; fi; \
 	    done; \
 	else results+=("FAIL g900 layout"); failed=1; fi; \
-	for script in missed-edges bench-periods g900-outline g900-lef-pins missed-edges-900; do \
+	for script in missed-edges bench-periods g900-outline g900-lef-pins g900-picture missed-edges-900; do \
 	    if $(MAKE) --no-print-directory $$script; then results+=("PASS $$script"); else results+=("FAIL $$script"); failed=1; fi; \
 	done; \
 	printf 'signoff: %s\n' "$${results[@]}"; \
