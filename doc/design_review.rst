@@ -153,3 +153,218 @@ and an acknowledge cleared by the core reset. Dropping the guard that keeps the
 request low during the wait changes nothing at the ports, because the configuration
 transfer that a core reset asks for always outlasts the wait, so no test catches it
 (sign-off's mutant 93 survives for this reason).
+
+Release 1.2: 900 MHz speed grade
+--------------------------------
+
+The plan of release 1.2, the 1.1 function implemented afresh with ``clk`` at 1.111 ns,
+was reviewed by a reviewer who had no part in it and was given the requirements, the
+grade's limits and the plan, while the grade's first layout was being built. The measured 1.1 layout served as data:
+sign-off's timing reports and figures of 1.1 at 1.25 ns, and the run record of the bench
+at other core periods. Setup slacks were projected by taking the 139 ps shorter period
+off each one. That is exact for paths launched and captured on ``clk`` and for the
+``set_max_delay`` bounds, which shrink by the same amount. Hold does not depend on the
+period. No flow, bench or sign-off was run, so every figure below projects the 1.1
+layout and none is a result of the new one.
+
+======  ========  =====================================  ================================  =====================================
+id      severity  failing case                           fix                               covered by
+======  ========  =====================================  ================================  =====================================
+SG-1    medium    Port registers moved by the tree. The  Port registers take no useful     sign-off items hold/func/FF and
+                  plan names skew at the port registers  skew and stay within 10 ps of     port_skew at every corner, and a flow
+                  as a lever, but the port paths are     the mean at every corner (1.1:    report of the port registers' offsets
+                  not critical (+317 ps on ``det_*``,    2.6 ps at most). Skew is spent    after the tree (needed)
+                  +289 ps on ``tap_*`` at SS,            inside the core only, with hold
+                  projected), while hold at FF, with 0   at FF checked after each change
+                  ps minimum delays, has 24.5 ps on
+                  ``det_*``, 15.4 ps on ``apb_*``, 17.2
+                  ps on ``scan_in`` and 51.5 ps on
+                  ``tap_*``. Sign-off lets a port
+                  register sit 55.6 ps (5% of 1.111 ns)
+                  from the mean, so a ``det_*`` capture
+                  register clocked 30 ps late or a
+                  ``tap_*`` register clocked 55 ps
+                  early passes that check and fails
+                  hold at FF by about 5.5 ps or 3.5 ps
+SG-2    low       The plan says insertion does not eat   Input budgets count about 16% of  sign-off setup at SS and hold at FF
+                  the port budget. On inputs it does:    the insertion as lost (514 ps is  on ``det_*``, ``apb_*`` and
+                  the reference register launches with   about 479 ps at SS). A tree       ``scan_in``
+                  its late arrival and the capture       deeper than 1.1's (217 ps mean
+                  register takes its early one, with no  at SS, 129 ps at FF) gets input
+                  common-path credit. Sign-off's setup   hold at FF checked again
+                  report of 1.1 at SS shows 144.6 ps
+                  against 122.7 ps on the 134 ps
+                  ``pclk`` tree (about 16%), and its FF
+                  setup report puts the ``clk``
+                  reference register 9.6 ps after its
+                  128.6 ps mean. By the same share
+                  ``det_*`` loses about 35 ps of setup
+                  at SS and about 18 ps of its 24.5 ps
+                  hold at FF
+SG-3    medium    At ratio 9 the bench no longer         The bench aims by ``pclk``        bench ``review`` and ``core_reset``
+                  reaches an acknowledge that passes     phase. Before each trial it       at 1.111 ns, after the aim and the
+                  its synchronizer after the reset       stretches one ``pclk`` low phase  requirement are changed, and ``make
+                  count has started. The run record of   by a swept fraction, so that P1   missed-edges`` at 1.111 ns
+                  the bench at other core periods gives  falls between the fall of
+                  4 of 6 "second command after OKAY"     ``rst_n`` and the acknowledge (a
+                  trials ending while the count runs at  window of up to about 4.9 ns at
+                  1.25 ns and none at 1.111 ns, and the  1.111 ns). The bench then
+                  bench requires such a write in         requires the case at the
+                  functional mode at 1.25 ns only. At    signed-off period
+                  1.111 ns the case then rests on the
+                  missed-edge models alone, whose
+                  handshake synchronizers miss at any
+                  phase, and no run with true
+                  synchronizer timing shows that OKAY
+                  still comes while the count runs
+SG-4    medium    The plan names no design description   A design description with         sign-off power item period/clk, and
+                  or sign-off configuration for the      ``clk`` period and target at      the bench's first INFO line, which
+                  grade. Sign-off adds the first         1.111 ns, a configuration with    prints the clk period
+                  clock's period of the design           the ``npa_900`` constraints, the
+                  description to every bench run, and    scan port budgets, the crossings
+                  both existing descriptions say 1.25    and the 1.1 faults, and the
+                  ns. The bench and the power workload   missed-edge check at 1.111 ns.
+                  then run at 1.25 ns while the grade's  The bound table of the
+                  constraints sign off 1.111 ns. The     integration notes (1250 ps) and
+                  power check compares the two periods   the interface's 800 MHz follow
+                  (1.1's item reads "runs clk at 1.25
+                  ns, and the mode func signs it off at
+                  1.25 ns"), and ``make missed-edges``
+                  also runs at 1.25 ns unless told
+                  otherwise
+SG-5    low       Macro power compared on two bases: 54  The plan states about 92 mW plus  sign-off power on the workload at
+                  mW (24 x 2.25 mW) against 1.0's 61.9   the leakage of whatever SLVT is   1.111 ns (power_mw, macro_power_mw,
+                  mW, which also holds the macros'       added, and each run records the   leakage_power_mw)
+                  Liberty clock-pin energy (13.9 mW at   SLVT share and the leakage,
+                  1.25 ns, sign-off's power figures of   because the cap exists for the
+                  1.1). On sign-off's basis the grade    drive's idle budget
+                  gives about 69.6 mW for the macros
+                  and about 91.8 mW in all (30.8 mW of
+                  Liberty dynamic power x 1.125, 3.15
+                  mW leakage, 54 mW). SLVT cells leak
+                  about 10.1 times their LVT
+                  equivalents at TT in the kit's
+                  Liberty, so going from 1.8% to the
+                  32% cap would take leakage from 3.15
+                  mW to about 10.6 mW (estimate, same
+                  cell mix in each class)
+SG-6    low       Scaled with power, 1.1's 0.90% drop    The integration notes restate     sign-off ir on the workload at 1.111
+                  (6.3 mV, sign-off's IR figure)         the top's share from the grade's  ns
+                  becomes about 1.01% (7.1 mV) at 91.8   own IR figure
+                  mW and about 1.09% (7.6 mV) at 99.2
+                  mW with 32% SLVT. That passes 3%, but
+                  the integration notes give the top
+                  2.10% on VSS from 1.1's figure, and
+                  the plan does not restate the share
+                  (about 1.99% or 1.91%) although the
+                  levels' drops add
+SG-7    low       The restated argument keeps "under     Argue from the constrained        specification, Timing argument, and
+                  0.5 ns" of internal delay, which no    bounds and give the measured      sign-off's bounded reset and crossing
+                  constraint bounds. The constraints     delays beside them (1.1: 83 ps    paths
+                  bound the ``rst_n`` wire and the       on the reset wire, 122 ps on the
+                  acknowledge crossing to one core       acknowledge path)
+                  period each, latency ignored. With
+                  those bounds and the plan's 238 ps of
+                  insertion, e is at most t0 + 3.33 ns,
+                  the core clears by t0 + 5.56 ns and
+                  the acknowledge reaches the APB
+                  synchronizer by t0 + 6.9 ns, not 5.0
+                  ns. It still leads P2 (after t0 + 10
+                  ns) by 3.1 ns, so the outcome holds
+                  at 1.111 ns. The period bound of
+                  about 4.8 ns becomes about 3.3 ns
+                  (six periods and 0.24 ns within 20
+                  ns)
+SG-8    low       The grade's new pending list           One row for each open item with   verdict line of each sign-off
+                  (``tb/pending``) holds one row with    its check and figure, added when  configuration (not run here)
+                  the key ``*`` and no check, item or    the item is found
+                  figure. Sign-off takes a key without
+                  a colon as the project's own, so it
+                  waives nothing there, but it names no
+                  miss either. Read as a name pattern
+                  it would turn every failure of
+                  ``npa``, ``npa_eco`` and the grade
+                  into OPEN
+======  ========  =====================================  ================================  =====================================
+
+What followed each finding, with the run that now covers it (runs g2 and the missed-edge
+check at 1.111 ns, run record "Release 1.2 at 900 MHz"):
+
+======  ===============================================  ===================================
+id      outcome                                          run
+======  ===============================================  ===================================
+SG-1    No port register took skew; the tree lever was   sign-off g2: port registers within
+        not used. Port hold at FF: ``apb_pwdata`` +13.0  4.3 ps of the mean at every corner
+        ps, ``det_*`` +19 ps, ``tap_*`` above +40 ps     (limit 55.6 ps), hold +11.8 ps at
+                                                         FF; ``make check-sdc`` on the views
+SG-2    Taken as stated; ``det_*`` keeps +309 ps of      ``make g900-classes`` on g2, sign-off
+        setup at SS with 193.9 ps of mean insertion      g2
+SG-3    The bench is locked for this release, so the     ``make missed-edges-900``: OKAY at P4
+        proposed change to its aim was not made. The     in 200 writes and at P5 in 25,
+        missed-edge check at 1.111 ns requires OKAY at   PSLVERR at P7 and P8; listed open in
+        P4 and while the count runs, and the weakness    the README
+        stays listed
+SG-4    ``grade_900/design.json`` runs every bench run   sign-off g2: power item "runs clk at
+        at 1.111 ns and ``signoff/npa_900.toml`` takes   1.111 ns, and the mode func signs it
+        the workload at that period; the missed-edge     off at 1.111 ns"; bench 16 of 16
+        check has a 1.111 ns target; the interface and
+        the integration notes give the grade's values
+SG-5    Power reported on sign-off's basis               sign-off g2: 91.6 mW, macros 69.0
+                                                         mW, leakage 3.1 mW, SLVT 1.5%
+SG-6    Integration notes restate the top's share from   sign-off g2: IR 1.02% on ``VSS``
+        the grade's own drop: 1.98% on ``VSS``           (7.12 mV), 0.92% on ``VDD``
+SG-7    Specification, "Timing argument at 900 MHz",     sign-off g2: slack 1,028 ps on the
+        now argues from the constrained bounds and       reset bound, 989 ps on the
+        gives the measured delays beside them            acknowledge's
+SG-8    ``tb/pending`` holds no row: nothing is open     verdict lines of the three
+                                                         configurations
+======  ===============================================  ===================================
+
+Cases worked without a fault, with 1.1's slack at 1.25 ns and its projection to 1.111 ns
+(sign-off's setup and hold figures of 1.1 at SS and FF):
+
+==========================  ==========================================================================
+case                        figures
+==========================  ==========================================================================
+Port setup at 1.111 ns, SS  ``det_*`` 456 to 317 ps at SS and 546 to 407 ps at FF. ``tap_*`` 428 to
+and FF                      289 ps and 508 to 369 ps. ``scan_in`` (500 ps in func) 523 to 384 ps and
+                            608 to 469 ps, ``scan_out`` 468 to 329 ps and 588 to 449 ps. ``apb_*``
+                            keep 5,404 ps (in) and 5,737 ps (out) at SS.
+Port hold at FF             ``det_*`` 24.5, ``apb_*`` in 15.4, ``scan_in`` 17.2, ``tap_*`` 51.5,
+                            ``apb_*`` out 65.1 and ``scan_out`` 61.7 ps, independent of the period.
+                            Port registers lie within 2.6 ps of the mean (limit 55.6 ps at 1.111 ns).
+Clock of 1.1                Sign-off's clock figures: mean ``clk`` arrival 217.1 ps at SS and 128.6 ps
+                            at FF, registers from 214.2 to 220.3 ps at SS, skew 8.9 ps. The plan's
+                            upper figure of 238 ps is not in the reports read.
+Internal setup              One endpoint fails by 4.9 ps at SS (``recip_9`` to a stage-1 gradient
+                            product), as the plan says, and 56 endpoints, that one included, are under
+                            +21 ps. The merge loop and the bank-side write copies drop from +154 ps to
+                            +15 ps. SRAM minimum period 157 ps, pulse-width slack about 486 ps.
+Crossings and resets        Worst held-word path 460 ps (774 to 635 ps of slack), acknowledge path 122
+                            ps, ``rst_n`` wire 83 ps (1,167 to 1,028 ps). A held word arrives within
+                            1.111 ns of its launch and is loaded at least two ``clk`` edges (2.222 ns)
+                            after its request is first sampled, about one core period of margin at any
+                            ratio. The path between the two flops of a synchronizer keeps 963 ps of
+                            its 1,102 ps. No MTBF was computed, because the kit has no metastability
+                            data.
+Handshake at ratio 9        e is at most t0 + 2.222 ns and the core clears at e+2 by t0 + 4.444 ns.
+                            The acknowledge rises before t0 + 4.94 ns with the specification's 0.5 ns
+                            allowance, and reaches the APB synchronizer by t0 + 4.89 ns with 1.1's
+                            reset wire, insertion and acknowledge path. It is taken by P2, gives OKAY
+                            by P4, and PSLVERR comes at P7 at the earliest, with the eight-edge bound
+                            unchanged. In test mode the acknowledge rises before t0 + 1.71 ns, P4
+                            against P5. No RTL constant counts ``clk`` cycles per ``pclk`` cycle
+                            (``reset_wait`` counts ``pclk`` edges, the core clears two ``clk`` edges
+                            after sampling), and the bench derives its reset widths (29 ``clk`` cycles
+                            at 1.111 ns for 30 ns) and handshake bounds from both periods.
+Constraints                 The ``npa_900`` files differ from 1.0's only in the ``clk`` period, the
+                            reset bound, the two crossing bounds (all 1111 ps) and their header lines.
+                            The crossing bounds also tighten in shift mode, where 1.1's worst such
+                            path leaves 635 ps.
+Throughput and bench        1,000 / 1.111 = 900.09 adaptations per us (limit 900). The run record of
+                            the bench at other core periods gives 12 of 12 runs passing at 1.111 ns,
+                            latency 21 and read-to-write distance 13.
+Limits                      Uncertainties, port budgets, 2.25 mW per macro, 900 adaptations per us and
+                            the outline (1.1: 24,370.5 of 24,371 um2) are read as the limits state
+                            them.
+==========================  ==========================================================================
