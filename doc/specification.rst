@@ -611,6 +611,16 @@ rises before t0 + 1.7 ns. One that rises after P1 leads P2 by more than 8.3 ns, 
 at P2 and reaches the transfer logic at P4, one edge before the error at P5, as at
 800 MHz.
 
+The 0.5 ns behind the last edge is what the layouts show, not what the constraints
+bound. The constraints bound the ``rst_n`` wire to the synchronizers and the
+acknowledge's path to the APB synchronizer to one core period each, with clock latency
+ignored. Taken at those bounds and with 0.24 ns of insertion, e is at most t0 + 3.33 ns,
+the core clears by t0 + 5.56 ns and the acknowledge reaches the APB synchronizer by
+t0 + 6.9 ns. It still leads P2 by more than 3.1 ns, so no outcome changes at 1.111 ns;
+the bound on the ``clk`` period for which the argument holds falls from about 4.8 ns to
+about 3.3 ns. In the grade's layout the reset wire takes about 83 ps and the acknowledge
+path about 120 ps (sign-off's setup slacks of 1,028 and 989 ps on the two bounds).
+
 The two results that rest on a miss being close to its edge keep their margins. A late
 acknowledge leads P2 by more than 5.0 ns where it led by 4.4 ns. After a pulse of the
 minimum three ``pclk`` cycles, a request raised at P3 still reaches the core's
