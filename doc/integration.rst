@@ -278,3 +278,68 @@ flops of the new core-reset wait counter (``u_apb/reset_wait``) at positions 73,
 and 221; the other chains are as in 1.0. The timing figures above hold for 1.1 as
 well: its release run gives the same setup and hold slack, and ``make check-sdc`` on
 the 1.1 views finds every port path within 1.6 ps of sign-off's.
+
+Release 1.2, 900 MHz grade
+--------------------------
+
+Release 1.2 is the 1.1 function laid out again for ``clk`` at 900 MHz (1.111 ns), for the
+3.6 Gb/s channel. It drops into the same slot as 1.0 and 1.1: ``make g900-outline`` finds
+its die area, rows and the 24 macros' places equal to 1.0's, and ``make g900-lef-pins``
+finds the pin sections of the two LEFs equal, so the pin table, the orientations and the
+supply straps above hold unchanged. The cells inside differ throughout, so the grade has a
+hand-off set of its own, written to ``build/g900/views/`` with the same file names.
+Figures in this section come from sign-off run g2 of ``npa_900`` on commit 80254ce
+(run record "Release 1.2 at 900 MHz"), unless a row says otherwise.
+
+What differs for the chip team:
+
+=====================  ===================================================================
+item                   release 1.2
+=====================  ===================================================================
+``clk``                1.111 ns in ``npa_func.sdc``; ``pclk`` 10 ns, and both clocks 10 ns
+                       in ``npa_shift.sdc``, as before
+port budgets           unchanged in absolute terms (560 ps, 625 ps, 4.0 ns), so the
+                       block's own share shrinks by 139 ps on ``det_*`` and ``tap_*``
+bounds inside          1111 ps for ``pclk`` to ``clk``, ``clk`` to ``pclk`` and the
+                       resets in functional mode (1250 ps in 1.0); ``pclk`` to ``clk`` and
+                       back 1111 ps in shift mode too, the resets 5000 ps there
+setup, hold            +92.3 ps at SS, +11.8 ps at FF (functional mode)
+scan chains            eight chains; 0 to 6 hold 1,197 flops each, chain 7 (``pclk``) 374,
+                       in another order than 1.1's: take ``npa_scan_chains.txt`` of the
+                       grade
+timing models          ``npa_SS.lib``, TT and FF of the grade, written from its functional
+                       SDC one corner a session, with the same contents and omissions as
+                       above; their arcs are the grade's and not 1.0's
+power                  91.6 mW on the workload at 1.111 ns, 69.0 mW of it in the macros
+                       (2.25 mW each as the specification scales it, plus their Liberty
+                       clock-pin energy), leakage 3.1 mW; estimate
+=====================  ===================================================================
+
+Mean clock arrival at the registers and the largest offset of a port register from it,
+with the SDC's BUFx2 driver on each clock port (103 registers on ``clk``, limit 55.6 ps at
+1.111 ns, and 118 on ``pclk``):
+
+======  ==========  ==========  ===========  ===========
+corner  clk mean    clk port    pclk mean    pclk port
+        arrival     offset      arrival      offset
+======  ==========  ==========  ===========  ===========
+SS      193.9 ps    1.6 ps      136.0 ps     1.5 ps
+TT      148.2 ps    3.1 ps      102.6 ps     1.5 ps
+FF      122.4 ps    4.3 ps      83.8 ps      1.7 ps
+======  ==========  ==========  ===========  ===========
+
+The ``clk`` skew over the block's registers is 10.2 ps (sign-off's figure), and the worst
+clock-pin slew 32.8 ps at TT.
+
+Static IR drop (estimate) at 0.70 V with the workload's 91.6 mW:
+
+=====  ========  =========  ==================  ===========================
+rail   drop      of 0.70 V  share of 3% limit   left for the top's own drop
+=====  ========  =========  ==================  ===========================
+VDD    6.46 mV   0.92%      31%                 2.08% (14.5 mV)
+VSS    7.12 mV   1.02%      34%                 1.98% (13.9 mV)
+=====  ========  =========  ==================  ===========================
+
+Both rails are again worst at ``u_store/g_stage[1].g_bank[2].u_ram/u_macro``. A top that
+was planned with 1.0's share (2.10% on ``VSS``) keeps 0.12 points less for its own drop
+at the grade.
