@@ -386,8 +386,8 @@ G900_CHECKS := $(addprefix $(G900_START)/check_1250/,$(addsuffix .tsv,$(G900_RUN
 G900_INPUTS := scripts/period_classes.tcl flow/platform.tcl $(ECO_FINAL).v $(G900_PARASITICS)/SS.spef \
     $(G900_PARASITICS)/FF.spef
 
-# $(1) the SDC's prefix; the target's stem is MODE_CORNER
-g900_time = NETLIST=$(ECO_FINAL).v SPEF=$(G900_PARASITICS)/$(word 2,$(subst _, ,$*)).spef \
+# $(1) the SDC's prefix, $(2) the netlist, $(3) the parasitics' folder; the target's stem is MODE_CORNER
+g900_time = NETLIST=$(2) SPEF=$(3)/$(word 2,$(subst _, ,$*)).spef \
     SDC=constraints/$(1)$(word 1,$(subst _, ,$*)).sdc CORNER=$(word 2,$(subst _, ,$*)) OUT=$@ WINDOW=100 \
     $(STA) -threads 4 scripts/period_classes.tcl > $(@:.tsv=.log) 2>&1 || { tail -n 20 $(@:.tsv=.log); exit 1; }
 
@@ -397,7 +397,21 @@ g900-start: $(G900_TABLES)
 
 $(G900_TABLES): $(G900_START)/%.tsv: $(G900_INPUTS) $(addprefix constraints/npa_900_,func.sdc shift.sdc common.sdc)
 	@mkdir -p $(@D)
-	$(call g900_time,npa_900_)
+	$(call g900_time,npa_900_,$(ECO_FINAL).v,$(G900_PARASITICS))
+
+# The grade's own final layout by the same classes, on sign-off's parasitics of it
+G900_AFTER := $(B)/g900_classes
+G900_AFTER_TABLES := $(addprefix $(G900_AFTER)/,$(addsuffix .tsv,$(G900_RUNS)))
+G900_AFTER_PARASITICS := $(B)/signoff/npa_900/parasitics
+
+.PHONY: g900-classes
+g900-classes: $(G900_AFTER_TABLES)
+	python3 scripts/path_classes.py --window 100 $^ | tee $(G900_AFTER)/classes.txt
+
+$(G900_AFTER_TABLES): $(G900_AFTER)/%.tsv: scripts/period_classes.tcl flow/platform.tcl $(G900_FINAL).v \
+    $(G900_AFTER_PARASITICS)/SS.spef $(G900_AFTER_PARASITICS)/FF.spef $(addprefix constraints/npa_900_,func.sdc shift.sdc common.sdc)
+	@mkdir -p $(@D)
+	$(call g900_time,npa_900_,$(G900_FINAL).v,$(G900_AFTER_PARASITICS))
 
 # The same layout at 1.25 ns with the 1.0 constraints: its worst slacks are sign-off's figures of 1.1
 g900-start-check: $(G900_CHECKS)
@@ -405,7 +419,7 @@ g900-start-check: $(G900_CHECKS)
 
 $(G900_CHECKS): $(G900_START)/check_1250/%.tsv: $(G900_INPUTS) $(addprefix constraints/npa_,func.sdc shift.sdc common.sdc)
 	@mkdir -p $(@D)
-	$(call g900_time,npa_)
+	$(call g900_time,npa_,$(ECO_FINAL).v,$(G900_PARASITICS))
 
 # The testbench at other core periods
 # Sign-off runs the bench at the 1.25 ns of design.json only. These runs repeat every

@@ -25,6 +25,9 @@ outline goal r9            6041306  sign-off        +134   0       +10.9  0     
 `ECO`_ release 1.1         5f904ad  sign-off        +134   0       +10.9  0         0        6,083
 `bench`_ 1.0               d6edff8  sign-off        +134   0       +10.9  0         0        6,078
 `bench`_ 1.1               d6edff8  sign-off        +134   0       +10.9  0         0        6,083
+`1.1 at 1.111 ns`_         220d1b7  timing only     -4.9   -4.9    +10.9  n/a       n/a      6,083
+`900 MHz`_ g1              (draft)  sign-off        +70.3  0       +11.2  1         0        6,135
+`900 MHz`_ g2              80254ce  sign-off        +92.3  0       +11.8  1         0        6,136
 =========================  =======  ==============  =====  ======  =====  ========  =======  =========
 
 Run r9 is the first whole sign-off against the limits with the outline goal (die
@@ -49,14 +52,23 @@ run; they gave ``SIGNOFF PASS npa: 30 passed`` and ``SIGNOFF PASS npa_eco: 31
 passed`` with every figure within 2% of the record. The bench's own runs, which
 change no layout, are listed apart:
 
-======================  =======  =======  ================  ===========================================
-bench run               commit   RTL      core period (ns)  result
-======================  =======  =======  ================  ===========================================
-`bench`_ before         1f9aeb9  1.0, 1.1 1.111             ``review`` stops at its start on both
-`bench`_ periods        5546564  1.1      1.25, 1.111, 1.0  36 of 36 runs pass, figures equal
-`bench`_ periods        5546564  1.0      1.25              12 of 12 runs pass
-`bench`_ missed edges   f79e963  1.1      1.25              72 runs pass, 381 writes end at P8, 27 ties
-======================  =======  =======  ================  ===========================================
+=======================  =======  ========  ================  =============================================
+bench run                commit   RTL       core period (ns)  result
+=======================  =======  ========  ================  =============================================
+`bench`_ before          1f9aeb9  1.0, 1.1  1.111             ``review`` stops at its start on both
+`bench`_ periods         5546564  1.1       1.25, 1.111, 1.0  36 of 36 runs pass, figures equal
+`bench`_ periods         5546564  1.0       1.25              12 of 12 runs pass
+`bench`_ missed edges    f79e963  1.1       1.25              72 runs pass, 381 writes end at P8, 27 ties
+`900 MHz`_ missed edges  9ce9e3b  1.1       1.111             72 runs pass, 386 writes end at P8, 1 tie
+=======================  =======  ========  ================  =============================================
+
+The 900 MHz rows are the speed grade of release 1.2, the 1.1 RTL laid out afresh for a
+1.111 ns core clock in the 1.0 outline. Row "1.1 at 1.111 ns" times the routed 1.1 layout,
+unchanged, on its sign-off parasitics against the grade's constraints. Run g1 failed only
+the die-area goal (24,433 um2), because its floorplan sized the core by area; g2, with
+1.0's core given, gave ``SIGNOFF PASS npa_900`` and wrote the grade's record. Both ended
+global routing with one track over on one gcell edge, as 1.0's routing log shows too, and
+detailed routing with no marker.
 
 The synthesis slack is the tool's plain report, with ideal clocks and wires by
 fan-out, before any repair. Its layout estimate met the clock with 9 ps to spare.
@@ -72,3 +84,5 @@ fan-out, before any repair. Its layout estimate met the clock with 9 ps to spare
 .. _release: release.rst
 .. _ECO: eco.rst
 .. _bench: bench.rst
+.. _1.1 at 1.111 ns: grade_900_start.rst
+.. _900 MHz: grade_900.rst

@@ -18,6 +18,25 @@ npa,setup_slack_ns,0.134134
 npa,synth_cells,33652
 npa,timed_endpoints,38830
 npa,wire_length_um,289860
+npa_900,adaptations_per_us,900.09
+npa_900,bench_adapt_per_kcycle,1000
+npa_900,bench_latency_cycles,21
+npa_900,bench_rw_distance,13
+npa_900,bench_traffic_end_ns,7888
+npa_900,bench_traffic_start_ns,1777
+npa_900,cell_area_um2,6136.18
+npa_900,core_area_um2,22931.7
+npa_900,die_area_um2,24370.5
+npa_900,excepted_endpoints,2158
+npa_900,exceptions,10
+npa_900,hold_slack_ns,0.011819
+npa_900,max_delays_ns,6.111
+npa_900,period_ns,1.111
+npa_900,power_mw,91.628
+npa_900,setup_slack_ns,0.092308
+npa_900,synth_cells,33968
+npa_900,timed_endpoints,38842
+npa_900,wire_length_um,295112
 npa_eco,adaptations_per_us,800
 npa_eco,bench_adapt_per_kcycle,1000
 npa_eco,bench_latency_cycles,21
