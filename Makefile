@@ -355,9 +355,8 @@ g900-lef-pins: eco-sources
 	@echo "g900-lef-pins: $$(grep -c '^  PIN ' $(G900_B)/views/npa.lef) pins equal to 1.0's"
 
 # The grade's floorplan keeps 1.0's: die area, rows and the 24 macros' places and orientations are equal
-g900-outline: eco-sources
+g900-outline: eco-sources $(PNR_DIR)/1_floorplan.odb
 	@$(G900_MAKE) $(G900_B)/pnr/1_floorplan.odb > /dev/null
-	@$(MAKE) --no-print-directory $(PNR_DIR)/1_floorplan.odb > /dev/null
 	@outline() { sed -n -e '/^DIEAREA/p' -e '/^ROW /p' $$1; sed -n '/^COMPONENTS/,/^END COMPONENTS/p' $$1 | tr '\n' ' ' | tr ';' '\n' \
 	    | grep ' fakeregfile_128x64 ' | sed 's/^ *//' | sort; }; \
 	diff <(outline $(PNR_DIR)/1_floorplan.def) <(outline $(G900_B)/pnr/1_floorplan.def) > $(G900_B)/outline.diff \
