@@ -341,9 +341,9 @@ g900-place: eco-sources
 g900: eco-sources
 	$(G900_MAKE) final
 
-# Lock, design and bench of the grade; mutants and coverage run on npa_eco, which has the same RTL
+# Lock, design and bench of the grade, with mutants and coverage of the 1.1 RTL, which npa_eco shares
 g900-bench: eco-sources
-	signoff run $(G900_SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(G900_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 # The grade's abstract keeps every pin of 1.0: the pin sections of the two LEFs are equal
 g900-lef-pins: eco-sources
@@ -473,7 +473,12 @@ bench:
 early: $(PLACED).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def
 
-ci: tool-check bench eco-bench bench-review missed-edges sram-model four-state synth place check-placed equiv equiv-placed early check-floorplan g900-ci
+# Two jobs at a time, each job's output kept together
+ci:
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-jobs
+
+.PHONY: ci-jobs
+ci-jobs: tool-check bench eco-bench bench-review missed-edges sram-model four-state synth place check-placed equiv equiv-placed early check-floorplan g900-ci
 
 # The project's own checks run after sign-off even where it or another check fails,
 # so that one failure hides none of the others. make still fails at the end if any did.
