@@ -84,6 +84,29 @@ final netlists, both proofs, floorplan, clock (8.3 ps of skew over 8,379 ``clk``
 registers, 213.6 ps latest insertion), SLVT share, views, LEF pins equal to 1.0's, the
 outline, and the missed-edge check at 1.111 ns.
 
+Power and IR drop
+-----------------
+
+Sign-off g2 took the activity from bench run ``workload`` at 1.111 ns (``clk`` in the run
+and in the functional mode both at 1.111 ns, 100% of 164,631 pins annotated) at the
+typical corner. Both figures rest on the abstract SRAM model, whose Liberty gives
+clock-pin energy only, and on the limits' 2.25 mW per macro, and are estimates.
+
+===================  ============  ============  =====================================
+figure               1.1, 800 MHz  g2, 900 MHz   remark
+===================  ============  ============  =====================================
+total                81.9 mW       91.6 mW       +11.8%
+macros               61.9 mW       69.0 mW       24 x 2.25 mW = 54 mW, the rest their
+                                                 Liberty clock-pin energy
+internal             24.1 mW       27.0 mW
+switching            6.7 mW        7.5 mW
+leakage              3.15 mW       3.15 mW       SLVT 1.8% and 1.5%
+IR drop, ``VSS``     0.90%         1.02%         7.12 mV; 1.98 points below the 3% limit
+IR drop, ``VDD``     0.82%         0.92%         6.46 mV; 2.08 points below the limit
+===================  ============  ============  =====================================
+
+The design review's estimate before the layout was 91.8 mW and about 1.01% (SG-5, SG-6).
+
 Paths by class, before and after
 --------------------------------
 

@@ -1,15 +1,44 @@
 # npa
 
-npa is the noise-predictor adaptation engine of a hard-disk read channel. Every
-800 MHz core clock it takes one of the four noise samples that the detector delivers,
-looks up the predictor context that the sample's set and NRZ pattern select, runs that
-context's order-3 lattice over the last four samples, updates the reflection
-coefficients and error powers with a normalized gradient step, and sends three new
-whitening taps to the detector. The context store holds 1,024 contexts in 24 two-port
-128 x 64 SRAMs (`fakeregfile_128x64`, eight per lattice stage). The block is built
-for ASAP7 and closed at SS, 0.63 V, 100 C.
+npa is the noise-predictor adaptation engine of a hard-disk read channel. Every core
+clock (800 MHz, or 900 MHz in the speed grade of release 1.2) it takes one of the four
+noise samples that the detector delivers, looks up the predictor context that the
+sample's set and NRZ pattern select, runs that context's order-3 lattice over the last
+four samples, updates the reflection coefficients and error powers with a normalized
+gradient step, and sends three new whitening taps to the detector. The context store
+holds 1,024 contexts in 24 two-port 128 x 64 SRAMs (`fakeregfile_128x64`, eight per
+lattice stage). The block is built for ASAP7 and closed at SS, 0.63 V, 100 C.
 
 ![routed layout](runs/layout.png)
+
+## Release 1.2: the 900 MHz grade
+
+Release 1.2 is release 1.1's function laid out afresh and closed with the core clock at
+900 MHz (1.111 ns), for the 3.6 Gb/s channel, in the 1.0 outline with the 1.0 pins and
+macro places, so that it drops into the same slot of the read-channel strip. `rtl/` and
+`eco/rtl.patch` are unchanged: make applies the patch to a copy, and a second make runs
+the 1.0 stage scripts on it under `build/g900/` with the grade's constraints
+(`constraints/npa_900_*.sdc`, which differ from 1.0's only in the clock period and the
+bounds of one core period) and 1.0's core size. `signoff/npa_900.toml` signs it off
+against the grade's locked limits, with the design description `grade_900/design.json`,
+which runs every bench run at 1.111 ns.
+
+![routed layout of the 900 MHz grade](runs/layout_900.png)
+
+Timed unchanged at 1.111 ns, the routed 1.1 layout failed one endpoint by 4.9 ps
+([runs/grade_900_start.rst](runs/grade_900_start.rst)). Synthesis and repair at the new
+clock closed it; no other lever, no ECO after routing and no RTL change was needed
+([runs/grade_900.rst](runs/grade_900.rst)). Run g2 on commit 80254ce gave `SIGNOFF PASS
+npa_900` (28 checks passed) with setup slack +92.3 ps at SS and hold slack +11.8 ps at FF,
+and every own check passed on the layout. The figures in the 1.2 column below are of that
+run.
+
+The 1.2 hand-off set is in `build/g900/views/`, with the same files as 1.0 and 1.1: GDS,
+final netlist, SPEF, plain SDC per mode (`npa_func.sdc` with `clk` at 1.111 ns,
+`npa_shift.sdc`), the abstract LEF, whose pins equal 1.0's (`make g900-lef-pins`), timing
+models at SS, TT and FF, and the scan chain order. [doc/integration.rst](doc/integration.rst),
+section "Release 1.2, 900 MHz grade", gives what differs for the chip team: clock, bounds,
+power, IR share and timing models.
 
 ## Release 1.1
 
@@ -37,8 +66,8 @@ the row says so. After the testbench changes below, `make signoff` on commit f79
 in a build whose stages were up to date, gave `SIGNOFF PASS npa` (30 passed) and
 `SIGNOFF PASS npa_eco` (31 passed) with the same figures, and passed every own check,
 the missed-edge check and the bench at three core periods included, in 67 minutes
-([runs/bench.rst](runs/bench.rst)). No item is pending, so there is no
-`signoff/pending`.
+([runs/bench.rst](runs/bench.rst)). Open items would stand in `tb/pending`, which is
+empty: no item is pending for any of the three configurations.
 
 The 1.1 hand-off set is in `build/eco/views/`: GDS, final netlist, SPEF, one plain SDC
 per mode (`npa_func.sdc`, `npa_shift.sdc`), the abstract LEF, whose pins equal
@@ -86,24 +115,28 @@ abstract SRAM model, which has a typical view only, and are estimates.
 
 ## Targets and results
 
-| target | specification | measured |
-|---|---|---|
-| clock | 800 MHz at SS, 0.63 V, 100 C, 37 ps setup uncertainty, 5% OCV | setup slack +134.1 ps (func), +774.2 ps (shift, 100 MHz) |
-| hold | 8 ps uncertainty, every corner | hold slack +10.9 ps (FF) |
-| throughput | 800 million adaptations per second | 1,000 per 1,000 cycles, 800 per us (bench `workload`) |
-| latency, sample in to tap out | at most 21 cycles | 21 (bench); 21 on the routed netlist |
-| read-to-write distance | exactly 13 | 13 (bench); 13 at the routed netlist's macro pins |
-| port budgets | det 560 ps in, tap 625 ps out, APB 4.0 ns | met; port registers within 2.6 ps of the mean clock arrival |
-| clock slew | 60 ps (kit) | 31.9 ps |
-| starting utilization | 54% | 54.00% at the floorplan, 54.58% with taps and scan flops (`make check-floorplan`) |
-| outline | fixed at RTL freeze, die at most 24,371 um2 | die 232.632 x 104.760 um (24,371 um2), core 228.312 x 100.440 um |
-| layers | signals M1 to M7, power M8 and M9 | met; the grid also has M1/M2 rails and M5 to M7 straps ([runs/power_grid.rst](runs/power_grid.rst)) |
-| SLVT share | at most 32% of cells | 1.8% of the routed cells |
-| static IR drop | at most 3% per rail | 0.90% (6.3 mV), estimate, fed at the block's M9 pins |
-| power | (none) | 81.9 mW on the workload, macros 61.9 mW (release 1.0 run), estimate |
-| size | about 50,000 cells | 33,668 synthesized, 38,510 placed (without fill); 1.0: 33,652 and 38,466 |
-| coverage | 90% of lines and branches | 100% of lines, 100% of branches (1.0: 99.6%) |
-| mutants | 85% of 30, 70% of 20 in control | 100%, 95% (one survivor, see Status); 1.0: 100%, 100% |
+The 1.0 and 1.1 column is of the 1.1 ECO layout in the release 1.1 run, unless a row
+names 1.0; the 1.2 column is of sign-off run g2 of `npa_900` on commit 80254ce and the own
+checks on that layout.
+
+| target | specification | 1.0 and 1.1 (800 MHz) | 1.2 (900 MHz) |
+|---|---|---|---|
+| clock | 800 MHz (1.0, 1.1) or 900 MHz (1.2) at SS, 0.63 V, 100 C, 37 ps setup uncertainty, 5% OCV | setup slack +134.1 ps (func), +774.2 ps (shift, 100 MHz) | setup slack +92.3 ps (func), +611.9 ps (shift) |
+| hold | 8 ps uncertainty, every corner | hold slack +10.9 ps (FF) | hold slack +11.8 ps (FF) |
+| throughput | 800 (1.0, 1.1) or 900 (1.2) million adaptations per second | 1,000 per 1,000 cycles, 800 per us (bench `workload`) | 1,000 per 1,000 cycles, 900.09 per us (bench `workload` at 1.111 ns) |
+| latency, sample in to tap out | at most 21 cycles | 21 (bench); 21 on the routed netlist | 21 (bench); 21 on the routed netlist |
+| read-to-write distance | exactly 13 | 13 (bench); 13 at the routed netlist's macro pins | 13 (bench); 13 at the routed netlist's macro pins |
+| port budgets | det 560 ps in, tap 625 ps out, APB 4.0 ns, at both grades | met; port registers within 2.6 ps of the mean clock arrival | met (least port slack +298.8 ps at SS, `tap_data[18]`); port registers within 4.3 ps of the mean |
+| clock slew | 60 ps (kit) | 31.9 ps | 32.8 ps |
+| starting utilization | 54% | 54.00% at the floorplan, 54.58% with taps and scan flops (`make check-floorplan`) | 54.14%, 54.73% with taps (1.0's outline given) |
+| outline | fixed at RTL freeze, die at most 24,371 um2 | die 232.632 x 104.760 um (24,371 um2), core 228.312 x 100.440 um | the same; die area, rows and macro places equal to 1.0's (`make g900-outline`) |
+| layers | signals M1 to M7, power M8 and M9 | met; the grid also has M1/M2 rails and M5 to M7 straps ([runs/power_grid.rst](runs/power_grid.rst)) | met, with the same grid |
+| SLVT share | at most 32% of cells | 1.8% of the routed cells | 1.5% of the routed cells |
+| static IR drop | at most 3% per rail | 0.90% (6.3 mV), estimate, fed at the block's M9 pins | 1.02% (7.1 mV) on VSS, 0.92% on VDD, estimate; 1.98 points below the limit |
+| power | (none) | 81.9 mW on the workload, macros 61.9 mW (release 1.0 run), estimate | 91.6 mW on the workload at 1.111 ns, macros 69.0 mW (2.25 mW each from the limits), estimate |
+| size | about 50,000 cells | 33,668 synthesized, 38,510 placed (without fill); 1.0: 33,652 and 38,466 | 33,968 synthesized, 39,422 placed |
+| coverage | 90% of lines and branches | 100% of lines, 100% of branches (1.0: 99.6%) | 100%, 100% (same RTL as 1.1) |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 95% (one survivor, see Status); 1.0: 100%, 100% | 100%, 95% (the same survivor) |
 
 ## Status
 
@@ -131,7 +164,29 @@ refused `COMMAND` write ends without wait states (as the short-reset cases assum
 the short-reset cases in runs `core_reset` and `test_mode` as well as `review`, and
 pictures of the ECO's cells ([runs/eco.rst](runs/eco.rst)).
 
+Closed in release 1.2: the 1.1 function at a 900 MHz core clock, signed off with every
+check of the grade's limits in the 1.0 outline, pins and macro places, and the project's
+own checks on its layout: the same list as above, the hand-off views and the delivered
+SDC check (every port path within 1.5 ps of sign-off's), the outline and LEF-pin checks
+against 1.0, and the missed-edge check at 1.111 ns (`make missed-edges-900`: 72 runs pass,
+386 writes end with PSLVERR at P8). The specification states the grade's clocks, margins
+and the core-reset timing argument at ratio 9; the grade's design review (SG-1 to SG-8 in
+[doc/design_review.rst](doc/design_review.rst)) lists its faults, fixes and the runs that
+cover them.
+
 Open, with little margin, or not checked:
+
+* Release 1.2: hold slack at FF is +11.8 ps, worst at the SRAM inputs and the scan hops,
+  and the SRAM inputs' hold rests on the macros' typical view. Port hold at FF is
+  +13.0 ps on `apb_pwdata` and +19 ps on `det_*`, with 0 ps minimum delays from the top.
+* Release 1.2: the bench, which is locked, aims the acknowledge at the end of the reset
+  count in test mode only at 1.25 ns; at 1.111 ns no command can end in the aimed window,
+  so the tie ran once, by chance, in the missed-edge check, and only the 1.25 ns run
+  requires it. The bench's "second command after OKAY" case, in which a write ends with
+  OKAY while the reset count runs, does not occur at 1.111 ns in the bench's own runs; the
+  missed-edge check at 1.111 ns requires it (design review SG-3).
+* Release 1.2: power and IR drop rest on the abstract SRAM model and the limits' 2.25 mW
+  per macro, which scales the 800 MHz figure; they are estimates.
 
 * Hold slack at FF is +10.9 ps on flop-to-flop paths after 1,295 hold buffers (168
   toward scan inputs, `make hold-buffers` on the 1.0 layout in run r10; the ECO
@@ -192,26 +247,37 @@ lock, design and bench checks of the 1.1 configuration on the patched RTL and be
 run `review` at a 1.111 ns core period on both releases, the missed-edge check, the
 SRAM model's own test, the four-state run, synthesis, the layout through
 placement, the placed-design checks, two equivalence proofs, the early sign-off and
-the floorplan check, in 10 minutes on this machine's 15 cores (commit c112a71, from a
-clean clone with an empty HOME).
+the floorplan check. For the 900 MHz grade it adds the lock, design and bench checks of
+`npa_900` with its mutants and coverage, which stand for the 1.1 RTL that `npa_eco`
+shares (`make signoff` runs them on all three configurations), the outline
+check against 1.0, the grade's synthesis and layout through placement with the same
+placed-design checks, both proofs, its early sign-off and its floorplan check. make runs
+two jobs at a time. From a clean clone of commit aa15163 with an empty HOME it passed in
+12 minutes 41 seconds here, while a `make signoff` shared the machine.
+
 `make signoff` builds every stage of 1.0 to GDS and its hand-off set, signs it off and
-runs the project's own checks, then does the same for the ECO layout of 1.1, and
-ends with the missed-edge check and the bench at the three core periods
-(`make eco` alone builds that layout from the routed 1.0 database and sign-off's
-parasitics of it), in 79 minutes here (release 1.1 run).
+runs the project's own checks, then does the same for the ECO layout of 1.1 and for the
+900 MHz grade (whose sign-off writes its record with `--record`), and ends with the
+missed-edge check and the bench at the three core periods, the grade's outline, LEF-pin
+and picture targets and the missed-edge check at 1.111 ns. `make eco` alone builds the
+1.1 layout from the routed 1.0 database and sign-off's parasitics of it, and `make g900`
+the grade's layout. `make g900-start` times the 1.1 layout at the grade's clock, and
+`make g900-classes` the grade's own layout, by path class.
 
 The flow needs the `signoff` command, OpenROAD and OpenSTA, and the tools listed in
-[tools/README.rst](tools/README.rst), with the ASAP7 platform under `$FLOW_HOME`.
+[tools/README.rst](tools/README.rst), with the ASAP7 platform under `$FLOW_HOME`; the
+layout pictures need KLayout and ImageMagick's `convert`.
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file (release 1.0, locked) |
 | `eco/` | release 1.1 patches of the RTL and bench, changed registers, configuration of the patched design |
-| `tb/` | testbench, reference model, SRAM model |
+| `grade_900/` | design description of the 900 MHz grade (release 1.2) |
+| `tb/` | testbench, reference model, SRAM model, list of pending items |
 | `tests/` | own simulations (four-state, scan shift, netlist figures, SRAM model, missed edges) and planted faults |
-| `constraints/` | SDC for the functional and scan-shift modes |
+| `constraints/` | SDC for the functional and scan-shift modes, of 1.0 and of the 900 MHz grade |
 | `flow/` | floorplan, scan, power grid, placement, clock tree, routing, finishing, ECO and hand-off stages |
-| `scripts/` | own checks, and the ECO's cone extraction |
+| `scripts/` | own checks, the ECO's cone extraction, timing by path class |
 | `signoff/` | sign-off configuration and locked limits |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records and layout pictures |
