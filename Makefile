@@ -312,13 +312,18 @@ eco-bench: eco-sources
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench
 
 # The ECO's abstract keeps every pin of 1.0: the pin sections of the two LEFs are equal
+# $(1) the target's name, $(2) the build folder whose views/npa.lef must have 1.0's pins
+define lef_pins_equal
+@diff <(sed -n '/^  PIN /,/^  END /p' $(VIEWS_DIR)/npa.lef) <(sed -n '/^  PIN /,/^  END /p' $(2)/views/npa.lef) > $(2)/lef_pins.diff \
+    || { echo "$(1): the pins of $(2)/views/npa.lef differ from 1.0's, see $(2)/lef_pins.diff"; exit 1; }
+@test "$$(grep -c '^  PIN ' $(2)/views/npa.lef)" -gt 0 || { echo "$(1): no pin in $(2)/views/npa.lef"; exit 1; }
+@echo "$(1): $$(grep -c '^  PIN ' $(2)/views/npa.lef) pins equal to 1.0's"
+endef
+
 eco-lef-pins:
 	@$(ECO_MAKE) $(ECO_B)/views/npa.lef > /dev/null
 	@$(MAKE) --no-print-directory $(VIEWS_DIR)/npa.lef > /dev/null
-	@diff <(sed -n '/^  PIN /,/^  END /p' $(VIEWS_DIR)/npa.lef) <(sed -n '/^  PIN /,/^  END /p' $(ECO_B)/views/npa.lef) > $(ECO_B)/lef_pins.diff \
-	    || { echo "eco-lef-pins: the pins of $(ECO_B)/views/npa.lef differ from 1.0's, see $(ECO_B)/lef_pins.diff"; exit 1; }
-	@test "$$(grep -c '^  PIN ' $(ECO_B)/views/npa.lef)" -gt 0 || { echo "eco-lef-pins: no pin in $(ECO_B)/views/npa.lef"; exit 1; }
-	@echo "eco-lef-pins: $$(grep -c '^  PIN ' $(ECO_B)/views/npa.lef) pins equal to 1.0's"
+	$(call lef_pins_equal,eco-lef-pins,$(ECO_B))
 
 # Release 1.2: the 900 MHz speed grade
 # Release 1.1's RTL (the copy of eco-sources) laid out afresh with the grade's
@@ -349,10 +354,7 @@ g900-bench: eco-sources
 g900-lef-pins: eco-sources
 	@$(G900_MAKE) $(G900_B)/views/npa.lef > /dev/null
 	@$(MAKE) --no-print-directory $(VIEWS_DIR)/npa.lef > /dev/null
-	@diff <(sed -n '/^  PIN /,/^  END /p' $(VIEWS_DIR)/npa.lef) <(sed -n '/^  PIN /,/^  END /p' $(G900_B)/views/npa.lef) > $(G900_B)/lef_pins.diff \
-	    || { echo "g900-lef-pins: the pins of $(G900_B)/views/npa.lef differ from 1.0's, see $(G900_B)/lef_pins.diff"; exit 1; }
-	@test "$$(grep -c '^  PIN ' $(G900_B)/views/npa.lef)" -gt 0 || { echo "g900-lef-pins: no pin in $(G900_B)/views/npa.lef"; exit 1; }
-	@echo "g900-lef-pins: $$(grep -c '^  PIN ' $(G900_B)/views/npa.lef) pins equal to 1.0's"
+	$(call lef_pins_equal,g900-lef-pins,$(G900_B))
 
 # The grade's floorplan keeps 1.0's: die area, rows and the 24 macros' places and orientations are equal
 g900-outline: eco-sources $(PNR_DIR)/1_floorplan.odb

@@ -48,6 +48,9 @@ grade gives it 1.0's. With the variable unset, 1.0's floorplan database came out
 byte-identical, so no later 1.0 stage ran again. ``make g900-outline`` now compares die
 area, rows and the macros' places and orientations of the grade's floorplan with 1.0's;
 on g1's floorplan it failed with the die area and five rows of the extra row.
+``make g900-lef-pins`` compares the pin sections of the grade's and 1.0's LEFs; with
+``det_noise[3]`` moved up one M4 track in a copy of the grade's LEF it failed and named
+the changed rectangle.
 
 Run g2: the 1.0 outline
 -----------------------
