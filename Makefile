@@ -130,7 +130,8 @@ $(RESULTS)/7_final.png: $(FINAL).odb flow/picture.tcl
 VIEWS_DIR := $(B)/views
 VIEWS_WORK := $(B)/views_work
 VIEW_CORNERS := SS TT FF
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/,npa.lef $(VIEW_CORNERS:%=npa_%.lib) npa.v npa.spef npa.gds npa_func.sdc npa_shift.sdc npa_scan_chains.txt)
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/,npa.lef $(VIEW_CORNERS:%=npa_%.lib) $(VIEW_CORNERS:%=npa_shift_%.lib) npa.v npa.spef npa.gds \
+    npa_func.sdc npa_shift.sdc npa_scan_chains.txt)
 
 views: $(VIEW_FILES)
 	VIEW=check VIEWS=$(VIEWS_DIR) DEF_IN=$(FINAL).def FLOORPLAN_DEF=$(FLOORPLAN_DIR)/1_floorplan.def INTERFACE=doc/interface.rst \
@@ -151,7 +152,14 @@ $(VIEWS_DIR)/npa_%.lib: $(VIEWS_WORK)/inputs.sha $(VIEWS_WORK)/npa_func.sdc $(VI
 	$(call pnr_run,flow/views.tcl,$(VIEWS_WORK)/$*.log) || { tail -n 30 $(VIEWS_WORK)/$*.log; exit 1; }
 	touch $@
 
-$(VIEWS_WORK)/npa_func.sdc: $(VIEWS_WORK)/npa_func_inline.sdc
+# Timing models of scan shift, from the shift SDC (the functional rule's stem would be shift_CORNER)
+$(VIEWS_DIR)/npa_shift_%.lib: $(VIEWS_WORK)/inputs.sha $(VIEWS_WORK)/npa_shift.sdc $(VIEWS_DIR)/npa.spef
+	@mkdir -p $(@D)
+	VIEW=$* MODE=shift VIEWS=$(@D) DB_IN=$(FINAL).odb SPEF=$(VIEWS_DIR)/npa.spef MODEL_SDC=$(VIEWS_WORK)/npa_shift.sdc \
+	$(call pnr_run,flow/views.tcl,$(VIEWS_WORK)/shift_$*.log) || { tail -n 30 $(VIEWS_WORK)/shift_$*.log; exit 1; }
+	touch $@
+
+$(VIEWS_WORK)/npa_func.sdc $(VIEWS_WORK)/npa_shift.sdc: $(VIEWS_WORK)/npa_%.sdc: $(VIEWS_WORK)/npa_%_inline.sdc
 	@mkdir -p $(@D)
 	@test "$$(grep -c '^set_driving_cell' $<)" = 1 || { echo "views: $< should hold one set_driving_cell"; exit 1; }
 	@test "$$(grep -c '^set_timing_derate' $<)" = 4 || { echo "views: $< should hold four set_timing_derate"; exit 1; }

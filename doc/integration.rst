@@ -23,7 +23,8 @@ file                          contents
 ``npa_func.sdc``              plain SDC, functional mode (``clk`` 1.25 ns, ``pclk`` 10 ns)
 ``npa_shift.sdc``             plain SDC, scan shift (both clocks 10 ns)
 ``npa.lef``                   abstract with the pin order described below
-``npa_SS.lib``, TT, FF        timing models at SS, TT and FF
+``npa_SS.lib``, TT, FF        timing models at SS, TT and FF, functional mode
+``npa_shift_SS.lib``, TT, FF  timing models at SS, TT and FF, scan shift
 ``npa_scan_chains.txt``       scan chains and the order of their flops
 ============================  ========================================================
 
@@ -231,7 +232,7 @@ toggles in functional mode too.
 Timing models
 -------------
 
-Each model is written from the functional SDC at one corner, in a session of its own,
+Each model is written from one mode's SDC at one corner, in a session of its own,
 because with several corners loaded every model took the slow clock-to-output. It
 holds the port arcs only (setup and hold, clock-to-output, the clock-tree arcs, and
 minimum period and pulse width on both clocks). It leaves out:
@@ -240,8 +241,10 @@ minimum period and pulse width on both clocks). It leaves out:
 * the bounds between ``clk`` and ``pclk`` and from the resets. ``rst_n`` and
   ``presetn`` carry setup arcs against both clocks instead, which the top must replace
   with its own asynchronous reset bound;
-* the shift mode. ``scan_en`` and ``test_mode`` carry no arcs, so timing scan shift at
-  the top needs the netlist, the SPEF and ``npa_shift.sdc``;
+* the shift mode in ``npa_CORNER.lib``: ``scan_en`` and ``test_mode`` carry no arcs.
+  ``npa_shift_CORNER.lib`` is written the same way from ``npa_shift.sdc``, with both
+  held at 1 and both clocks at 10 ns, so its arcs are those of scan shift (the reset
+  pins, for example, reach the flops directly through the bypass);
 * ``apb_paddr[1:0]``, which the block does not read.
 
 The macros have a typical timing view only, which the SDC derates by 10%, and their

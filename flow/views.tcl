@@ -49,14 +49,19 @@ if {$view eq "spef"} {
 # loaded every model takes the slow clock-to-output. The SDC is a copy without
 # set_driving_cell, whose delay would otherwise enter every arc of the model, and
 # without the derates, which the top applies to the model's arcs itself.
+# The functional models are npa_CORNER, those of scan shift npa_shift_CORNER.
 if {$view in {SS TT FF}} {
+  set library npa_$view
+  if {[info exists ::env(MODE)] && $::env(MODE) eq "shift"} {
+    set library npa_shift_$view
+  }
   read_views $view
   read_db $::env(DB_IN)
   set ::clock_tree_built 1
   read_sdc $::env(MODEL_SDC)
   set_propagated_clock [all_clocks]
   read_spef $::env(SPEF)
-  write_timing_model -library_name npa_$view -cell_name npa $views/npa_$view.lib
+  write_timing_model -library_name $library -cell_name npa $views/$library.lib
   exit 0
 }
 
@@ -344,8 +349,8 @@ foreach bterm [$block getBTerms] {
     lappend ports [$bterm getName]
   }
 }
-foreach corner {SS TT FF} {
-  set library npa_$corner
+foreach {corner library} {SS npa_SS TT npa_TT FF npa_FF
+    shift_SS npa_shift_SS shift_TT npa_shift_TT shift_FF npa_shift_FF} {
   if {[catch {read_liberty $views/$library.lib} message]} {
     fail "lib: $library.lib cannot be read: $message"
     continue
@@ -378,19 +383,22 @@ foreach corner {SS TT FF} {
 }
 
 # Models written with the corners mixed would share their arcs, so every arc
-# must be faster at TT than at SS, and faster at FF than at TT.
-if {[info exists arcs(SS)] && [info exists arcs(TT)] && [info exists arcs(FF)]} {
-  if {[lsort [dict keys $arcs(SS)]] ne [lsort [dict keys $arcs(FF)]]} {
-    fail "lib: the SS and FF models have different clock-to-output arcs"
+# must be faster at TT than at SS, and faster at FF than at TT, in each mode.
+foreach {mode prefix} {func "" shift shift_} {
+  if {![info exists arcs(${prefix}SS)] || ![info exists arcs(${prefix}TT)] || ![info exists arcs(${prefix}FF)]} {
+    continue
   }
-  dict for {key slow} $arcs(SS) {
-    if {![dict exists $arcs(TT) $key] || ![dict exists $arcs(FF) $key]} {
+  if {[lsort [dict keys $arcs(${prefix}SS)]] ne [lsort [dict keys $arcs(${prefix}FF)]]} {
+    fail "lib: the $mode SS and FF models have different clock-to-output arcs"
+  }
+  dict for {key slow} $arcs(${prefix}SS) {
+    if {![dict exists $arcs(${prefix}TT) $key] || ![dict exists $arcs(${prefix}FF) $key]} {
       continue
     }
-    set typical [dict get $arcs(TT) $key]
-    set fast [dict get $arcs(FF) $key]
+    set typical [dict get $arcs(${prefix}TT) $key]
+    set fast [dict get $arcs(${prefix}FF) $key]
     if {!($fast < $typical && $typical < $slow)} {
-      fail "lib: clock-to-output of [lindex $key 0] from [lindex $key 1] is $slow, $typical and $fast ps at SS, TT and FF"
+      fail "lib: $mode clock-to-output of [lindex $key 0] from [lindex $key 1] is $slow, $typical and $fast ps at SS, TT and FF"
     }
   }
 }
