@@ -36,7 +36,8 @@ run.
 The 1.2 hand-off set is in `build/g900/views/`, with the same files as 1.0 and 1.1: GDS,
 final netlist, SPEF, plain SDC per mode (`npa_func.sdc` with `clk` at 1.111 ns,
 `npa_shift.sdc`), the abstract LEF, whose pins equal 1.0's (`make g900-lef-pins`), timing
-models at SS, TT and FF, and the scan chain order. [doc/integration.rst](doc/integration.rst),
+models per mode and corner (`npa_SS.lib` and `npa_shift_SS.lib`, TT and FF alike), and the
+scan chain order. [doc/integration.rst](doc/integration.rst),
 section "Release 1.2, 900 MHz grade", gives what differs for the chip team: clock, bounds,
 power, IR share and timing models.
 
@@ -71,8 +72,8 @@ empty: no item is pending for any of the three configurations.
 
 The 1.1 hand-off set is in `build/eco/views/`: GDS, final netlist, SPEF, one plain SDC
 per mode (`npa_func.sdc`, `npa_shift.sdc`), the abstract LEF, whose pins equal
-1.0's, one timing model per corner (SS, TT, FF) and the scan chain order
-(`npa_scan_chains.txt`). [doc/integration.rst](doc/integration.rst) tells the chip team
+1.0's, timing models per corner (SS, TT, FF) for the functional mode and, since release
+1.2, for scan shift too, and the scan chain order (`npa_scan_chains.txt`). [doc/integration.rst](doc/integration.rst) tells the chip team
 how to place, feed, clock, reset and test the block.
 
 ## Release 1.0
