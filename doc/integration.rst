@@ -291,8 +291,9 @@ its die area, rows and the 24 macros' places equal to 1.0's, and ``make g900-lef
 finds the pin sections of the two LEFs equal, so the pin table, the orientations and the
 supply straps above hold unchanged. The cells inside differ throughout, so the grade has a
 hand-off set of its own, written to ``build/g900/views/`` with the same file names.
-Figures in this section come from sign-off run g2 of ``npa_900`` on commit 80254ce
-(run record "Release 1.2 at 900 MHz"), unless a row says otherwise.
+Figures in this section come from the release 1.2 run, ``make signoff`` in a fresh clone
+of commit 367bdd9, which gave the same figures as sign-off run g2 of ``npa_900`` (run
+record "Release 1.2 at 900 MHz").
 
 What differs for the chip team:
 

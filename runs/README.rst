@@ -28,6 +28,7 @@ outline goal r9            6041306  sign-off        +134   0       +10.9  0     
 `1.1 at 1.111 ns`_         220d1b7  timing only     -4.9   -4.9    +10.9  n/a       n/a      6,083
 `900 MHz`_ g1              (draft)  sign-off        +70.3  0       +11.2  1         0        6,135
 `900 MHz`_ g2              80254ce  sign-off        +92.3  0       +11.8  1         0        6,136
+`900 MHz`_ release 1.2     367bdd9  sign-off        +92.3  0       +11.8  1         0        6,136
 =========================  =======  ==============  =====  ======  =====  ========  =======  =========
 
 Run r9 is the first whole sign-off against the limits with the outline goal (die
@@ -66,7 +67,8 @@ The 900 MHz rows are the speed grade of release 1.2, the 1.1 RTL laid out afresh
 1.111 ns core clock in the 1.0 outline. Row "1.1 at 1.111 ns" times the routed 1.1 layout,
 unchanged, on its sign-off parasitics against the grade's constraints. Run g1 failed only
 the die-area goal (24,433 um2), because its floorplan sized the core by area; g2, with
-1.0's core given, gave ``SIGNOFF PASS npa_900`` and wrote the grade's record. Both ended
+1.0's core given, gave ``SIGNOFF PASS npa_900`` and wrote the grade's record. The
+release 1.2 run is ``make signoff`` in a fresh clone, which signs off all three layouts. Both ended
 global routing with one track over on one gcell edge, as 1.0's routing log shows too, and
 detailed routing with no marker.
 

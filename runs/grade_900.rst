@@ -163,3 +163,23 @@ figures and left alone:
 
 Hold at FF (+11.8 ps) is the thinnest margin, as in 1.0 and 1.1 (+10.9 ps), and rests on
 the macros' typical view at the SRAM inputs.
+
+Release run
+-----------
+
+``make signoff`` in a fresh clone of commit 367bdd9, with an empty ``build/``, on eight
+threads, rebuilt 1.0, applied the 1.1 ECO, built the grade and signed off all three in
+108 minutes::
+
+    SIGNOFF PASS npa: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS npa_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS npa_900: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    signoff: PASS g900 layout
+    signoff: PASS g900 check-sdc
+    signoff: PASS g900-outline
+    signoff: PASS g900-lef-pins
+    signoff: PASS missed-edges-900
+
+(excerpt; all 43 result lines passed). The grade's figures, and with them the rows that
+``--record`` wrote to ``runs/signoff.csv``, equal run g2's to the last digit, and those of
+``npa`` and ``npa_eco`` equal their records.

@@ -28,10 +28,14 @@ which runs every bench run at 1.111 ns.
 Timed unchanged at 1.111 ns, the routed 1.1 layout failed one endpoint by 4.9 ps
 ([runs/grade_900_start.rst](runs/grade_900_start.rst)). Synthesis and repair at the new
 clock closed it; no other lever, no ECO after routing and no RTL change was needed
-([runs/grade_900.rst](runs/grade_900.rst)). Run g2 on commit 80254ce gave `SIGNOFF PASS
-npa_900` (28 checks passed) with setup slack +92.3 ps at SS and hold slack +11.8 ps at FF,
-and every own check passed on the layout. The figures in the 1.2 column below are of that
-run.
+([runs/grade_900.rst](runs/grade_900.rst)). `make signoff` in a fresh clone of commit
+367bdd9, with an empty `build/`, built and signed off all three releases in 108 minutes:
+`SIGNOFF PASS npa` (30 checks passed), `SIGNOFF PASS npa_eco` (31) and `SIGNOFF PASS
+npa_900` (28, with `--record`), and every own check passed on each layout. Its figures of
+the grade equal those of run g2 on commit 80254ce to the last digit: setup slack +92.3 ps
+at SS and hold slack +11.8 ps at FF. The 1.2 column below is of that run. The timing
+models of scan shift were added after it (commit 264cb51); the views check passed with
+them on all three layouts.
 
 The 1.2 hand-off set is in `build/g900/views/`, with the same files as 1.0 and 1.1: GDS,
 final netlist, SPEF, plain SDC per mode (`npa_func.sdc` with `clk` at 1.111 ns,
@@ -117,8 +121,8 @@ abstract SRAM model, which has a typical view only, and are estimates.
 ## Targets and results
 
 The 1.0 and 1.1 column is of the 1.1 ECO layout in the release 1.1 run, unless a row
-names 1.0; the 1.2 column is of sign-off run g2 of `npa_900` on commit 80254ce and the own
-checks on that layout.
+names 1.0; the 1.2 column is of the release 1.2 run (`make signoff` in a fresh clone of
+commit 367bdd9), whose `npa` and `npa_eco` figures also equal the earlier ones.
 
 | target | specification | 1.0 and 1.1 (800 MHz) | 1.2 (900 MHz) |
 |---|---|---|---|
