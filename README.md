@@ -257,8 +257,8 @@ the floorplan check. For the 900 MHz grade it adds the lock, design and bench ch
 shares (`make signoff` runs them on all three configurations), the outline
 check against 1.0, the grade's synthesis and layout through placement with the same
 placed-design checks, both proofs, its early sign-off and its floorplan check. make runs
-two jobs at a time. From a clean clone of commit aa15163 with an empty HOME it passed in
-12 minutes 41 seconds here, while a `make signoff` shared the machine.
+two jobs at a time. From a clean clone of commit 96a5d08 with an empty HOME it passed in
+11 minutes 21 seconds on this machine's 15 cores.
 
 `make signoff` builds every stage of 1.0 to GDS and its hand-off set, signs it off and
 runs the project's own checks, then does the same for the ECO layout of 1.1 and for the
