@@ -11,5 +11,7 @@ set_case_analysis 0 [get_ports test_mode]
 
 set scan_budget 500
 set reset_budget 1111
+# The crossings are bounded to one functional core period in both modes
+set core_period 1111
 
-source [file join [file dirname [info script]] npa_900_common.sdc]
+source [file join [file dirname [info script]] npa_grade_common.sdc]

@@ -1,4 +1,4 @@
-# npa constraints of the 900 MHz speed grade shared by both modes; the mode file sets the clocks, scan_budget and reset_budget
+# npa constraints of the speed grades shared by both modes; the mode file sets the clocks, scan_budget, reset_budget and core_period
 
 # Clock margins
 set_clock_uncertainty -setup 37 [all_clocks]
@@ -59,10 +59,10 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Crossings between clk and pclk
 # Configuration, command and readback words are held while a synchronized four-phase handshake passes, so their skew is bounded to one core period
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # The held words and the two-flop synchronizers make hold at the capture side meaningless across the asynchronous clocks
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # Acknowledge, status and readback words into the APB side are held the same way, bounded to one core period
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # Hold does not apply across the asynchronous clocks for the same reason
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -97,8 +97,10 @@ if {$view eq "sdc"} {
       if {[string match "#*" $line]} {
         lappend comments $line
       } elseif {[regexp {^(set_case_analysis|set_max_delay|set_false_path|set_multicycle_path)} $line]} {
-        if {[info exists ::reset_budget]} {
-          set line [string map [list {$reset_budget} $::reset_budget] $line]
+        foreach name {reset_budget core_period} {
+          if {[info exists ::$name]} {
+            set line [string map [list "\$$name" [set ::$name]] $line]
+          }
         }
         lappend header "#" {*}$comments "#   $line"
         set comments {}
