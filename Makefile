@@ -273,7 +273,7 @@ ECO_MAKE = $(MAKE) --no-print-directory B=$(ECO_B) RTL_FILES="$(ECO_RTL_FILES)" 
 CELL_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
     asap7sc7p5t_28_R_1x_220121a.lef fakeregfile_128x64.lef)
 
-.PHONY: eco-sources eco-synth eco eco-bench eco-lef-pins eco-picture bench-periods bench-review missed-edges missed-edges-900
+.PHONY: eco-sources eco-synth eco eco-bench eco-lef-pins eco-picture bench-periods bench-review missed-edges $(GRADES:%=missed-edges-%)
 eco-sources: $(ECO_B)/rtl/npa.sv
 
 $(ECO_B)/sources.sha: FORCE
@@ -333,102 +333,93 @@ eco-lef-pins:
 	@$(MAKE) --no-print-directory $(VIEWS_DIR)/npa.lef > /dev/null
 	$(call lef_pins_equal,eco-lef-pins,$(ECO_B))
 
-# Release 1.2: the 900 MHz speed grade
-# Release 1.1's RTL (the copy of eco-sources) laid out afresh with the grade's
-# constraints under $(G900_B), by the same stage scripts through a second make.
-G900_B := $(B)/g900
-G900_SIGNOFF_CONFIG := signoff/npa_900.toml
-G900_MAKE = $(MAKE) --no-print-directory B=$(G900_B) RTL_FILES="$(ECO_RTL_FILES)" SDC_PREFIX=constraints/npa_900_ \
-    SIGNOFF_CONFIG=$(G900_SIGNOFF_CONFIG) SIGNOFF_OUT=$(B)/signoff/npa_900 CORE_SIZE="$(G900_CORE_SIZE)"
-# The core of 1.0, so that the grade keeps its outline, macro places and pins
-G900_CORE_SIZE := 228.312 100.440
-G900_FINAL := $(G900_B)/pnr/7_final
+# Speed grades: releases 1.2 (900 MHz) and 1.3 (1 GHz)
+# Release 1.1's RTL (the copy of eco-sources) laid out afresh with a grade's constraints
+# under $(B)/gGRADE, by the same stage scripts through a second make, in 1.0's outline.
+# A grade's mode files set its period and source the common file of the grades.
+GRADES := 900 1000
+GRADE_SDC_COMMON := constraints/npa_grade_common.sdc
+# The core of 1.0, so that a grade keeps its outline, macro places and pins
+GRADE_CORE_SIZE := 228.312 100.440
+# $(1) the grade
+grade_make = $(MAKE) --no-print-directory B=$(B)/g$(1) RTL_FILES="$(ECO_RTL_FILES)" SDC_PREFIX=constraints/npa_$(1)_ \
+    SDC_COMMON=$(GRADE_SDC_COMMON) SIGNOFF_CONFIG=signoff/npa_$(1).toml SIGNOFF_OUT=$(B)/signoff/npa_$(1) \
+    CORE_SIZE="$(GRADE_CORE_SIZE)"
+grade_targets = $(foreach grade,$(GRADES),$(addprefix g$(grade),$(1)))
+G900_FINAL := $(B)/g900/pnr/7_final
 
-.PHONY: g900-synth g900-place g900 g900-bench g900-lef-pins g900-outline g900-picture g900-ci
-g900-synth: eco-sources
-	$(G900_MAKE) synth
+.PHONY: $(call grade_targets,-synth -place -bench -lef-pins -outline -picture -ci -classes) $(GRADES:%=g%)
+$(call grade_targets,-synth): g%-synth: eco-sources
+	$(call grade_make,$*) synth
 
-g900-place: eco-sources
-	$(G900_MAKE) place
+$(call grade_targets,-place): g%-place: eco-sources
+	$(call grade_make,$*) place
 
-g900: eco-sources
-	$(G900_MAKE) final
+$(GRADES:%=g%): g%: eco-sources
+	$(call grade_make,$*) final
 
-# Lock, design and bench of the grade, with mutants and coverage of the 1.1 RTL, which npa_eco shares
-g900-bench: eco-sources
-	signoff run $(G900_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
+# Lock, design and bench of a grade. Mutants and coverage of the 1.1 RTL, which npa_eco
+# and both grades share, run with the 900 MHz grade only.
+GRADE_BENCH_900 := lock,design,bench,mutants,coverage
+GRADE_BENCH_1000 := lock,design,bench
+$(call grade_targets,-bench): g%-bench: eco-sources
+	signoff run signoff/npa_$*.toml --only $(GRADE_BENCH_$*)
 
-# The grade's abstract keeps every pin of 1.0: the pin sections of the two LEFs are equal
-g900-lef-pins: eco-sources
-	@$(G900_MAKE) $(G900_B)/views/npa.lef > /dev/null
+# A grade's abstract keeps every pin of 1.0: the pin sections of the two LEFs are equal
+$(call grade_targets,-lef-pins): g%-lef-pins: eco-sources
+	@$(call grade_make,$*) $(B)/g$*/views/npa.lef > /dev/null
 	@$(MAKE) --no-print-directory $(VIEWS_DIR)/npa.lef > /dev/null
-	$(call lef_pins_equal,g900-lef-pins,$(G900_B))
+	$(call lef_pins_equal,g$*-lef-pins,$(B)/g$*)
 
-# The grade's floorplan keeps 1.0's: die area, rows and the 24 macros' places and orientations are equal
-g900-outline: eco-sources $(PNR_DIR)/1_floorplan.odb
-	@$(G900_MAKE) $(G900_B)/pnr/1_floorplan.odb > /dev/null
+# A grade's floorplan keeps 1.0's: die area, rows and the 24 macros' places and orientations are equal
+$(call grade_targets,-outline): g%-outline: eco-sources $(PNR_DIR)/1_floorplan.odb
+	@$(call grade_make,$*) $(B)/g$*/pnr/1_floorplan.odb > /dev/null
 	@outline() { sed -n -e '/^DIEAREA/p' -e '/^ROW /p' $$1; sed -n '/^COMPONENTS/,/^END COMPONENTS/p' $$1 | tr '\n' ' ' | tr ';' '\n' \
 	    | grep ' fakeregfile_128x64 ' | sed 's/^ *//' | sort; }; \
-	diff <(outline $(PNR_DIR)/1_floorplan.def) <(outline $(G900_B)/pnr/1_floorplan.def) > $(G900_B)/outline.diff \
-	    || { echo "g900-outline: the grade's floorplan differs from 1.0's, see $(G900_B)/outline.diff"; exit 1; }; \
-	macros=$$(outline $(G900_B)/pnr/1_floorplan.def | grep -c fakeregfile_128x64); \
-	test "$$macros" = 24 || { echo "g900-outline: $$macros macros found, 24 expected"; exit 1; }; \
-	echo "g900-outline: die area, $$(outline $(G900_B)/pnr/1_floorplan.def | grep -c '^ROW ') rows and $$macros macro places equal to 1.0's"
+	diff <(outline $(PNR_DIR)/1_floorplan.def) <(outline $(B)/g$*/pnr/1_floorplan.def) > $(B)/g$*/outline.diff \
+	    || { echo "g$*-outline: the grade's floorplan differs from 1.0's, see $(B)/g$*/outline.diff"; exit 1; }; \
+	macros=$$(outline $(B)/g$*/pnr/1_floorplan.def | grep -c fakeregfile_128x64); \
+	test "$$macros" = 24 || { echo "g$*-outline: $$macros macros found, 24 expected"; exit 1; }; \
+	echo "g$*-outline: die area, $$(outline $(B)/g$*/pnr/1_floorplan.def | grep -c '^ROW ') rows and $$macros macro places equal to 1.0's"
 
-# Picture of the grade's final layout, and the copy for runs/ at 640 pixels and 256 colours
-g900-picture: eco-sources
-	$(G900_MAKE) picture
-	convert $(G900_B)/pnr/reports/7_final.png -resize 640x -colors 256 PNG8:$(G900_B)/pnr/layout_900.png
+# Picture of a grade's final layout, and the copy for runs/ at 640 pixels and 256 colours
+$(call grade_targets,-picture): g%-picture: eco-sources
+	$(call grade_make,$*) picture
+	convert $(B)/g$*/pnr/reports/7_final.png -resize 640x -colors 256 PNG8:$(B)/g$*/pnr/layout_$*.png
 
-# What CI runs of the grade: bench, and the flow through placement with the checks of 1.0's
-g900-ci: g900-bench g900-outline
-	$(G900_MAKE) synth place check-placed equiv equiv-placed early check-floorplan
+# What CI runs of a grade: bench, and the flow through placement with the checks of 1.0's
+$(call grade_targets,-ci): g%-ci: g%-bench g%-outline
+	$(call grade_make,$*) synth place check-placed equiv equiv-placed early check-floorplan
 
-# Release 1.1 timed at the grade's clock before any change: the routed ECO layout with
-# sign-off's parasitics of it, both modes at SS and FF. It needs make eco and the sign-off
-# of npa_eco first. make -j2 runs two timers at once, four threads each.
-G900_START := $(B)/g900_start
-G900_PARASITICS := $(B)/signoff/npa_eco/parasitics
-G900_RUNS := func_SS func_FF shift_SS shift_FF
-G900_TABLES := $(addprefix $(G900_START)/,$(addsuffix .tsv,$(G900_RUNS)))
-G900_CHECKS := $(addprefix $(G900_START)/check_1250/,$(addsuffix .tsv,$(G900_RUNS)))
-G900_INPUTS := scripts/period_classes.tcl flow/platform.tcl $(ECO_FINAL).v $(G900_PARASITICS)/SS.spef \
-    $(G900_PARASITICS)/FF.spef
-
+# Timing by path classes, on sign-off's parasitics of a routed layout, both modes at SS
+# and FF. make -j2 runs two timers at once, four threads each.
+CLASS_RUNS := func_SS func_FF shift_SS shift_FF
 # $(1) the SDC's prefix, $(2) the netlist, $(3) the parasitics' folder; the target's stem is MODE_CORNER
-g900_time = NETLIST=$(2) SPEF=$(3)/$(word 2,$(subst _, ,$*)).spef \
+class_time = NETLIST=$(2) SPEF=$(3)/$(word 2,$(subst _, ,$*)).spef \
     SDC=constraints/$(1)$(word 1,$(subst _, ,$*)).sdc CORNER=$(word 2,$(subst _, ,$*)) OUT=$@ WINDOW=100 \
     $(STA) -threads 4 scripts/period_classes.tcl > $(@:.tsv=.log) 2>&1 || { tail -n 20 $(@:.tsv=.log); exit 1; }
+# $(1) the target, $(2) its folder, $(3) the SDC's prefix, $(4) the layout, $(5) its sign-off run
+define class_tables
+$(1)_TABLES := $(addprefix $(2)/,$(addsuffix .tsv,$(CLASS_RUNS)))
+.PHONY: $(1)
+$(1): $$($(1)_TABLES)
+	python3 scripts/path_classes.py --window 100 $$^ | tee $(2)/classes.txt
+$$($(1)_TABLES): $(2)/%.tsv: scripts/period_classes.tcl flow/platform.tcl $(4).v $(B)/signoff/$(5)/parasitics/SS.spef \
+    $(B)/signoff/$(5)/parasitics/FF.spef $(3)func.sdc $(3)shift.sdc \
+    $(if $(filter constraints/npa_,$(3)),constraints/npa_common.sdc,$(GRADE_SDC_COMMON))
+	@mkdir -p $$(@D)
+	$$(call class_time,$(notdir $(3)),$(4).v,$(B)/signoff/$(5)/parasitics)
+endef
 
-.PHONY: g900-start g900-start-check
-g900-start: $(G900_TABLES)
-	python3 scripts/path_classes.py --window 100 $^ | tee $(G900_START)/classes.txt
-
-$(G900_TABLES): $(G900_START)/%.tsv: $(G900_INPUTS) $(addprefix constraints/npa_900_,func.sdc shift.sdc common.sdc)
-	@mkdir -p $(@D)
-	$(call g900_time,npa_900_,$(ECO_FINAL).v,$(G900_PARASITICS))
-
-# The grade's own final layout by the same classes, on sign-off's parasitics of it
-G900_AFTER := $(B)/g900_classes
-G900_AFTER_TABLES := $(addprefix $(G900_AFTER)/,$(addsuffix .tsv,$(G900_RUNS)))
-G900_AFTER_PARASITICS := $(B)/signoff/npa_900/parasitics
-
-.PHONY: g900-classes
-g900-classes: $(G900_AFTER_TABLES)
-	python3 scripts/path_classes.py --window 100 $^ | tee $(G900_AFTER)/classes.txt
-
-$(G900_AFTER_TABLES): $(G900_AFTER)/%.tsv: scripts/period_classes.tcl flow/platform.tcl $(G900_FINAL).v \
-    $(G900_AFTER_PARASITICS)/SS.spef $(G900_AFTER_PARASITICS)/FF.spef $(addprefix constraints/npa_900_,func.sdc shift.sdc common.sdc)
-	@mkdir -p $(@D)
-	$(call g900_time,npa_900_,$(G900_FINAL).v,$(G900_AFTER_PARASITICS))
-
-# The same layout at 1.25 ns with the 1.0 constraints: its worst slacks are sign-off's figures of 1.1
-g900-start-check: $(G900_CHECKS)
-	@grep -H '^# worst' $^
-
-$(G900_CHECKS): $(G900_START)/check_1250/%.tsv: $(G900_INPUTS) $(addprefix constraints/npa_,func.sdc shift.sdc common.sdc)
-	@mkdir -p $(@D)
-	$(call g900_time,npa_,$(ECO_FINAL).v,$(G900_PARASITICS))
+# Each grade's own final layout at its clock
+$(foreach grade,$(GRADES),$(eval $(call class_tables,g$(grade)-classes,$(B)/g$(grade)_classes,constraints/npa_$(grade)_,$(B)/g$(grade)/pnr/7_final,npa_$(grade))))
+# Release 1.1 at 1.111 ns before the 900 MHz grade, and at 1.25 ns with 1.0's
+# constraints, where its worst slacks are sign-off's figures of 1.1. Both need make eco
+# and the sign-off of npa_eco first.
+$(eval $(call class_tables,g900-start,$(B)/g900_start,constraints/npa_900_,$(ECO_FINAL),npa_eco))
+$(eval $(call class_tables,g900-start-check,$(B)/g900_start/check_1250,constraints/npa_,$(ECO_FINAL),npa_eco))
+# Release 1.2 at 1.0 ns before the 1 GHz grade: it needs the sign-off of npa_900 first
+$(eval $(call class_tables,g1000-start,$(B)/g1000_start,constraints/npa_1000_,$(G900_FINAL),npa_900))
 
 # The testbench at other core periods
 # Sign-off runs the bench at the 1.25 ns of design.json only. These runs repeat every
@@ -470,9 +461,11 @@ bench-periods bench-review: bench-%: eco-sources $(PERIODS_DIR)/%.txt
 missed-edges: eco-sources
 	SIM_CMD="$(call bench_sim,npa_tb)" python3 tests/missed_edge/missed_edge.py
 
-# The same at the grade's 1.111 ns
-missed-edges-900: eco-sources
-	SIM_CMD="$(call bench_sim,npa_tb)" python3 tests/missed_edge/missed_edge.py --periods 1.111 --jobs 4 --out $(B)/missed_edge_900
+# The same at each grade's period
+GRADE_PERIOD_900 := 1.111
+GRADE_PERIOD_1000 := 1.0
+$(GRADES:%=missed-edges-%): missed-edges-%: eco-sources
+	SIM_CMD="$(call bench_sim,npa_tb)" python3 tests/missed_edge/missed_edge.py --periods $(GRADE_PERIOD_$*) --jobs 4 --out $(B)/missed_edge_$*
 
 # Sign-off
 SIGNOFF_CONFIG := signoff/npa.toml
@@ -488,7 +481,7 @@ ci:
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-jobs
 
 .PHONY: ci-jobs
-ci-jobs: tool-check bench eco-bench bench-review missed-edges sram-model four-state synth place check-placed equiv equiv-placed early check-floorplan g900-ci
+ci-jobs: tool-check bench eco-bench bench-review missed-edges sram-model four-state synth place check-placed equiv equiv-placed early check-floorplan g900-ci g1000-ci
 
 # The project's own checks run after sign-off even where it or another check fails,
 # so that one failure hides none of the others. make still fails at the end if any did.
@@ -510,21 +503,25 @@ signoff: $(FINAL).odb
 	        if $(MAKE) --no-print-directory $$script; then results+=("PASS $$script"); else results+=("FAIL $$script"); failed=1; fi; \
 	    done; \
 	else results+=("FAIL eco stage"); failed=1; fi; \
-	if $(MAKE) --no-print-directory g900; then \
-	    results+=("PASS g900 layout"); \
-	    if signoff run $(G900_SIGNOFF_CONFIG) --record; then results+=("PASS signoff run npa_900"); else results+=("FAIL signoff run npa_900"); failed=1; fi; \
-	    for script in $(SIGNOFF_SCRIPTS); do \
-	        if $(G900_MAKE) $$script; then results+=("PASS g900 $$script"); else results+=("FAIL g900 $$script"); failed=1; fi; \
-	    done; \
-	else results+=("FAIL g900 layout"); failed=1; fi; \
-	for script in missed-edges bench-periods g900-outline g900-lef-pins g900-picture missed-edges-900; do \
+	for grade in $(GRADES); do \
+	    if $(MAKE) --no-print-directory g$${grade}; then \
+	        results+=("PASS g$${grade} layout"); \
+	        if signoff run signoff/npa_$${grade}.toml --record; then results+=("PASS signoff run npa_$${grade}"); \
+	        else results+=("FAIL signoff run npa_$${grade}"); failed=1; fi; \
+	        for script in $(SIGNOFF_SCRIPTS); do \
+	            if $(call grade_make,$${grade}) $$script; then results+=("PASS g$${grade} $$script"); \
+	            else results+=("FAIL g$${grade} $$script"); failed=1; fi; \
+	        done; \
+	    else results+=("FAIL g$${grade} layout"); failed=1; fi; \
+	done; \
+	for script in missed-edges bench-periods $(call grade_targets,-outline -lef-pins -picture) $(GRADES:%=missed-edges-%); do \
 	    if $(MAKE) --no-print-directory $$script; then results+=("PASS $$script"); else results+=("FAIL $$script"); failed=1; fi; \
 	done; \
 	printf 'signoff: %s\n' "$${results[@]}"; \
 	exit $$failed
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(VIEWS_DIR) $(VIEWS_WORK) $(ECO_B) $(G900_B)
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(VIEWS_DIR) $(VIEWS_WORK) $(ECO_B) $(addprefix $(B)/g,$(GRADES))
 
 # Test of the two-port SRAM model
 .PHONY: sram-model four-state
