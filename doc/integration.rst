@@ -238,14 +238,24 @@ holds the port arcs only (setup and hold, clock-to-output, the clock-tree arcs, 
 minimum period and pulse width on both clocks). It leaves out:
 
 * the SDC's derates and ``set_driving_cell``, which the top applies itself;
-* the bounds between ``clk`` and ``pclk`` and from the resets. ``rst_n`` and
-  ``presetn`` carry setup arcs against both clocks instead, which the top must replace
-  with its own asynchronous reset bound;
+* the bounds between ``clk`` and ``pclk`` and from the resets;
 * the shift mode in ``npa_CORNER.lib``: ``scan_en`` and ``test_mode`` carry no arcs.
   ``npa_shift_CORNER.lib`` is written the same way from ``npa_shift.sdc``, with both
-  held at 1 and both clocks at 10 ns, so its arcs are those of scan shift (the reset
-  pins, for example, reach the flops directly through the bypass);
+  held at 1 and both clocks at 10 ns, so its arcs are those of scan shift;
 * ``apb_paddr[1:0]``, which the block does not read.
+
+The functional models have no check on ``rst_n`` or ``presetn`` against either clock,
+because in functional mode the synchronizers take either reset at any time. The bound
+of the reset wires therefore stays with the top. It is one core period from each pin to
+its synchronizers, which is 1250 ps in releases 1.0 and 1.1, 1111 ps in 1.2 and 1000 ps
+in 1.3, given as ``set_max_delay -ignore_clock_latency`` in ``npa_func.sdc``. A flat
+run takes it from there, and a run on the models must bound the reset wires to the two
+pins with its own constraint.
+
+The shift models keep the setup arcs of both resets against ``clk`` and ``pclk``,
+because ``test_mode`` bypasses the synchronizers and the resets reach the flops
+directly. They have no hold arc on the resets, since the SDC's false hold path from the
+reset pins applies in shift mode too.
 
 The macros have a typical timing view only, which the SDC derates by 10%, and their
 Liberty gives clock-pin energy alone, to which sign-off adds 2 mW per macro. Every

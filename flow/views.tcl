@@ -52,13 +52,22 @@ if {$view eq "spef"} {
 # The functional models are npa_CORNER, those of scan shift npa_shift_CORNER.
 if {$view in {SS TT FF}} {
   set library npa_$view
+  set functional 1
   if {[info exists ::env(MODE)] && $::env(MODE) eq "shift"} {
     set library npa_shift_$view
+    set functional 0
   }
   read_views $view
   read_db $::env(DB_IN)
   set ::clock_tree_built 1
   read_sdc $::env(MODEL_SDC)
+  # The synchronizers take rst_n and presetn at any time in functional mode, and the
+  # model writer drops the set_max_delay on their wires, so the functional models get
+  # no check on the two pins and the top bounds those wires itself. In shift mode the
+  # resets reach the flops directly, so their setup arcs stay.
+  if {$functional} {
+    set_false_path -from [get_ports {rst_n presetn}]
+  }
   set_propagated_clock [all_clocks]
   read_spef $::env(SPEF)
   write_timing_model -library_name $library -cell_name npa $views/$library.lib
@@ -344,6 +353,36 @@ proc clock_to_output {file} {
   return $arcs
 }
 
+# Timing groups of the given input pins in a Liberty file as {pin related type}
+proc pin_checks {file pins} {
+  set channel [open $file]
+  set checks {}
+  set pin ""
+  set related ""
+  set type ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*pin\s*\("?([^")]+)"?\)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {^\s*(bus|bundle|cell)\s*\(} $line]} {
+      set pin ""
+    } elseif {[regexp {^\s*timing\s*\(\)} $line]} {
+      set related ""
+      set type ""
+    } elseif {[regexp {^\s*related_pin\s*:\s*"?([^";]+)"?} $line -> name]} {
+      set related $name
+    } elseif {[regexp {^\s*timing_type\s*:\s*"?(\w+)} $line -> name]} {
+      set type $name
+    }
+    if {$pin in $pins && $related ne "" && $type ne ""} {
+      lappend checks [list $pin $related $type]
+      set related ""
+      set type ""
+    }
+  }
+  close $channel
+  return $checks
+}
+
 # Timing models
 set ports {}
 foreach bterm [$block getBTerms] {
@@ -368,6 +407,32 @@ foreach {corner library} {SS npa_SS TT npa_TT FF npa_FF
       incr missing
     }
   }
+
+  # The functional models hold no check on the raw resets, and the shift models
+  # hold the setup arcs of both resets against both clocks
+  set resets {rst_n presetn}
+  set checks [pin_checks $views/$library.lib $resets]
+  if {[string match shift_* $corner]} {
+    foreach reset $resets {
+      foreach clock {clk pclk} {
+        if {[lsearch -exact $checks [list $reset $clock setup_rising]] < 0} {
+          fail "lib: $library.lib has no setup arc of $reset against $clock, which test mode checks"
+        }
+      }
+    }
+  } else {
+    foreach check $checks {
+      lassign $check reset clock type
+      fail "lib: $library.lib has a $type arc of $reset against $clock, which the synchronizers take at any time"
+    }
+  }
+  set reset_summary "no check on [join $resets { or }]"
+  if {[llength $checks] > 0} {
+    set clocks [lsort -unique [lmap check $checks {lindex $check 1}]]
+    set types [lsort -unique [lmap check $checks {lindex $check 2}]]
+    set reset_summary "[llength $checks] checks on [join $resets { and }] ([join $types {, }] against [join $clocks {, }])"
+  }
+
   set arcs($corner) [clock_to_output $views/$library.lib]
   if {[dict size $arcs($corner)] == 0} {
     fail "lib: $library.lib has no clock-to-output arc"
@@ -381,7 +446,7 @@ foreach {corner library} {SS npa_SS TT npa_TT FF npa_FF
     }
   }
   set summary [lmap {clock value} $slowest {format "%s %.1f ps" $clock $value}]
-  puts "views: $library.lib [expr {[llength $ports] - $missing}] of [llength $ports] ports, largest clock-to-output [join $summary {, }]"
+  puts "views: $library.lib [expr {[llength $ports] - $missing}] of [llength $ports] ports, largest clock-to-output [join $summary {, }], $reset_summary"
 }
 
 # Models written with the corners mixed would share their arcs, so every arc
