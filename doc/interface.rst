@@ -1,8 +1,9 @@
 npa interface
 =============
 
-The block has two clock domains. ``clk`` (800 MHz, or 900 MHz in the speed grade of
-release 1.2) runs the detector input, the adaptation pipeline and the tap output.
+The block has two clock domains. ``clk`` (800 MHz, or 900 MHz and 1 GHz in the speed
+grades of releases 1.2 and 1.3) runs the detector input, the adaptation pipeline and the
+tap output.
 ``pclk`` (100 MHz, asynchronous to ``clk``) runs the APB register file. Configuration, commands and readback data cross between
 them through four-phase level handshakes.
 
@@ -42,7 +43,8 @@ port               dir   width  edge    function
 ``test_mode``      in    1      south   test mode, bypasses the reset synchronizers, 0 in
                                         functional mode
 ``scan_in``        in    8      south   scan chain inputs
-``clk``            in    1      south   core clock, 800 MHz (900 MHz in release 1.2)
+``clk``            in    1      south   core clock, 800 MHz (900 MHz in release 1.2,
+                                        1 GHz in release 1.3)
 ``scan_out``       out   8      south   scan chain outputs, tied low in the RTL, driven by
                                         each chain's last flop once stitched (they toggle
                                         in functional mode too)

@@ -310,37 +310,39 @@ Speed grades
 
 Releases 1.0 and 1.1 run the core at 800 MHz, the quarter-rate clock of a 3.2 Gb/s
 channel. Release 1.2 is the 1.1 function implemented again and closed at 900 MHz, for a
-3.6 Gb/s channel, in the same outline and with the same pins and macro places. Only the
-core clock changes.
+3.6 Gb/s channel, in the same outline and with the same pins and macro places. Release
+1.3 does the same at 1 GHz, for a 4.0 Gb/s channel. Only the core clock changes.
 
-==============================  ==================  ==================
-clock                           800 MHz (1.0, 1.1)  900 MHz (1.2)
-==============================  ==================  ==================
-``clk``, functional mode        1.25 ns             1.111 ns
-``pclk``, functional mode       10 ns (100 MHz)     10 ns (100 MHz)
-``clk`` cycles per ``pclk``     8                   9
-both clocks, shift mode         10 ns               10 ns
-==============================  ==================  ==================
+==============================  ==================  ================  ================
+clock                           800 MHz (1.0, 1.1)  900 MHz (1.2)     1 GHz (1.3)
+==============================  ==================  ================  ================
+``clk``, functional mode        1.25 ns             1.111 ns          1.0 ns
+``pclk``, functional mode       10 ns (100 MHz)     10 ns (100 MHz)   10 ns (100 MHz)
+``clk`` cycles per ``pclk``     8                   9                 10
+both clocks, shift mode         10 ns               10 ns             10 ns
+==============================  ==================  ================  ================
 
-The two clocks stay asynchronous, and the ratio of 9 is only nominal (9 x 1.111 ns is
-9.999 ns).
+The two clocks stay asynchronous at every grade. The ratios are only nominal (9 x
+1.111 ns is 9.999 ns), and even where one comes out whole, as 10 does at 1 GHz, the
+design assumes no phase between the two clocks.
 
-The pipeline is the same at both grades, so the block still adapts once per ``clk``
-cycle, which gives 900 adaptations per us at 900 MHz (800 at 800 MHz). The latency of 21
-cycles from sample to tap update and the read-to-write distance of 13 are cycle counts
-and do not change. In time the latency drops from 26.25 ns to 23.3 ns. The testbench at
-1.111 ns measured 1,000 adaptations per 1,000 cycles, a latency of 21 cycles and a
-distance of 13 on the 1.1 RTL (run record "Bench at other core periods, and missed
-synchronizer edges", section "Core periods").
+The pipeline is the same at every grade, so the block still adapts once per ``clk``
+cycle, which gives 900 adaptations per us at 900 MHz and 1,000 at 1 GHz (800 at
+800 MHz). The latency of 21 cycles from sample to tap update and the read-to-write
+distance of 13 are cycle counts and do not change. In time the latency drops from
+26.25 ns to 23.3 ns and 21 ns. The testbench at 1.111 ns and at 1.0 ns measured 1,000
+adaptations per 1,000 cycles, a latency of 21 cycles and a distance of 13 on the 1.1 RTL
+(run record "Bench at other core periods, and missed synchronizer edges", section "Core
+periods").
 
-Margins at 900 MHz
-~~~~~~~~~~~~~~~~~~
+Margins at 900 MHz and 1 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both grades are timed at the same corner (SS, 0.63 V, 100 C) with the same margins. The
+Every grade is timed at the same corner (SS, 0.63 V, 100 C) with the same margins. The
 clock uncertainty stays at 37 ps for setup and 8 ps for hold, which is now 3.3% of the
-cycle instead of 3.0%. The derates stay at 5% early and late on cells and
-nets and 10% on the macros. The grade's constraints differ from those of 1.0 only in the
-``clk`` period and in the bounds of one core period below.
+cycle at 900 MHz and 3.7% at 1 GHz instead of 3.0%. The derates stay at 5% early and
+late on cells and nets and 10% on the macros. A grade's constraints differ from those of
+1.0 only in the ``clk`` period and in the bounds of one core period below.
 
 The port budgets come from the neighbours and are absolute, so they keep their 800 MHz
 values. The equalizer's outputs reach the west edge up to 560 ps after the clock, the
@@ -348,33 +350,37 @@ detector's tap table across the channel needs the taps 625 ps before the next ed
 and APB keeps its 4.0 ns input and output delays on the 10 ns ``pclk``. What is left for
 the block is the period less the outside delay and the 37 ps of setup uncertainty:
 
-=============================  =======  ========  ========  ==============================
-path                           outside  1.25 ns   1.111 ns  the block's share covers
-=============================  =======  ========  ========  ==============================
-``det_*`` in, ``clk``          560 ps   653 ps    514 ps    wire, input buffer and setup
-                                                            of the IN registers
-                                                            (``npa_input_selector``)
-``tap_*`` out, ``clk``         625 ps   588 ps    449 ps    clock-to-output of the OUT
-                                                            registers and the wire to the
-                                                            east pins
-scan chains 0 to 6, ``clk``    500 ps   713 ps    574 ps    the wires to and from the
-                                                            chains' end flops
-``apb_*``, ``pclk``            4.0 ns   5.963 ns  5.963 ns  the APB registers' paths
-register to register           none     1213 ps   1074 ps   clock-to-output, logic, setup
-=============================  =======  ========  ========  ==============================
+=============================  =======  ========  ========  ========  ==============================
+path                           outside  1.25 ns   1.111 ns  1.0 ns    the block's share covers
+=============================  =======  ========  ========  ========  ==============================
+``det_*`` in, ``clk``          560 ps   653 ps    514 ps    403 ps    wire, input buffer and setup
+                                                                      of the IN registers
+                                                                      (``npa_input_selector``)
+``tap_*`` out, ``clk``         625 ps   588 ps    449 ps    338 ps    clock-to-output of the OUT
+                                                                      registers and the wire to the
+                                                                      east pins
+scan chains 0 to 6, ``clk``    500 ps   713 ps    574 ps    463 ps    the wires to and from the
+                                                                      chains' end flops
+``apb_*``, ``pclk``            4.0 ns   5.963 ns  5.963 ns  5.963 ns  the APB registers' paths
+register to register           none     1213 ps   1074 ps   963 ps    clock-to-output, logic, setup
+=============================  =======  ========  ========  ========  ==============================
 
 The 5% late derate also applies to the block's own cells and wires. Before derate the
-input path must therefore stay under about 490 ps (622 ps at 1.25 ns) and the output
-path under about 428 ps (560 ps). Every register-to-register path, the macro read from
-t+4 to t+5 and the merge loop included, loses the 139 ps by which the cycle shrinks.
-The scan budget in functional mode is the block's own, and in shift mode it stays at
-3.0 ns on the 10 ns clocks.
+input path must therefore stay under about 490 ps at 1.111 ns and 384 ps at 1.0 ns
+(622 ps at 1.25 ns), and the output path under about 428 ps and 322 ps (560 ps). Every
+register-to-register path, the macro read from t+4 to t+5 and the merge loop included,
+loses the 139 ps or 250 ps by which the cycle shrinks. The scan budget in functional
+mode is the block's own, and in shift mode it stays at 3.0 ns on the 10 ns clocks.
 
 Port budgets count from the mean clock arrival at the registers (the SDC's
-``-reference_pin`` after the tree), so the insertion delay of the tree costs nothing.
-A port register clocked later or earlier than the mean takes the difference out of the
-block's share. Hold does not depend on the period. The minimum input and output delays
-of 0 ps and the 8 ps of hold uncertainty are the same at both grades.
+``-reference_pin`` after the tree), so the insertion delay itself cancels. The derates
+do not. An input's reference register launches at its late arrival and the capture
+register takes its early one, with no common-path credit between them, so part of the
+insertion is lost. In the 1.2 layout timed at 1.0 ns this cost ``det_nrz[0]`` 32.9 ps
+at SS and ``det_noise[29]`` 22.8 ps of hold at FF, which leaves the ``det_*`` inputs
+about 370 ps of the 403 ps above. A port register clocked later or earlier than the
+mean also takes the difference out of the block's share. Hold does not depend on the period. The minimum input and output delays
+of 0 ps and the 8 ps of hold uncertainty are the same at every grade.
 
 The crossings between the two clocks carry words that are held while a four-phase
 handshake passes two-flop synchronizers, and the reset pins feed two-flop synchronizers
@@ -383,14 +389,14 @@ in each domain. Their paths are bounded to one core period with ``set_max_delay
 synchronized request or acknowledge that covers it is acted on, two destination edges
 or more later:
 
-=========================================  ==========  ==========  ==========  ==========
-path                                       functional  functional  shift       shift
-                                           1.0, 1.1    1.2         1.0, 1.1    1.2
-=========================================  ==========  ==========  ==========  ==========
-``pclk`` registers to ``clk`` registers    1250 ps     1111 ps     1250 ps     1111 ps
-``clk`` registers to ``pclk`` registers    1250 ps     1111 ps     1250 ps     1111 ps
-``rst_n``, ``presetn`` to synchronizers    1250 ps     1111 ps     5000 ps     5000 ps
-=========================================  ==========  ==========  ==========  ==========
+===================================================  ==========  ==========  ==========
+path                                                 1.0, 1.1    1.2         1.3
+===================================================  ==========  ==========  ==========
+``pclk`` registers to ``clk`` registers, both modes  1250 ps     1111 ps     1000 ps
+``clk`` registers to ``pclk`` registers, both modes  1250 ps     1111 ps     1000 ps
+``rst_n``, ``presetn`` to synchronizers, functional  1250 ps     1111 ps     1000 ps
+``rst_n``, ``presetn`` to synchronizers, shift       5000 ps     5000 ps     5000 ps
+===================================================  ==========  ==========  ==========
 
 Floorplan
 ---------
@@ -498,7 +504,7 @@ Timing argument
 ~~~~~~~~~~~~~~~
 
 Let ``rst_n`` fall at time t0, and let P1 be the first ``pclk`` edge after t0, P2 the
-next, and so on. The clock periods are 1.25 ns and 10 ns. The 900 MHz grade is worked
+next, and so on. The clock periods are 1.25 ns and 10 ns. The speed grades are worked
 through in the next section.
 
 * Core. The first flop of the core's reset synchronizer samples the low level at edge
@@ -556,12 +562,13 @@ while the core is in reset, and a core that leaves its reset before the request 
 passed its synchronizer would run the command although the write ends with
 ``apb_pslverr``.
 
-Timing argument at 900 MHz
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Timing argument at 900 MHz and 1 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At 900 MHz nine ``clk`` cycles fit in one ``pclk`` cycle instead of eight. Only the
-core half of the argument depends on the ``clk`` period, and it ends sooner. We redo
-every step with a period of 1.111 ns, with t0 and P1, P2, ... as above.
+At 900 MHz nine ``clk`` cycles fit in one ``pclk`` cycle instead of eight, and at 1 GHz
+ten. Only the core half of the argument depends on the ``clk`` period, and it ends
+sooner. We redo every step with a period of 1.111 ns, with t0 and P1, P2, ... as above,
+and the table gives the same steps at 1.0 ns.
 
 * Core. The core's reset synchronizer samples the low level at e, the first ``clk``
   edge after t0 or, after a miss, the next, so e is at most t0 + 2.222 ns. The sequencer and the
@@ -578,38 +585,40 @@ every step with a period of 1.111 ns, with t0 and P1, P2, ... as above.
   high after P2 (P3 if the APB-side synchronizer misses P1), a waiting write first sees
   it at P3 (P4), the counter is 4 after P6 (P7), and the error is decided at P7 (P8).
 
-==========================================  ====================  ====================
-step                                        800 MHz, ratio 8      900 MHz, ratio 9
-==========================================  ====================  ====================
-core synchronizer samples the fall (e)      by t0 + 2.5 ns        by t0 + 2.222 ns
-sequencer and acknowledge flop reset (e+2)  by t0 + 5.0 ns        by t0 + 4.444 ns
-acknowledge rises                           before t0 + 5.6 ns    before t0 + 5.0 ns
-lead of a late acknowledge over P2          more than 4.4 ns      more than 5.0 ns
-first synchronizer flop takes it            P1 or P2              P1 or P2
-acknowledge at the transfer logic           P4 at the latest      P4 at the latest
-``CORE_RESET`` first seen by a write        P3, or P4 after a     P3, or P4 after a
-                                            missed P1             missed P1
-``apb_pslverr``                             P7 or P8              P7 or P8
-test mode, acknowledge rises                before t0 + 1.9 ns    before t0 + 1.7 ns
-test mode, acknowledge and earliest error   P4 and P5             P4 and P5
-==========================================  ====================  ====================
+==========================================  ====================  ====================  ====================
+step                                        800 MHz, ratio 8      900 MHz, ratio 9      1 GHz, ratio 10
+==========================================  ====================  ====================  ====================
+core synchronizer samples the fall (e)      by t0 + 2.5 ns        by t0 + 2.222 ns      by t0 + 2.0 ns
+sequencer and acknowledge flop reset (e+2)  by t0 + 5.0 ns        by t0 + 4.444 ns      by t0 + 4.0 ns
+acknowledge rises                           before t0 + 5.6 ns    before t0 + 5.0 ns    before t0 + 4.5 ns
+lead of a late acknowledge over P2          more than 4.4 ns      more than 5.0 ns      more than 5.5 ns
+first synchronizer flop takes it            P1 or P2              P1 or P2              P1 or P2
+acknowledge at the transfer logic           P4 at the latest      P4 at the latest      P4 at the latest
+``CORE_RESET`` first seen by a write        P3, or P4 after a     P3, or P4 after a     P3, or P4 after a
+                                            missed P1             missed P1             missed P1
+``apb_pslverr``                             P7 or P8              P7 or P8              P7 or P8
+test mode, acknowledge rises                before t0 + 1.9 ns    before t0 + 1.7 ns    before t0 + 1.5 ns
+test mode, acknowledge and earliest error   P4 and P5             P4 and P5             P4 and P5
+==========================================  ====================  ====================  ====================
 
 No outcome changes. A ``COMMAND`` write that waits across a fall of ``rst_n`` ends with
 OKAY exactly when the command finished, no error comes before P7, every wait ends by
 P8, and the acknowledge still leads the earliest error by three edges. The only
 difference is in the share of reset positions. Because the acknowledge can rise up to
-0.56 ns sooner after the fall (four ``clk`` periods of 139 ps), a slightly larger share
-of positions has it taken at P1 rather than P2.
+0.56 ns sooner after the fall at 900 MHz and 1.0 ns sooner at 1 GHz (four ``clk``
+periods of 139 ps or 250 ps), a larger share of positions has it taken at P1 rather
+than P2.
 
 The argument needs an acknowledge that rises just before P3 to reach the transfer logic
 by P6. With the acknowledge at most four ``clk`` periods and 0.6 ns after t0 and P3
 more than 20 ns after it, that holds for any ``clk`` period up to about 4.8 ns, as
-before. At 1.111 ns the acknowledge rises at least 15 ns before P3.
+before. The acknowledge rises at least 15 ns before P3 at 1.111 ns and 15.5 ns before
+it at 1.0 ns.
 
 In test mode the core clears at the first ``clk`` edge after t0, so the acknowledge
-rises before t0 + 1.7 ns. One that rises after P1 leads P2 by more than 8.3 ns, is taken
-at P2 and reaches the transfer logic at P4, one edge before the error at P5, as at
-800 MHz.
+rises before t0 + 1.7 ns (t0 + 1.5 ns at 1 GHz). One that rises after P1 leads P2 by
+more than 8.3 ns (8.5 ns), is taken at P2 and reaches the transfer logic at P4, one edge
+before the error at P5, as at 800 MHz.
 
 The 0.5 ns behind the last edge is what the layouts show, not what the constraints
 bound. The constraints bound the ``rst_n`` wire to the synchronizers and the
@@ -618,14 +627,20 @@ ignored. Taken at those bounds and with 0.24 ns of insertion, e is at most t0 + 
 the core clears by t0 + 5.56 ns and the acknowledge reaches the APB synchronizer by
 t0 + 6.9 ns. It still leads P2 by more than 3.1 ns, so no outcome changes at 1.111 ns;
 the bound on the ``clk`` period for which the argument holds falls from about 4.8 ns to
-about 3.3 ns. In the grade's layout the reset wire takes about 83 ps and the acknowledge
+about 3.3 ns. In the 1.2 layout the reset wire takes about 83 ps and the acknowledge
 path about 120 ps (sign-off's setup slacks of 1,028 and 989 ps on the two bounds).
 
+At 1 GHz the bounds are 1000 ps. With the same 0.24 ns of insertion, e is at most
+t0 + 3.0 ns, the core clears by t0 + 5.0 ns and the acknowledge reaches the APB
+synchronizer by t0 + 6.24 ns, more than 3.7 ns ahead of P2, so no outcome changes at
+1.0 ns either.
+
 The two results that rest on a miss being close to its edge keep their margins. A late
-acknowledge leads P2 by more than 5.0 ns where it led by 4.4 ns. After a pulse of the
-minimum three ``pclk`` cycles, a request raised at P3 still reaches the core's
-synchronizer about 10 ns before the core leaves its reset. The shorter ``clk`` period
-only lets the core leave its reset up to 0.4 ns sooner after the release.
+acknowledge leads P2 by more than 5.0 ns at 900 MHz and 5.5 ns at 1 GHz, where it led
+by 4.4 ns. After a pulse of the minimum three ``pclk`` cycles, a request raised at P3
+still reaches the core's synchronizer about 10 ns before the core leaves its reset. The
+shorter ``clk`` period only lets the core leave its reset up to 0.4 ns sooner after the
+release, and 0.75 ns sooner at 1 GHz.
 
 Implementation as an ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -50,6 +50,7 @@ FAULT_LINE = re.compile(r"MISSED-EDGE (odd|wrong|lost) ")
 TEST_LINE = re.compile(r"INFO test (\S+) seed (\d+) clk ([\d.]+) ns pclk ([\d.]+) ns$")
 WAIT_LINE = re.compile(r"INFO first access after presetn: (\d+) wait states$")
 AIM_LINE = re.compile(r"INFO acknowledge against the end of the count in test mode: (\d+) trials")
+NO_AIM_LINE = re.compile(r"INFO no pclk edge in \d+ puts the end of a command just after a pclk edge")
 
 # Ends of a COMMAND write across a fall of rst_n (specification, "Timing argument")
 LONGEST_WAIT = 8
@@ -104,7 +105,8 @@ class Counts:
         self.aimed_ties = 0
         self.plain = Counter()
         self.waits = Counter()
-        self.aims = Counter()
+        # Test-mode runs by clk and pclk period: runs, runs that aimed at the tie, writes aimed
+        self.aims = defaultdict(Counter)
         self.errors = []
 
     def fail(self, text, log=""):
@@ -122,10 +124,14 @@ class Counts:
 
         synchronizers = set()
         plain = 0
+        clocks = (float(tests[0].group(3)), float(tests[0].group(4))) if len(tests) == 1 and tests[0] else None
         for line in lines:
-            if match := AIM_LINE.match(line):
-                self.aims[(float(job["period"]), "trials")] += int(match.group(1))
-                self.aims[(float(job["period"]), "runs")] += 1
+            if (match := AIM_LINE.match(line)) and clocks:
+                self.aims[clocks]["runs"] += 1
+                self.aims[clocks]["aimed"] += int(match.group(1)) > 0
+                self.aims[clocks]["trials"] += int(match.group(1))
+                if int(match.group(1)) == 0 and not any(NO_AIM_LINE.match(other) for other in lines):
+                    self.fail("no write aimed at the tie, and no line that says why", log.name)
             if match := WAIT_LINE.match(line):
                 self.waits[int(match.group(1))] += 1
                 if int(match.group(1)) > MOST_WAITS:
@@ -260,18 +266,49 @@ def print_tie(counts, periods):
           "the transfer logic at P5 when its synchronizer misses P2. In functional mode the count ends at P7 at the "
           "earliest and the acknowledge arrives by P5 even after a miss.")
     for period in sorted(set(periods), reverse=True):
-        trials, runs = counts.aims[(period, "trials")], counts.aims[(period, "runs")]
-        if runs:
-            print(f"Aimed at the tie at clk {period:g} ns: {trials} COMMAND writes in {runs} test_mode runs.")
+        aims = Counter()
+        for (clk, _), counter in counts.aims.items():
+            if clk == period:
+                aims.update(counter)
+        if aims["runs"]:
+            print(f"Aimed at the tie at clk {period:g} ns: {aims['trials']} COMMAND writes in {aims['aimed']} of "
+                  f"{aims['runs']} test_mode runs.")
 
 
 # A command whose last write lands end ns, plus up to one clk period, after a pclk edge
-def aimable(period, end):
+def aimable(period, pclk, end):
     window = (0.05 * period, 0.5 * period)
-    return any(end + shift < window[1] and end + shift + period >= window[0] for shift in (-PCLK_PERIOD, 0.0))
+    return any(end + shift < window[1] and end + shift + period >= window[0] for shift in (-pclk, 0.0))
 
 
-def print_requirements(tests, periods):
+def print_aim(counts, period):
+    kinds = list(COMMAND_ENDS)
+    print(f"The test_mode run aims the tie by ending a {kinds[0]}, an {kinds[1]} or an {kinds[2]} 0.05 to "
+          "0.5 clk periods after a pclk edge. Their last writes come "
+          + ", ".join(f"{COMMAND_ENDS[kind] * period:.3f}" for kind in kinds)
+          + " ns after the first clk edge that follows the pclk edge of the request. The bench draws the pclk "
+          "period by seed, and for each period the table gives how far after a pclk edge the writes land, plus up "
+          "to one clk period, and which can land in the window.")
+    pclks = sorted(pclk for clk, pclk in counts.aims if clk == period)
+    rows = []
+    for pclk in pclks:
+        ends = {kind: (edges * period) % pclk for kind, edges in COMMAND_ENDS.items()}
+        reachable = [kind for kind in kinds if aimable(period, pclk, ends[kind])]
+        aims = counts.aims[(period, pclk)]
+        rows.append([f"{pclk:.3f}"] + [f"{ends[kind]:.3f}" for kind in kinds]
+                    + [", ".join(reachable) or "none", aims["runs"], aims["aimed"]])
+    table(f"Ends of the aimed commands at clk {period:g} ns (ns after a pclk edge)",
+          ["pclk (ns)"] + kinds + ["can end in the window", "runs", "runs that aimed"], rows)
+
+    exact = [pclk for pclk in pclks if abs(pclk / period - round(pclk / period)) < 1e-6]
+    if exact:
+        print(f"At pclk {', '.join(f'{pclk:g}' for pclk in exact)} ns the ratio is exactly "
+              f"{round(exact[0] / period)}, so the phase between the clocks stays fixed for the whole run. Such a run "
+              "finds a start only where that phase puts the end inside the window.")
+    print("A run that finds no start says so in an INFO line.")
+
+
+def print_requirements(tests, periods, counts):
     test = "test_mode" in tests
     required = ["2 and 3 edges at every synchronizer", "CORE_RESET first seen at P3 and P4", "pslverr at P7 and P8",
                 "OKAY at P4", "OKAY while the count ran (functional mode)"]
@@ -300,20 +337,7 @@ def print_requirements(tests, periods):
               "makes a tie, and which of the two wins is decided in the pclk domain alone, which the check requires "
               f"at {TIE_PERIOD:g} ns.")
 
-        ends = {kind: (edges * period) % PCLK_PERIOD for kind, edges in COMMAND_ENDS.items()}
-        reachable = [kind for kind, end in ends.items() if aimable(period, end)]
-        if reachable:
-            outcome = (f"Of them only the {' and the '.join(reachable)} can end there. The run says in an INFO line "
-                       "when it finds no start.")
-        else:
-            outcome = "None of them can end there, so the run finds no start and says so in an INFO line."
-        kinds = list(COMMAND_ENDS)
-        print(f"The test_mode run aims the tie by ending a {kinds[0]}, an {kinds[1]} or an {kinds[2]} 0.05 to "
-              f"0.5 clk periods after a pclk edge. Their last writes come "
-              + ", ".join(f"{COMMAND_ENDS[kind] * period:.3f}" for kind in kinds)
-              + " ns after the first clk edge that follows the pclk edge of the request, which puts them "
-              + ", ".join(f"{ends[kind]:.3f}" for kind in kinds)
-              + f" ns after a pclk edge at a pclk period of {PCLK_PERIOD:g} ns, plus up to one clk period. {outcome}")
+        print_aim(counts, period)
 
 
 def main():
@@ -372,7 +396,7 @@ def main():
           + (f", fault {args.fault}" if args.fault else ""))
     print_tables(counts)
     print_tie(counts, [float(period) for period in args.periods])
-    print_requirements(args.tests, [float(period) for period in args.periods])
+    print_requirements(args.tests, [float(period) for period in args.periods], counts)
     print(f"\nWall time {time.monotonic() - start:.0f} s, logs in {args.out}")
     if counts.errors:
         logs = defaultdict(list)
