@@ -29,6 +29,7 @@ outline goal r9            6041306  sign-off        +134   0       +10.9  0     
 `900 MHz`_ g1              (draft)  sign-off        +70.3  0       +11.2  1         0        6,135
 `900 MHz`_ g2              80254ce  sign-off        +92.3  0       +11.8  1         0        6,136
 `900 MHz`_ release 1.2     367bdd9  sign-off        +92.3  0       +11.8  1         0        6,136
+`1.2 at 1.0 ns`_           cb75f12  timing only     -18.7  -425.2  +11.8  n/a       n/a      6,136
 =========================  =======  ==============  =====  ======  =====  ========  =======  =========
 
 Run r9 is the first whole sign-off against the limits with the outline goal (die
@@ -88,3 +89,4 @@ fan-out, before any repair. Its layout estimate met the clock with 9 ps to spare
 .. _bench: bench.rst
 .. _1.1 at 1.111 ns: grade_900_start.rst
 .. _900 MHz: grade_900.rst
+.. _1.2 at 1.0 ns: grade_1000_start.rst
