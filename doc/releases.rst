@@ -1,0 +1,243 @@
+npa releases
+============
+
+npa has been released in one outline, with one pin plan and one set of macro places, so
+that every release drops into the same slot of the read-channel strip. Release 1.0 is
+the RTL in ``rtl/``, which is locked. Release 1.1 changes the command handshake as a
+functional ECO on the routed 1.0 database. Releases 1.2 and 1.3 are speed grades: release
+1.1's function laid out afresh for a 900 MHz and a 1 GHz core clock. Every release stays
+buildable, and ``make signoff`` builds and signs off all four (configurations ``npa``,
+``npa_eco``, ``npa_900`` and ``npa_1000``).
+
+After each sign-off ``make signoff`` runs the project's own checks on that layout: the
+four-state run, the scan shift through all eight chains, latency and read-to-write
+distance on the routed netlist, the proofs of the synthesized netlist against the RTL and
+of the final netlist against the synthesized one, the floorplan check, clock skew and
+insertion, the SLVT share, the hand-off views, and the check that the delivered SDCs
+reproduce sign-off's port slacks with only the delivered views. For 1.1 and the grades it
+also checks that the abstract's pins equal 1.0's, and for the grades that die area, rows
+and macro places equal 1.0's.
+
+Figures below name the run that made them. Run records are in ``runs/``, with one row per
+run in the run table there.
+
+Release 1.0
+-----------
+
+Release 1.0 was first signed off by ``make signoff`` in a fresh clone of commit 4d97fad,
+with an empty ``build/`` (run record "Release 1.0"). It gave ``SIGNOFF PASS npa`` with 30
+checks passed, and every own check passed. The release 1.1 run signed off the same
+layout again with the same figures.
+
+RTL freeze was declared at commit 930b234. The second design review changed the RTL once
+after it (commit 91f0b5f), with the outline unchanged, and the 1.0 RTL is now locked, so
+release 1.1 changes it only through ``eco/``.
+
+``rtl/`` and the 1.0 stage scripts are unchanged since. ``make final views`` rebuilds the
+layout and the hand-off set in ``build/views/``, and ``make signoff`` signs it off before
+it applies the ECO. The testbench in ``tb/`` has changed since (see "After release 1.1"),
+but the 1.0 bench's output at 1.25 ns is unchanged.
+
+The hand-off set holds the GDS (``npa.gds``), the final netlist (``npa.v``), the SPEF,
+one plain SDC per mode (``npa_func.sdc``, ``npa_shift.sdc``), the abstract LEF, timing
+models per corner (``npa_SS.lib``, ``npa_TT.lib``, ``npa_FF.lib``) and the scan chain
+order (``npa_scan_chains.txt``). Timing models of scan shift (``npa_shift_SS.lib`` and
+the TT and FF ones) were added to every release's set in commit 264cb51, and the views
+check passed with them on the 1.0, 1.1 and 1.2 layouts.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one functional ECO. A ``COMMAND`` write now ends with
+OKAY exactly when the command finished, also when a core reset (``rst_n``) falls during
+it, and the reset ends the write within eight ``pclk`` cycles (document "npa interface",
+section "Commands"). In 1.0 a core reset that fell between the command's end and the
+acknowledge's arrival on the APB side gave PSLVERR for a finished command. With the
+bench's check that the write ends with OKAY exactly when the command finished, the 1.0
+RTL gives 15 wrong responses in the 129 reset positions of run ``review``, and the 1.1
+RTL none (run record "Release 1.1 ECO", section "Cause and fix").
+
+The change is a patch in ``eco/`` that make applies to copies of the RTL and the
+testbench under ``build/eco/``. The patched RTL is synthesized with the 1.0 script, and
+the scripted ECO stage (``flow/eco.tcl``) brings the new logic of five changed registers
+and three added flops into the routed 1.0 database. It added 63 cells and removed 19,
+moved or resized none, and rerouted 163 nets, in about 40 seconds (run record "Release
+1.1 ECO", section "The ECO stage"). ``make eco`` alone builds the 1.1 layout from the
+routed 1.0 database and sign-off's parasitics of it. ``signoff/npa_eco.toml`` signs off
+the ECO layout with the same locked limits and a frozen table against the routed 1.0
+layout.
+
+``make signoff`` in a fresh clone of commit 5f904ad, with an empty ``build/``, rebuilt
+release 1.0, applied the ECO and passed every own check on both layouts, in 79 minutes
+(run record "Release 1.1 ECO", section "Sign-off of release 1.1"). It gave
+``SIGNOFF PASS npa`` with 29 checks passed and ``SIGNOFF PASS npa_eco`` with 31, the
+frozen check among them. The lock check of ``npa`` was not applicable in the clone, and
+it passed in a lock-only run there afterwards. The README's 1.1 figures are of the ECO
+layout in that run unless a cell names another.
+
+The 1.1 hand-off set is in ``build/eco/views/``, with the same files as 1.0. Its
+abstract's pins equal 1.0's. The integration notes tell the chip team how to place,
+feed, clock, reset and test the block, and their section "Release 1.1" what changed.
+
+After release 1.1
+-----------------
+
+The block was to be closed later at a faster core clock, so the testbench was made to
+serve any core period from 1.0 to 1.25 ns. Its fixed times are fractions of the period,
+and a period outside that range stops it at the start. ``make bench-periods`` runs the
+twelve runs of ``design.json`` on the 1.1 RTL at 1.25, 1.111 and 1.0 ns and on the 1.0
+RTL at 1.25 ns. On commit 5546564 all 48 passed, with 1,000 adaptations per 1,000
+cycles, a latency of 21 cycles, a read-to-write distance of 13 and the same sweep counts
+of run ``review`` at every period (run record "Bench at other core periods, and missed
+synchronizer edges", section "Core periods"). CI runs ``review`` at 1.111 ns on both
+releases.
+
+``make missed-edges`` runs the 1.1 bench with models of the synchronizers that take a
+change one edge late at random, and a monitor that counts the latencies. On commit
+f79e963 its 72 runs passed. The eighth ``pclk`` edge after a core reset was reached in 381
+writes and the acknowledge met the end of the reset count in 27 (test mode), and every
+response was OKAY exactly when the command finished (same record, section "Missed
+synchronizer edges"). The check is in CI and in ``make signoff``, and sign-off's fault
+check of ``npa_eco`` plants a count of three edges and mutant 93 (see "Open points"),
+both of which it catches.
+
+Also closed in this period, with no change to the RTL or a layout: the interface's
+statement that a refused ``COMMAND`` write ends without wait states (as the short-reset
+cases assume), the short-reset cases in runs ``core_reset`` and ``test_mode`` as well as
+``review``, and pictures of the ECO's cells (run record "Release 1.1 ECO", section "Where
+the ECO's cells are").
+
+After these changes, ``make signoff`` on commit f79e963, in a build whose stages were up
+to date, gave ``SIGNOFF PASS npa`` (30 checks passed) and ``SIGNOFF PASS npa_eco`` (31)
+with the same figures, and passed every own check, the missed-edge check and the bench
+at three core periods included, in 67 minutes (same record, section "Sign-off").
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's function laid out afresh and closed with the core clock at
+900 MHz (1.111 ns), for the 3.6 Gb/s channel, in the 1.0 outline with the 1.0 pins and
+macro places. ``rtl/`` and ``eco/rtl.patch`` are unchanged. Make applies the patch to a
+copy, and a second make runs the 1.0 stage scripts on it under ``build/g900/`` with 1.0's
+core size and the grade's constraints, which differ from 1.0's only in the clock period
+and the bounds of one core period. ``signoff/npa_900.toml`` signs it off against the
+grade's locked limits, with the design description ``grade_900/design.json``, which runs
+every bench run at 1.111 ns.
+
+Timed unchanged at 1.111 ns by path class (``make g900-start``), the routed 1.1 layout
+failed one endpoint by 4.9 ps (run record "Release 1.1 at 1.111 ns"). Synthesis and
+repair at the new clock closed it. No other lever, no ECO after routing and no RTL change
+was needed (run record "Release 1.2 at 900 MHz", sections "Run g2: the 1.0 outline" and
+"Levers"). ``make g900-classes`` times the grade's own layout by the same classes.
+
+``make signoff`` in a fresh clone of commit 367bdd9, with an empty ``build/``, built and
+signed off all three releases in 108 minutes (same record, section "Release run"). It
+gave ``SIGNOFF PASS npa`` (30 checks passed), ``SIGNOFF PASS npa_eco`` (31) and
+``SIGNOFF PASS npa_900`` (28, with ``--record``), and every own check passed on each
+layout. Its figures of the grade equal those of run g2 on commit 80254ce to the last
+digit, with setup slack +92.3 ps at SS and hold slack +11.8 ps at FF, and its figures of
+``npa`` and ``npa_eco`` equal the earlier ones. No item was pending in ``tb/pending`` for
+any configuration.
+
+Also closed in release 1.2: the grade's outline and LEF-pin checks against 1.0, the
+delivered SDC check on its views (every port path within 1.5 ps of sign-off's), and the
+missed-edge check at 1.111 ns (``make missed-edges-900``, 72 runs pass, 386 writes end
+with PSLVERR at P8). The specification states the grade's clocks, margins and the
+core-reset timing argument at ratio 9. The grade's design review (document "Design
+review", section "Release 1.2: 900 MHz speed grade", SG-1 to SG-8) lists its faults,
+fixes and the runs that cover them.
+
+The 1.2 hand-off set is in ``build/g900/views/``, with the same files as 1.0 and 1.1.
+``npa_func.sdc`` has ``clk`` at 1.111 ns, and the abstract's pins equal 1.0's
+(``make g900-lef-pins``). The integration notes (section "Release 1.2, 900 MHz grade")
+give what differs for the chip team: clock, bounds, power, IR share and timing models.
+
+The grade's routed layout, as ``make g900-picture`` draws it:
+
+.. image:: ../runs/layout_900.png
+
+Release 1.3
+-----------
+
+Release 1.3 is the 1 GHz grade for the 4.0 Gb/s channel: release 1.1's function laid out
+afresh with ``clk`` at 1.0 ns, in the 1.0 outline with the 1.0 pins. It is built like
+1.2, on the same copy of the 1.1 RTL, by a second make under ``build/g1000/`` with the
+grade's constraints and 1.0's core size (``make g1000``). ``signoff/npa_1000.toml`` signs
+it off against the grade's locked limits, with the design description
+``grade_1000/design.json``, which runs every bench run at 1.0 ns. The limits keep 1.0's
+port budgets, ask for at least 1,000 adaptations per us and take 2.5 mW per macro, which
+scales the 800 MHz figure to 1 GHz and is an estimate. ``make g1000-start`` times the
+routed 1.2 layout at 1.0 ns by path class, before any change, and ``make g1000-classes``
+the grade's own layout.
+
+Release 1.3 is not signed off, and no figure of it is recorded yet.
+
+Open points
+-----------
+
+These are open, have little margin, or are not checked.
+
+Release 1.2:
+
+* Hold slack at FF is +11.8 ps, worst at the SRAM inputs and the scan hops, and the SRAM
+  inputs' hold rests on the macros' typical view. Port hold at FF is +13.0 ps on
+  ``apb_pwdata`` and +19 ps on ``det_*``, with 0 ps minimum delays from the top.
+* The bench, which is locked, aims the acknowledge at the end of the reset count in test
+  mode only at 1.25 ns. At 1.111 ns no command can end in the aimed window, so the tie
+  ran once, by chance, in the missed-edge check, and only the 1.25 ns run requires it.
+  The bench's "second command after OKAY" case, in which a write ends with OKAY while the
+  reset count runs, does not occur at 1.111 ns in the bench's own runs. The missed-edge
+  check at 1.111 ns requires it (design review SG-3).
+* Power and IR drop rest on the abstract SRAM model and the limits' 2.25 mW per macro,
+  which scales the 800 MHz figure. They are estimates.
+
+Since release 1.0, with the figures of 1.0 and 1.1:
+
+* Hold slack at FF is +10.9 ps on flop-to-flop paths after 1,295 hold buffers (168
+  toward scan inputs, ``make hold-buffers`` on the 1.0 layout in run r10). The ECO
+  removed two of them with the old cones. The macro inputs' hold rests on a typical view
+  only.
+* Detailed routing reaches zero markers at the macro pins only in its last passes (run
+  record "Macro pin access").
+* The IR drop is the block's own, fed at all its M9 supply pins. The top adds its own
+  drop to it.
+* The proof of the synthesized netlist against the RTL treats the x default arms of
+  three selects in the reference (handshake registers of the core and APB sides) as any
+  value. Sign-off's own proof of the routed netlist leaves 364 of 29,883 compare points
+  in stage 3's gradient products to random cycles. The project's register-by-register
+  proof of the final netlist against the synthesized one, with ``scan_en`` held at 0, is
+  complete.
+* The timing models hold the port arcs only. The ``clk``-to-``pclk`` and reset bounds act
+  inside the block and are not in them, and ``rst_n`` and ``presetn`` appear as
+  synchronous inputs there.
+* The bench checks macro reads only for slots that its reference model can place. Slots
+  cut by a reset or taken by a command that leaves no trace get weaker checks (up to 26%
+  of slots in run ``review``). The acknowledge's four-edge case of the interface runs
+  only in the missed-edge check.
+* Mutant 93 of release 1.1 (``!reset_waiting`` stuck at 1 in the term that raises the
+  command request) survives sign-off's mutant check. With the mutant, a write accepted at
+  the edge where ``CORE_RESET`` first shows raises its request while the core is in
+  reset. With zero-delay synchronizers and a reset of at least three ``pclk`` cycles the
+  request reaches the core before the core leaves its reset, so the ports show nothing,
+  and that check simulates a flattened netlist in which no checker can reach the request.
+  The missed-edge check catches it, at the ports and with a checker of the request rule
+  bound into the APB half, and sign-off's fault check of ``npa_eco`` plants it on every
+  run (run record "Bench at other core periods, and missed synchronizer edges", section
+  "Mutant 93").
+* The missed-edge check's handshake models miss a change at any phase, which is harsher
+  than a real flop, and the ties it counts (test mode only) and its catch of mutant 93
+  rest on that. Its reset models miss only a change within half a period of the edge.
+  The tie is aimed, and required, at 1.25 ns only.
+* The bench serves core periods from 1.0 to 1.25 ns. Below that its SRAM model's
+  whole-ns times merge two ``clk`` edges, and above it run ``review`` nears the watchdog.
+* In test mode the resets must change away from clock edges, as a tester drives them
+  (design review ECO-5). The bench's test-mode run does so, and nothing checks other
+  timing of the resets there.
+* The release of ``rst_n`` in the ``clk`` domain has no effect at a fixed edge at the
+  ports and is not checked there.
+* Scan is checked by shifting every chain on the routed netlist. No capture-mode test or
+  fault coverage figure exists.
+* The west and east pin bands are centred 0.48 um below the die's centre line, so a
+  mirrored instance's pins sit 0.96 um from an unmirrored one's.
+* The kit has no antenna rules, and its DRC deck leaves 34,361 markers of the kinds that
+  stock blocks also show, which the sign-off command counts apart.
