@@ -313,9 +313,10 @@ SG-5    Power reported on sign-off's basis               sign-off g2: 91.6 mW, m
                                                          mW, leakage 3.1 mW, SLVT 1.5%
 SG-6    Integration notes restate the top's share from   sign-off g2: IR 1.02% on ``VSS``
         the grade's own drop: 1.98% on ``VSS``           (7.12 mV), 0.92% on ``VDD``
-SG-7    Specification, "Timing argument at 900 MHz",     sign-off g2: slack 1,028 ps on the
-        now argues from the constrained bounds and       reset bound, 989 ps on the
-        gives the measured delays beside them            acknowledge's
+SG-7    Specification, "Timing argument at 900 MHz       sign-off g2: slack 1,028 ps on the
+        and 1 GHz", now argues from the constrained      reset bound, 989 ps on the
+        bounds and gives the measured delays beside      acknowledge's
+        them
 SG-8    ``tb/pending`` holds no row: nothing is open     verdict lines of the three
                                                          configurations
 ======  ===============================================  ===================================
@@ -368,3 +369,181 @@ Limits                      Uncertainties, port budgets, 2.25 mW per macro, 900 
                             the outline (1.1: 24,370.5 of 24,371 um2) are read as the limits state
                             them.
 ==========================  ==========================================================================
+
+Release 1.3: 1 GHz speed grade
+------------------------------
+
+The plan of release 1.3, the 1.1 function implemented afresh with ``clk`` at 1.0 ns in the
+1.0 outline, was worked through against the requirements, the
+grade's limits, constraints, sign-off configuration and design description, and the
+specification, interface and integration notes. The routed 1.2 layout served as data. It
+was timed at 1.0 ns in OpenSTA (four threads) on sign-off's SS and FF parasitics of
+``npa_900`` with ``npa_1000_func.sdc``, by path class in ``make g1000-start`` and path by
+path with the same setup for the cases below. The logs of ``make missed-edges-1000`` were
+read with the check's own parser, and power and IR drop were scaled from sign-off's
+figures of 1.2. The review ran while the grade's first layout and its sign-off were being
+built, not before them. It used none of their results, so every figure below projects
+the 1.2 layout.
+
+======  ========  =====================================  ================================  =====================================
+id      severity  failing case                           fix                               covered by
+======  ========  =====================================  ================================  =====================================
+SH-1    medium    The plan aims closure at the known     Levers in the order of the        ``make g1000-start`` (tables read, no
+                  risks (merge loop, 8-to-1 read mux,    failing classes: synthesis and    run record yet); the grade's class
+                  triangular datapath) with placement    repair at 1.0 ns, SLVT on these   tables after placement and after
+                  next to the banks. At 1.0 ns the 1.2   cones, common-path credit for     routing (``make g1000-classes``), not
+                  layout fails 51 setup endpoints at     the lattice products as well as   yet run
+                  SS, all of them arithmetic: step-up    the gradient stages. Placement
+                  products 17 (worst -18.7 ps), lattice  next to a bank only for a class
+                  products 6 (-17.9 ps), gradient        whose worst path shows wire
+                  num*recip 7 (-14.8 ps), gradient k*S
+                  20 (-11.7 ps), shift and saturate 1
+                  (-1.1 ps). Their worst paths are 25
+                  to 27 cells after the launching
+                  register with at most 19 fF on any
+                  net. The merge loop keeps +23.1 ps
+                  and the SRAM read and 8-to-1 mux
+                  +148.5 ps. The lattice path ``eb2``
+                  to ``q2a`` gets 9.2 ps of common-path
+                  credit where the stage-3 num*recip
+                  path gets 23.0 ps, and the plan names
+                  that credit for the gradient stages
+                  only
+SH-2    medium    The merge loop's worst path is not     Split the fan-out of              merge-loop class of
+                  the loop. ``take_own``, registered a   ``take_own``: a balanced tree     ``make g1000-classes``, with the
+                  cycle ahead, reaches 349 cell inputs   from a register placed at the     worst path from ``take_own`` and from
+                  behind up to eight buffers and         centre of its loads first, one    ``merge_word`` to ``merge_word``
+                  inverters: 52 ps clock-to-output and   copy per stage if that falls      reported apart, not yet run
+                  142 ps of buffering before the 2:1     short. The proof pairs registers
+                  select (82 ps), then the 20-bit add    one to one and refuses copies
+                  (405 ps) and the clamp (217 ps),       made in synthesis, so a copy
+                  +23.1 ps to ``write_data[38]`` of      goes in as an RTL patch that
+                  stage 2 and ``merge_word[96]``. The    keeps every cycle count. The
+                  loop itself, ``merge_word[116]``       adder changes only if the loop
+                  through select, add and clamp to       path itself fails
+                  ``merge_word[125]``, keeps +76.8 ps,
+                  so a faster adder works on the wrong
+                  path
+SH-3    low       The plan again lists insertion at the  No skew at the port registers,    sign-off items hold/func/FF and
+                  port registers as a clock-tree lever   which stay within 10 ps of the    port_skew; the flow's report of the
+                  (SG-1). At 1.0 ns the ports keep       mean at every corner, as in 1.2.  port registers' offsets after the
+                  +197.7 ps (``det_*``) and +187.2 ps    The lever is struck               tree
+                  (``tap_*``) at SS, while hold at FF
+                  is +19.1 ps on ``det_noise[29]`` and
+                  +13 ps on the APB inputs. Sign-off
+                  lets a ``clk`` port register sit 50
+                  ps (5% of 1.0 ns) from the mean and a
+                  ``pclk`` one 500 ps, so a ``det_*``
+                  register clocked 20 ps late or an APB
+                  register 14 ps late passes that check
+                  and fails hold at FF
+SH-4    low       The specification still says that      The 1 GHz margin table gives the  specification, margins at 1 GHz;
+                  port budgets count from the mean       ``det_*`` share net of the        sign-off setup at SS and hold at FF
+                  clock arrival, so insertion costs      insertion loss, about 370 ps,     on ``det_*``
+                  nothing (SG-2 was not carried into     and the sentence is corrected
+                  the text). On inputs the reference     for every grade
+                  register launches at its late arrival
+                  and the capture register takes its
+                  early one, with no common-path
+                  credit. At 1.0 ns ``det_nrz[0]``
+                  loses 32.9 ps of its 403 ps at SS
+                  (210.7 against 177.8 ps), and
+                  ``det_noise[29]`` 22.8 ps of hold at
+                  FF (112.7 against 135.5 ps), which
+                  the layout buys back with hold
+                  buffers (five on ``det_nrz[0]``, 134
+                  ps at SS)
+SH-5    low       The plan lets macros move when a run   Macros stay at the 1.0 places,    ``make g1000-outline`` (also in CI)
+                  record gives the reason, but           and the allowance is struck
+                  ``make g1000-outline``, which CI
+                  runs, compares every macro place and
+                  orientation with 1.0's and fails on
+                  any move. The data gives no reason to
+                  move one: at 1.0 ns the macro read
+                  data keeps +483.3 ps and the SRAM
+                  inputs +525 ps at SS
+======  ========  =====================================  ================================  =====================================
+
+What followed each finding, with the run that covers it:
+
+======  ===============================================  ===================================
+id      outcome                                          run
+======  ===============================================  ===================================
+SH-1    Synthesis and repair at 1.0 ns closed every      sign-off h1 of ``npa_1000``: setup
+        class. Step-up products went from -18.7 to       +45.6 ps at SS; ``make
+        +45.6 ps, k*S from -11.7 to +51.2, num*recip     g1000-classes`` (run record
+        from -14.8 to +52.5 and lattice products from    "Release 1.3 at 1 GHz")
+        -17.9 to +70.2 ps. SLVT stayed as synthesis
+        chose it (2.1% of cells), and neither the tree
+        nor placement was changed
+SH-2    The merge loop's worst path still starts at      ``make g1000-classes`` on h1
+        ``take_own`` and keeps +77.9 ps, so neither its
+        fan-out nor the adder was changed and no RTL
+        patch was needed
+SH-3    Lever struck. No port register took skew         sign-off h1: port registers within
+                                                         3.1 ps of the mean, hold +10.0 ps
+                                                         at FF (scan hops), ``det_*`` +26
+                                                         ps and APB +14 ps at FF
+SH-4    The specification's margins section now says     specification, "Margins at 900 MHz
+        what the derates take of the insertion and       and 1 GHz"; sign-off h1: ``det_*``
+        gives the ``det_*`` share as about 370 ps        +210 ps at SS
+SH-5    Allowance struck. The macros stay at the 1.0     ``make g1000-outline`` on h1 (24
+        places                                           macro places equal to 1.0's)
+======  ===============================================  ===================================
+
+Cases worked without a fault, on the 1.2 layout at 1.0 ns:
+
+==========================  ==========================================================================
+case                        figures
+==========================  ==========================================================================
+SRAM read on the typical    Macro clock at ``rclk`` 208.6 ps, clock-to-output 239.8 ps (218 ps and the
+view                        10% derate), 8-to-1 mux at the RD register by 625.8 ps: +483.3 ps at SS,
+                            and +197.6 ps of hold at FF. The kit's flops are 1.40 to 1.51 times slower
+                            at SS than at TT (``SDFHx1`` clock to QN at the smallest input slew). A
+                            macro slowed by 1.5 (327 ps) still keeps about +396 ps. The class's worst
+                            path is the bank select: ``context_q[4][8]``, a 4-input decode and six
+                            ``BUFx2`` in series (328 ps) to 307 loads, +148.5 ps.
+Ports and insertion         At SS ``det_*`` keeps +197.7 ps of 403 ps, ``tap_*`` +187.2 ps of 338 ps
+                            and APB +5,412 ps. At FF setup ``tap_*`` has +259 ps and ``det_*`` +296
+                            ps. Hold at FF: SRAM inputs and scan +12 ps, APB +13 ps, ``det_*`` +19 ps,
+                            ``tap_*`` +52 ps. The 1.2 tree gives a mean ``clk`` arrival of 193.9 ps at
+                            SS and 122.4 ps at FF, with the port registers within 4.3 ps of it (limit
+                            50 ps at 1.0 ns).
+Handshake and reset at      e is at most t0 + 2.0 ns, the core clears at e+2 by t0 + 4.0 ns and the
+ratio 10                    acknowledge rises before t0 + 4.5 ns, so a late one leads P2 by more than
+                            5.5 ns. At the constrained bounds (reset wire and acknowledge path 1.0 ns
+                            each, 0.24 ns of insertion) e is at most t0 + 3.0 ns, the core clears by
+                            t0 + 5.0 ns and the acknowledge reaches the APB synchronizer by t0 + 6.24
+                            ns, 3.76 ns before P2. In test mode the acknowledge rises before t0 + 1.5
+                            ns, P4 against P5. A held word arrives within 1.0 ns and is loaded at
+                            least two ``clk`` edges (2.0 ns) after its request is first sampled.
+                            Crossings keep +787 ps in functional and +501 ps in shift mode at SS,
+                            resets +394 ps.
+Missed-edge check at 1.0    The 72 runs of ``make missed-edges-1000`` end a COMMAND write across a
+ns                          fall of ``rst_n`` with OKAY at P1 to P5 (99, 195, 273, 175 and 3 writes)
+                            and with PSLVERR only at P7 (1,134) and P8 (364) in functional mode. 87
+                            writes end with OKAY while the count runs, and the check reports no error.
+                            As at 1.111 ns, that case rests on the models alone, because the bench
+                            requires it at 1.25 ns only (SG-3).
+Bench clocks at ratio 10    ``workload``, ``rw_sweep`` and ``soak`` run ``pclk`` at exactly 10.0 ns,
+                            so at 1.0 ns their crossings keep one phase for the whole run (at 1.111 ns
+                            they drifted 1 ps a ``pclk`` cycle). The other nine runs, the reset and
+                            command runs among them, drift 10 to 30 ps a cycle. The bench is locked,
+                            so this stays as it is.
+Power and IR drop           From 1.2's sign-off figures, internal 26.97 mW and switching 7.51 mW times
+                            1.111, leakage 3.15 mW and 24 x 2.5 mW of macros give about 101.5 mW. At
+                            the 32% SLVT cap leakage rises to about 10.8 mW (SG-5's factor of 10.1),
+                            about 109.2 mW in all. Scaled from 1.2's 7.125 mV, the drop on ``VSS`` is
+                            about 7.9 to 8.5 mV (1.13% to 1.21%), so the top keeps 1.87% to 1.79%
+                            where 1.2's integration notes give 1.98%. All are estimates on the
+                            abstract SRAM model.
+Constraints and limits      The grade's constraints differ from 1.0's only in the ``clk`` period, the
+                            reset bound and the two crossing bounds (1000 ps, in shift mode too) and
+                            their header lines. Its limits, sign-off configuration and design
+                            description differ from 1.2's only in the period, 2.5 mW per macro, 1,000
+                            adaptations per us, the build paths and the workload's period.
+==========================  ==========================================================================
+
+The TT corner was not timed, and shift mode only by class. A layout built for 1.0 ns will
+have other paths near its limit, and SLVT added to the failing cones will take some of the
+hold margins above. The SRAM figures rest on the abstract model and are estimates.
