@@ -473,9 +473,10 @@ SH-1    Synthesis and repair at 1.0 ns closed every      sign-off h1 of ``npa_10
         class. Step-up products went from -18.7 to       +45.6 ps at SS; ``make
         +45.6 ps, k*S from -11.7 to +51.2, num*recip     g1000-classes`` (run record
         from -14.8 to +52.5 and lattice products from    "Release 1.3 at 1 GHz")
-        -17.9 to +70.2 ps. SLVT stayed as synthesis
-        chose it (2.1% of cells), and neither the tree
-        nor placement was changed
+        -17.9 to +70.2 ps. SLVT is what synthesis and
+        repair chose (5.6% after synthesis, 2.1% of
+        the routed cells), and neither the tree nor
+        placement was changed
 SH-2    The merge loop's worst path still starts at      ``make g1000-classes`` on h1
         ``take_own`` and keeps +77.9 ps, so neither its
         fan-out nor the adder was changed and no RTL

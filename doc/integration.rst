@@ -357,3 +357,79 @@ VSS    7.12 mV   1.02%      34%                 1.98% (13.9 mV)
 Both rails are again worst at ``u_store/g_stage[1].g_bank[2].u_ram/u_macro``. A top that
 was planned with 1.0's share (2.10% on ``VSS``) keeps 0.12 points less for its own drop
 at the grade.
+
+Release 1.3, 1 GHz grade
+------------------------
+
+Release 1.3 is the 1.1 function laid out again for ``clk`` at 1 GHz (1.0 ns), for the
+4.0 Gb/s channel. It drops into the same slot as the earlier releases: ``make
+g1000-outline`` finds its die area, rows and the 24 macros' places equal to 1.0's, and
+``make g1000-lef-pins`` finds the pin sections of the two LEFs equal, so the pin table,
+the orientations and the supply straps above hold unchanged. The cells inside differ
+throughout, so the grade has a hand-off set of its own, written to ``build/g1000/views/``
+with the same file names. Figures in this section come from sign-off run h1 of
+``npa_1000`` (run record "Release 1.3 at 1 GHz") and will be confirmed by the release run.
+
+What differs for the chip team:
+
+=====================  ===================================================================
+item                   release 1.3
+=====================  ===================================================================
+``clk``                1.0 ns in ``npa_func.sdc``. ``pclk`` stays at 10 ns, and both
+                       clocks at 10 ns in ``npa_shift.sdc``
+port budgets           unchanged in absolute terms (560 ps, 625 ps, 4.0 ns), so the
+                       block's own share shrinks by 250 ps on ``det_*`` and ``tap_*``
+                       against 1.0
+bounds inside          1000 ps for ``pclk`` to ``clk``, ``clk`` to ``pclk`` and the resets
+                       in functional mode. In shift mode the two crossings keep 1000 ps and
+                       the resets 5000 ps
+setup, hold            +45.6 ps at SS, +10.0 ps at FF (functional mode)
+scan chains            eight chains, 0 to 6 with 1,197 flops each and chain 7 (``pclk``)
+                       with 374, in another order than 1.1's and 1.2's. Take
+                       ``npa_scan_chains.txt`` of the grade
+timing models          six models written from the grade's own SDCs, one corner a
+                       session. ``npa_SS.lib``, TT and FF (functional) have no check on
+                       ``rst_n`` or ``presetn``, and ``npa_shift_SS.lib``, TT and FF keep
+                       the setup arcs of both resets against ``clk`` and ``pclk``. Their
+                       arcs are the grade's and not 1.0's
+power                  102.2 mW on the workload at 1.0 ns, 76.1 mW of it in the macros
+                       (2.5 mW each, the specification's 2 mW scaled to 1 GHz, plus their
+                       Liberty clock-pin energy), leakage 3.2 mW, an estimate
+=====================  ===================================================================
+
+Chains 0 to 6 have an odd length and deliver the complement of the bit applied, as
+described above. Chain 7 has an even length, so it delivers the bit as applied. The
+project's scan shift test expects exactly this of the grade's final netlist.
+
+Mean clock arrival at the registers and the largest offset of a port register from it,
+with the SDC's BUFx2 driver on each clock port (103 registers on ``clk``, limit 50 ps at
+1.0 ns, and 119 on ``pclk``):
+
+======  ==========  ==========  ===========  ===========
+corner  clk mean    clk port    pclk mean    pclk port
+        arrival     offset      arrival      offset
+======  ==========  ==========  ===========  ===========
+SS      179.2 ps    3.1 ps      132.9 ps     1.7 ps
+TT      135.5 ps    2.4 ps      100.2 ps     1.4 ps
+FF      111.5 ps    2.1 ps      81.8 ps      1.3 ps
+======  ==========  ==========  ===========  ===========
+
+The ``clk`` skew over the block's registers is 10.2 ps (sign-off's figure), and the
+project's clock check finds 9.9 ps over the 8,379 ``clk`` registers, with 200.8 ps of
+latest insertion. The worst clock-pin slew is 25.0 ps at TT. The grade's ``npa_SS.lib``
+gives 147 to 169 ps of clock-tree arc for a sharp ``clk`` edge.
+
+Static IR drop (estimate) at 0.70 V with the workload's 102.2 mW:
+
+=====  ========  =========  ==================  ===========================
+rail   drop      of 0.70 V  share of 3% limit   left for the top's own drop
+=====  ========  =========  ==================  ===========================
+VDD    7.20 mV   1.03%      34%                 1.97% (13.8 mV)
+VSS    7.52 mV   1.07%      36%                 1.93% (13.5 mV)
+=====  ========  =========  ==================  ===========================
+
+Unlike the earlier releases, both rails are worst in the south-centre gap between banks
+1 and 3, where ``clk`` enters: ``VDD`` at the root buffer of the ``clk`` tree (113.0,
+27.8 um) and ``VSS`` at a context-store cell next to it (120.2, 35.6 um). The stage-2
+macro that was worst before sees 6.5 mV and 7.2 mV. A top that was planned with 1.0's
+share (2.10% on ``VSS``) keeps 0.17 points less for its own drop at this grade.

@@ -30,6 +30,7 @@ outline goal r9            6041306  sign-off        +134   0       +10.9  0     
 `900 MHz`_ g2              80254ce  sign-off        +92.3  0       +11.8  1         0        6,136
 `900 MHz`_ release 1.2     367bdd9  sign-off        +92.3  0       +11.8  1         0        6,136
 `1.2 at 1.0 ns`_           cb75f12  timing only     -18.7  -425.2  +11.8  n/a       n/a      6,136
+`1 GHz`_ h1                cb75f12  sign-off        +45.6  0       +10.0  1         0        6,247
 =========================  =======  ==============  =====  ======  =====  ========  =======  =========
 
 Run r9 is the first whole sign-off against the limits with the outline goal (die
@@ -73,6 +74,13 @@ release 1.2 run is ``make signoff`` in a fresh clone, which signs off all three 
 global routing with one track over on one gcell edge, as 1.0's routing log shows too, and
 detailed routing with no marker.
 
+The 1 GHz rows are the speed grade of release 1.3, the 1.1 RTL laid out afresh for a
+1.0 ns core clock in the 1.0 outline. Row "1.2 at 1.0 ns" times the routed 1.2 layout,
+unchanged, against the grade's constraints. Sign-off run h1 ran without ``--record`` and
+failed only the record item, because ``runs/signoff.csv`` had no row of ``npa_1000`` yet.
+Every other item passed. Its global routing also ended with one track over on one gcell
+edge.
+
 The synthesis slack is the tool's plain report, with ideal clocks and wires by
 fan-out, before any repair. Its layout estimate met the clock with 9 ps to spare.
 
@@ -90,3 +98,4 @@ fan-out, before any repair. Its layout estimate met the clock with 9 ps to spare
 .. _1.1 at 1.111 ns: grade_900_start.rst
 .. _900 MHz: grade_900.rst
 .. _1.2 at 1.0 ns: grade_1000_start.rst
+.. _1 GHz: grade_1000.rst
