@@ -18,6 +18,25 @@ npa,setup_slack_ns,0.134134
 npa,synth_cells,33652
 npa,timed_endpoints,38830
 npa,wire_length_um,289860
+npa_1000,adaptations_per_us,1000
+npa_1000,bench_adapt_per_kcycle,1000
+npa_1000,bench_latency_cycles,21
+npa_1000,bench_rw_distance,13
+npa_1000,bench_traffic_end_ns,7167
+npa_1000,bench_traffic_start_ns,1667
+npa_1000,cell_area_um2,6247.36
+npa_1000,core_area_um2,22931.7
+npa_1000,die_area_um2,24370.5
+npa_1000,excepted_endpoints,2162
+npa_1000,exceptions,10
+npa_1000,hold_slack_ns,0.009988
+npa_1000,max_delays_ns,6
+npa_1000,period_ns,1
+npa_1000,power_mw,102.205
+npa_1000,setup_slack_ns,0.045574
+npa_1000,synth_cells,34352
+npa_1000,timed_endpoints,38842
+npa_1000,wire_length_um,294615
 npa_900,adaptations_per_us,900.09
 npa_900,bench_adapt_per_kcycle,1000
 npa_900,bench_latency_cycles,21
