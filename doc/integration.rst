@@ -368,7 +368,8 @@ g1000-outline`` finds its die area, rows and the 24 macros' places equal to 1.0'
 the orientations and the supply straps above hold unchanged. The cells inside differ
 throughout, so the grade has a hand-off set of its own, written to ``build/g1000/views/``
 with the same file names. Figures in this section come from sign-off run h1 of
-``npa_1000`` (run record "Release 1.3 at 1 GHz") and will be confirmed by the release run.
+``npa_1000`` (run record "Release 1.3 at 1 GHz"). The release 1.3 run, ``make signoff``
+in a fresh clone of commit 3575247, gave the same figures.
 
 What differs for the chip team:
 

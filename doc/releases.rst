@@ -170,12 +170,53 @@ scales the 800 MHz figure to 1 GHz and is an estimate. ``make g1000-start`` time
 routed 1.2 layout at 1.0 ns by path class, before any change, and ``make g1000-classes``
 the grade's own layout.
 
-Release 1.3 is not signed off, and no figure of it is recorded yet.
+Timed unchanged at 1.0 ns by path class, the routed 1.2 layout failed 51 setup endpoints
+at SS by up to 18.7 ps, all in arithmetic classes (run record "Release 1.2 at 1.0 ns").
+Synthesis and repair at 1.0 ns closed every class in the grade's first layout, run h1:
+setup +45.6 ps at SS, hold +10.0 ps at FF, with the merge loop at +77.9 ps and 2.1%
+SLVT. No other lever, no ECO after routing and no RTL change was needed (run record
+"Release 1.3 at 1 GHz"). The design review of the plan (document "Design review", section
+"Release 1.3: 1 GHz speed grade", SH-1 to SH-5) ran while h1 was being built.
+
+``make signoff`` in a fresh clone of commit 3575247, with an empty ``build/``, built and
+signed off all four releases in 157 minutes (same record, section "Release run"). It gave
+``SIGNOFF PASS`` for ``npa`` (30 checks passed), ``npa_eco`` (31), ``npa_900`` (28) and
+``npa_1000`` (28), both grades with ``--record``, and every own check passed on each
+layout. The 900 MHz grade, now built from the grades' common constraint file, gave the
+figures of its release run again, and the 1 GHz grade those of run h1.
+
+Also closed in release 1.3: the grade's outline and LEF-pin checks against 1.0, the
+delivered SDC check on its views, and the missed-edge check at 1.0 ns (``make
+missed-edges-1000``). The specification states the grade's clocks, margins and the
+core-reset argument at ratio 10. The hand-off set is in ``build/g1000/views/``, and the
+integration notes (section "Release 1.3, 1 GHz grade") give what differs for the chip
+team. From this release the functional timing models of every release carry no check on
+``rst_n`` or ``presetn``, and the shift models keep their setup arcs.
+
+The grade's routed layout, as ``make g1000-picture`` draws it:
+
+.. image:: ../runs/layout_1000.png
 
 Open points
 -----------
 
 These are open, have little margin, or are not checked.
+
+Release 1.3:
+
+* Hold slack at FF is +10.0 ps, the least of any release, on a scan hop (``merge_word[61]``
+  to the scan input of ``product_12[4]``). The SRAM inputs follow at +11 ps on the macros'
+  typical view.
+* Three bench runs (``workload``, ``rw_sweep``, ``soak``) run ``pclk`` at exactly 10 ns,
+  so at 1.0 ns their crossings keep one phase for the whole run. The other runs drift.
+  The bench is locked. As at 1.111 ns, the test-mode tie is aimed and required at
+  1.25 ns only.
+* Power (102.2 mW) and IR drop (1.07% on ``VSS``) rest on the abstract SRAM model and the
+  limits' 2.5 mW per macro. Both rails are now worst where ``clk`` enters, in the
+  south-centre gap, not at a macro.
+* The post-route hold repair of h1 took three rounds, and the router warned that the
+  global routes it held ran 227 tracks over. Sign-off's routing check found no open,
+  short or rule violation.
 
 Release 1.2:
 
@@ -208,8 +249,8 @@ Since release 1.0, with the figures of 1.0 and 1.1:
   proof of the final netlist against the synthesized one, with ``scan_en`` held at 0, is
   complete.
 * The timing models hold the port arcs only. The ``clk``-to-``pclk`` and reset bounds act
-  inside the block and are not in them, and ``rst_n`` and ``presetn`` appear as
-  synchronous inputs there.
+  inside the block and are not in them, so a top timed on the models must bound the
+  reset wires itself.
 * The bench checks macro reads only for slots that its reference model can place. Slots
   cut by a reset or taken by a command that leaves no trace get weaker checks (up to 26%
   of slots in run ``review``). The acknowledge's four-edge case of the interface runs

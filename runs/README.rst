@@ -31,6 +31,7 @@ outline goal r9            6041306  sign-off        +134   0       +10.9  0     
 `900 MHz`_ release 1.2     367bdd9  sign-off        +92.3  0       +11.8  1         0        6,136
 `1.2 at 1.0 ns`_           cb75f12  timing only     -18.7  -425.2  +11.8  n/a       n/a      6,136
 `1 GHz`_ h1                cb75f12  sign-off        +45.6  0       +10.0  1         0        6,247
+`1 GHz`_ release 1.3       3575247  sign-off        +45.6  0       +10.0  1         0        6,247
 =========================  =======  ==============  =====  ======  =====  ========  =======  =========
 
 Run r9 is the first whole sign-off against the limits with the outline goal (die
@@ -79,7 +80,8 @@ The 1 GHz rows are the speed grade of release 1.3, the 1.1 RTL laid out afresh f
 unchanged, against the grade's constraints. Sign-off run h1 ran without ``--record`` and
 failed only the record item, because ``runs/signoff.csv`` had no row of ``npa_1000`` yet.
 Every other item passed. Its global routing also ended with one track over on one gcell
-edge.
+edge. The release 1.3 run is ``make signoff`` in a fresh clone, which signs off all four
+layouts and wrote the grade's record.
 
 The synthesis slack is the tool's plain report, with ideal clocks and wires by
 fan-out, before any repair. Its layout estimate met the clock with 9 ps to spare.

@@ -261,11 +261,33 @@ pixels) and copied here:
 
 .. image:: layout_1000.png
 
+Release run
+-----------
+
+``make signoff`` in a fresh clone of commit 3575247, with an empty ``build/``, on eight
+threads, rebuilt 1.0, applied the 1.1 ECO, built both grades and signed off all four in
+157 minutes (9,394 s)::
+
+    SIGNOFF PASS npa: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS npa_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS npa_900: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS npa_1000: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    signoff: PASS g1000 check-sdc
+    signoff: PASS g1000-outline
+    signoff: PASS g1000-lef-pins
+    signoff: PASS missed-edges-1000
+
+(excerpt; all 59 result lines passed). The grade's figures, and with them the rows that
+``--record`` wrote to ``runs/signoff.csv``, equal run h1's to the last digit. The 900 MHz
+grade, now built on the grades' common constraint file, wrote the rows of its release run
+again unchanged, and ``npa`` and ``npa_eco`` gave their recorded figures. The missed-edge
+check at 1.0 ns passed in the same run.
+
 What failed or was not checked
 ------------------------------
 
-* Sign-off failed on the record item alone, as above. The grade is signed off only by the
-  ``--record`` run of ``make signoff``.
+* Sign-off of h1 failed on the record item alone, as above. The ``--record`` run of
+  ``make signoff`` signed the grade off.
 * Mutant 93 of the 1.1 RTL survives sign-off's mutant check here as well (19 of 20
   control mutants caught, 95%).
 * Sign-off's RTL comparison is not a full proof, because 365 of 29,892 compare points
@@ -274,8 +296,6 @@ What failed or was not checked
   power, because the activity comes from a run without cell delays.
 * The path classes were timed at SS and FF only. The TT corner is covered by sign-off
   alone.
-* The missed-edge check at 1.0 ns runs on the RTL and was not part of h1's checks. The
-  design review gives its figures.
 * The SRAM's timing, power and IR drop rest on the abstract model and are estimates. Hold
   at FF is again the thinnest margin, +10.0 ps at a scan hop and +11 ps at the SRAM
   inputs, where it rests on the macros' typical view.

@@ -8,10 +8,10 @@ error powers with a normalized gradient step, and sends three new whitening taps
 detector. The context store holds 1,024 contexts in 24 two-port 128 x 64 SRAMs. The
 block is built for ASAP7 and closed at SS, 0.63 V, 100 C.
 
-![routed layout of release 1.0](runs/layout.png)
+![routed layout of release 1.3](runs/layout_1000.png)
 
 Every release keeps the 1.0 outline and pins, so it drops into the same slot of the
-read-channel strip. Releases 1.0 to 1.2 are signed off, 1.3 is not. The
+read-channel strip. Releases 1.0 to 1.3 are signed off. The
 [release notes](doc/releases.rst) give each release's runs and every open point.
 
 | release | change | core clock | sign-off configuration | hand-off set |
@@ -24,28 +24,29 @@ read-channel strip. Releases 1.0 to 1.2 are signed off, 1.3 is not. The
 ## Targets and results
 
 Each column is of its release run, a `make signoff` in a fresh clone with an empty
-`build/` (first row), unless a cell names another run. The 1.2 run gave the same figures
-of `npa` and `npa_eco`, and its `npa_900` figures equal run g2 on commit 80254ce.
+`build/` (first row), unless a cell names another run. The 1.3 run gave the same figures
+of `npa`, `npa_eco` and `npa_900` again, and its `npa_1000` figures equal run h1. The 1.2
+figures of `npa_900` equal run g2 on commit 80254ce.
 
 | target | specification | 1.0 | 1.1 | 1.2 | 1.3 |
 |---|---|---|---|---|---|
-| release run | | commit 4d97fad, record "Release 1.0", and again in the 1.1 run | commit 5f904ad, record "Release 1.1 ECO" | commit 367bdd9, record "Release 1.2 at 900 MHz" | open |
-| clock | 800 MHz (1.0, 1.1), 900 MHz (1.2) or 1 GHz (1.3) at SS, 0.63 V, 100 C, 37 ps setup uncertainty, 5% OCV | setup slack +134.1 ps (func), +774.2 ps (shift, 100 MHz) | +134.1 ps (func), +774.2 ps (shift) | +92.3 ps (func), +611.9 ps (shift) | open |
-| hold | 8 ps uncertainty, every corner | +10.9 ps (FF) | +10.9 ps (FF) | +11.8 ps (FF) | open |
-| throughput | 800 (1.0, 1.1), 900 (1.2) or 1,000 (1.3) million adaptations per second | 1,000 per 1,000 cycles, 800 per us (bench `workload`) | the same | 1,000 per 1,000 cycles, 900.09 per us (bench `workload` at 1.111 ns) | open |
-| latency, sample in to tap out | at most 21 cycles | 21 (bench), 21 on the routed netlist | 21, 21 | 21, 21 | open |
-| read-to-write distance | exactly 13 | 13 (bench), 13 at the routed netlist's macro pins | 13, 13 | 13, 13 | open |
-| port budgets | det 560 ps in, tap 625 ps out, APB 4.0 ns, at every grade | met, port registers within 2.6 ps of the mean clock arrival | the same | met (least port slack +298.8 ps at SS, `tap_data[18]`), port registers within 4.3 ps of the mean | open |
-| clock slew | 60 ps (kit) | 31.9 ps | 31.9 ps | 32.8 ps | open |
-| starting utilization | 54% | 54.00% at the floorplan, 54.58% with taps and scan flops (`make check-floorplan`) | the same floorplan | 54.14%, 54.73% with taps (1.0's outline given) | open |
-| outline | fixed at RTL freeze, die at most 24,371 um2 | die 232.632 x 104.760 um (24,371 um2), core 228.312 x 100.440 um | the same | the same, die area, rows and macro places equal to 1.0's (`make g900-outline`) | open |
-| layers | signals M1 to M7, power M8 and M9 | met, the grid also has M1/M2 rails and M5 to M7 straps (record "Power grid layers") | met, same grid | met, same grid | open |
-| SLVT share | at most 32% of cells | 1.8% of the routed cells | 1.8% | 1.5% | open |
-| static IR drop | at most 3% per rail | 0.90% (6.3 mV), estimate, fed at the block's M9 pins | 0.90% (6.3 mV), estimate | 1.02% (7.1 mV) on VSS, 0.92% on VDD, estimate, 1.98 points below the limit | open |
-| power | (none) | 81.9 mW on the workload, macros 61.9 mW, estimate | 81.9 mW, estimate | 91.6 mW on the workload at 1.111 ns, macros 69.0 mW (2.25 mW each from the limits), estimate | open |
-| size | about 50,000 cells | 33,652 synthesized, 38,466 placed (without fill) | 33,668, 38,510 | 33,968, 39,422 | open |
-| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | 100%, 100% | 100%, 100% (the 1.1 RTL) | open |
-| mutants | 85% of 30, 70% of 20 in control | 100%, 100% | 100%, 95% (mutant 93 survives) | 100%, 95% (the same survivor) | open |
+| release run | | commit 4d97fad, record "Release 1.0", and again in the 1.1 run | commit 5f904ad, record "Release 1.1 ECO" | commit 367bdd9, record "Release 1.2 at 900 MHz" | commit 3575247, record "Release 1.3 at 1 GHz" |
+| clock | 800 MHz (1.0, 1.1), 900 MHz (1.2) or 1 GHz (1.3) at SS, 0.63 V, 100 C, 37 ps setup uncertainty, 5% OCV | setup slack +134.1 ps (func), +774.2 ps (shift, 100 MHz) | +134.1 ps (func), +774.2 ps (shift) | +92.3 ps (func), +611.9 ps (shift) | +45.6 ps (func), +486.2 ps (shift) |
+| hold | 8 ps uncertainty, every corner | +10.9 ps (FF) | +10.9 ps (FF) | +11.8 ps (FF) | +10.0 ps (FF) |
+| throughput | 800 (1.0, 1.1), 900 (1.2) or 1,000 (1.3) million adaptations per second | 1,000 per 1,000 cycles, 800 per us (bench `workload`) | the same | 1,000 per 1,000 cycles, 900.09 per us (bench `workload` at 1.111 ns) | 1,000 per 1,000 cycles, 1,000 per us (bench `workload` at 1.0 ns) |
+| latency, sample in to tap out | at most 21 cycles | 21 (bench), 21 on the routed netlist | 21, 21 | 21, 21 | 21, 21 |
+| read-to-write distance | exactly 13 | 13 (bench), 13 at the routed netlist's macro pins | 13, 13 | 13, 13 | 13, 13 |
+| port budgets | det 560 ps in, tap 625 ps out, APB 4.0 ns, at every grade | met, port registers within 2.6 ps of the mean clock arrival | the same | met (least port slack +298.8 ps at SS, `tap_data[18]`), port registers within 4.3 ps of the mean | met (least port slack +185.6 ps at SS, `tap_data[11]`), port registers within 3.1 ps of the mean |
+| clock slew | 60 ps (kit) | 31.9 ps | 31.9 ps | 32.8 ps | 25.0 ps |
+| starting utilization | 54% | 54.00% at the floorplan, 54.58% with taps and scan flops (`make check-floorplan`) | the same floorplan | 54.14%, 54.73% with taps (1.0's outline given) | 54.32%, 54.91% with taps (1.0's outline given) |
+| outline | fixed at RTL freeze, die at most 24,371 um2 | die 232.632 x 104.760 um (24,371 um2), core 228.312 x 100.440 um | the same | the same, die area, rows and macro places equal to 1.0's (`make g900-outline`) | the same (`make g1000-outline`) |
+| layers | signals M1 to M7, power M8 and M9 | met, the grid also has M1/M2 rails and M5 to M7 straps (record "Power grid layers") | met, same grid | met, same grid | met, same grid |
+| SLVT share | at most 32% of cells | 1.8% of the routed cells | 1.8% | 1.5% | 2.1% |
+| static IR drop | at most 3% per rail | 0.90% (6.3 mV), estimate, fed at the block's M9 pins | 0.90% (6.3 mV), estimate | 1.02% (7.1 mV) on VSS, 0.92% on VDD, estimate, 1.98 points below the limit | 1.07% (7.52 mV) on VSS, 1.03% on VDD, estimate, 1.93 points below the limit |
+| power | (none) | 81.9 mW on the workload, macros 61.9 mW, estimate | 81.9 mW, estimate | 91.6 mW on the workload at 1.111 ns, macros 69.0 mW (2.25 mW each from the limits), estimate | 102.2 mW on the workload at 1.0 ns, macros 76.1 mW (2.5 mW each from the limits), estimate |
+| size | about 50,000 cells | 33,652 synthesized, 38,466 placed (without fill) | 33,668, 38,510 | 33,968, 39,422 | 34,352, 39,766 |
+| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | 100%, 100% | 100%, 100% (the 1.1 RTL) | 100%, 100% (the 1.1 RTL) |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 100% | 100%, 95% (mutant 93 survives) | 100%, 95% (the same survivor) | 100%, 95% (the same survivor) |
 
 Figures that involve the macros (read timing, the macros' hold, power, IR drop) are
 estimates. They rest on the abstract SRAM model, which has a typical view only, and on
@@ -68,14 +69,13 @@ holds the contexts whose bits 9:7 equal b, at word address context[6:0].
 
 ## Status
 
-Closed: every target above for 1.0 to 1.2, with `SIGNOFF PASS` of `npa` (30 checks),
-`npa_eco` (31) and `npa_900` (28) and every own check on each layout, the bench at core
-periods from 1.0 to 1.25 ns, and the missed-edge check. Open, with more in the notes:
+Closed: every target above for 1.0 to 1.3, with `SIGNOFF PASS` of `npa` (30 checks),
+`npa_eco` (31), `npa_900` (28) and `npa_1000` (28) and every own check on each layout,
+the bench at core periods from 1.0 to 1.25 ns, and the missed-edge check at every
+grade's period. Open, with more in the notes:
 
-* Release 1.3 is not signed off.
-* Hold at FF has the least margin, +10.9 ps (1.0, 1.1) and +11.8 ps (1.2), worst at the SRAM inputs.
+* Hold at FF has the least margin, +10.9 ps (1.0, 1.1), +11.8 ps (1.2) and +10.0 ps (1.3), at the scan hops and the SRAM inputs.
 * Mutant 93 of the 1.1 RTL survives sign-off's mutant check (the missed-edge check catches it).
-* The timing models show `rst_n` and `presetn` as synchronous inputs.
 * No capture-mode scan test or fault coverage figure exists.
 
 ## Use
