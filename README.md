@@ -91,8 +91,8 @@ flow through placement with the placed-design checks, two equivalence proofs, th
 sign-off and the floorplan check. Each grade adds its lock, design and bench checks, the
 outline check against 1.0 and the same flow and checks. Mutants and coverage of the 1.1
 RTL, which `npa_eco` and both grades share, run once, in the 900 MHz grade's job (and for
-every configuration in `make signoff`). On a clean clone of commit 96a5d08, before the
-1 GHz grade was added, CI took 11 min 21 s.
+every configuration in `make signoff`). On a clean clone of commit 7136da0, with an empty
+HOME and nothing else running, CI took 14 min 43 s.
 
 `make signoff` builds 1.0 to GDS and its hand-off set, signs off `npa` and runs the
 project's own checks on it, then does the same for `npa_eco` (the ECO on the routed 1.0
