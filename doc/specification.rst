@@ -664,3 +664,136 @@ The ECO stage then works on the routed 1.0 database:
   load to one ``pclk`` leaf, which moves its other flops' clock arrival by a fraction
   of a picosecond, so sign-off times every path of the ECO layout, not only the new
   ones.
+
+Spare cells
+-----------
+
+Release 1.4 is the 1 GHz layout of release 1.3 (the 1.1 RTL in the 1.0 outline, with
+the 1.0 pins and macro places) with spare cells added, so that a fix found after the
+base layers are made changes only metal and vias. A spare is a placed and powered cell
+that does nothing until a fix wires it in. Spares are the one exception to the rule
+that every cell serves the function: they cost about 1% of the area and leakage now, so
+that a late fix costs a few metal masks instead of a full mask set. Later fixes of every
+grade start from this base, because a block closed at 1 GHz also serves the 800 and
+900 MHz channels.
+
+Mix
+~~~
+
+The fixes that a block like this meets late are small: a term added to an enable or a
+select, an inverted polarity, a 2:1 choice between two values, a few bits of state (for
+example a sticky status bit read over APB) and a buffer to mend a long fix wire. Every
+island holds the same set.
+
+==============  =====  =================================================================
+cell            count  typical use
+==============  =====  =================================================================
+NAND2x2         2      a term added to an enable or select, or an AND with an inverter
+NOR2x2          2      the same for an OR
+AND2x2, OR2x2   1, 1   a term added without an inverter
+AO21x2, OA21x2  1, 1   a term added to an existing AND-OR or OR-AND
+AO22x2          1      a 2:1 choice, with an INVx2 for the select (the library has no
+                       2:1 multiplexer)
+XOR2x2          1      a polarity set by a signal, or a compare
+INVx2           2      an inverted polarity, or the select's complement
+BUFx4f          1      a repeater on a long fix wire
+SDFHx1, clk     3      state in the core logic
+SDFHx1, pclk    2      state in the APB logic, in islands near it only
+TIELOx1         1      holds every spare input of the island low
+TIEHIx1         1      a constant one for a fix, output open
+==============  =====  =================================================================
+
+Gates are x2 because an x2 carries the longest nets of the block at 1 GHz. In 1.3 the
+longest net driven by an x2 (a BUFx2 over 113 um) took 44 ps in the gate and 19 ps in
+the wire at SS, and a NAND2x2 takes about 2.6 ps per fF there, where an x1 takes about
+twice as much. The flops are the scan flops of the design's own registers, so that a
+spare flop that a fix uses is tested like the others.
+
+Islands and distance rule
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix that wires in a spare at a distance d from the fixed net adds up to 2d of wire to
+the path, from the net to the spare and back to its loads. The figures of 1.3's layout
+at SS (sign-off's extracted wires) give that detour's delay. Extracted signal wire is
+about 0.11 fF/um, which the x2 gate drives at 2.6 ps per fF, so 0.29 ps/um, and the
+wire's own delay grows with the square of its length, 19 ps at 113 um, so about
+0.0015 ps/um2. For a detour of L um the delay is then about 0.29 L + 0.0015 L2 ps.
+
+=============  ==========  ===========
+d              detour L    delay at SS
+=============  ==========  ===========
+25 um          50 um       18 ps
+50 um          100 um      44 ps
+75 um          150 um      77 ps
+=============  ==========  ===========
+
+With the spare gate's own delay of about 50 ps, a fix through a spare 50 um away costs
+about 95 ps at SS. In 1.3, 98% of the setup endpoints at SS have more than 124 ps of
+slack and 99% more than 87 ps, so such a fix fits almost any path of the block. A path
+with less slack needs a nearer spare. The rule is therefore:
+
+* every standard cell of the core lies within 45 um (Manhattan) of the centre of an
+  island, and every spare lies within 5 um of its own island's centre, so every cell is
+  within 50 um of a spare of every type;
+* every ``pclk`` register lies within 45 um of the centre of an island that holds
+  ``pclk`` spare flops.
+
+The spare stage finds the islands by query on the placed 1.3 database:
+
+1. One island at the centre of the registers of each unit on the data flow: the input
+   selector at the west edge, the stage-1 lattice and gradient, stage 2, stage 3, the
+   merge, the hazard logic, the step-up conversion, the tap outputs at the east edge,
+   and the control and APB logic near the north edge.
+2. One at the band-side mouth of every macro channel (nine in the south row, five in
+   the north row), where the bank-side address and data copies and the macros' hold
+   buffers sit.
+3. While any standard cell is more than 45 um from every island, one more at that
+   cell's place.
+
+Each place is then moved into the central band or the two north corners, out of the
+macro rows, halos and channel blockages, to the point within 8 um that has the most
+free room. A place within 15 um of an earlier island is dropped. An island gets
+``pclk`` spare flops when a ``pclk`` register lies within 20 um of it.
+
+1.3's global routing overflowed only over the north macro row (x from 80 to 160 um, y
+from 80 to 90 um, with the densest gcell at (108.3, 86.6) um, 120%) and at a few
+gcells of the south row near y = 10 um. The macro rows take no island, so none lies
+in those hot spots.
+
+Connection
+~~~~~~~~~~
+
+* Every input of a spare gate and the ``D`` input of every spare flop are tied to the
+  island's TIELOx1. Gate outputs and the TIEHIx1's output are left open.
+* Spare gates, tie cells and the tie nets are marked dont-touch, so that the repairs
+  of the later stages neither resize, buffer nor remove them.
+* Spare flops are added before the clock tree is built, with ``CLK`` on their domain's
+  clock net, so that the tree builder gives them leaf clocks like every other
+  register. ``SE`` joins the nearest leaf of the scan enable tree, and each spare flop
+  is inserted into its domain's chain just ahead of the nearest chain flop. The clock
+  tree stage then orders the chains leaf by leaf, spare flops included. A fix that
+  uses a spare flop moves only its ``D`` from the tie net to the new logic, and needs
+  no new clock or chain wiring. The spare flops are not dont-touch, because the tree
+  builder refuses a dont-touch sink, so hold repair may buffer their scan hops as it
+  does every other hop.
+* A spare flop's ``QN`` drives only the next flop's ``SI`` (or its chain's
+  ``scan_out`` buffer), which ``scan_en`` deselects in functional mode. That is the
+  one output connection that a spare has.
+
+Metal-only fix
+~~~~~~~~~~~~~~
+
+The base layers are everything up to and including the cells' own shapes. A metal-only
+fix changes the signal wiring on M1 to M7 and the vias V1 to V6, the layers on which
+the router reaches every cell pin, and nothing else: no cell is added, moved or
+resized, the cells' own M1 shapes and the M1/M2 rails stay, and so do the M5/M6
+straps, M7 stripes and M8/M9 mesh. A fix's sign-off configuration keeps
+``base_layers``, ``ports``, ``pins`` and ``outline`` frozen against this release's
+final layout and lists M1 to M7 and V1 to V6 as the layers that may change.
+
+A spare is free when every input is on its island's tie net and its output drives
+nothing (for a flop, when ``D`` is on the tie net). Spares are named
+``spare_ISLAND_CELL_N``, and the query ``make find-spare CELL=NAND2x2 AT="X Y"`` lists
+the free spares of that cell by their Manhattan distance from the point (X, Y) in um,
+with their island and place. A fix takes the nearest, disconnects the pins it uses from
+the tie net and routes them to the new logic.
