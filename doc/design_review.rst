@@ -548,3 +548,73 @@ Constraints and limits      The grade's constraints differ from 1.0's only in th
 The TT corner was not timed, and shift mode only by class. A layout built for 1.0 ns will
 have other paths near its limit, and SLVT added to the failing cones will take some of the
 hold margins above. The SRAM figures rest on the abstract model and are estimates.
+
+Release 1.4: spare cells
+------------------------
+
+The spare-cell plan (specification, section "Spare cells") was reviewed before the spare
+stage was written, by a reviewer who had no part in it and got the requirements and the
+plan. The reviewer rendered the plan's island procedure on 1.3's placed database, read
+1.3's final layout, sign-off parasitics, timing and power, and ran the gate-to-gate
+equivalence proof on a two-flop netlist with one spare flop. The Makefile, sign-off
+configuration and design description of the release were prepared meanwhile and were
+not part of the review. The plan was then fixed as the table says.
+
+======  ========  =====================================  ================================  =====================================
+id      severity  failing case                           fix                               covered by
+======  ========  =====================================  ================================  =====================================
+SP-1    high      Coverage was added before islands      Coverage is added after every     the spare stage's own stop, and
+                  were moved and dropped, and never      move and drop and repeated until  ``make check-spares`` on the spare
+                  checked again. Rendered on 1.3, 20     no cell is left out. Mouth        stage's database and on the final
+                  islands left 28 cells over 45 um       islands are never dropped. A      layout (distances, spread, ``pclk``
+                  from every centre, the worst at the    step gives ``pclk`` flops to the  rule, island and spare counts)
+                  bottom of a south channel (55.3 um).   island nearest an APB register
+                  No step enforced the ``pclk`` rule,    out of reach. The stage stops
+                  and no bound was set on the island     outside 20 to 40 islands or 1 to
+                  count                                  3% of the placed cells
+SP-2    medium    Dont-touch does not stop the           Spares are fixed once the spare   ``make check-spares`` on the final
+                  legalization that the tree and         stage has legalized them          layout (spread within 5 um)
+                  routing stages run. From 1.3's
+                  placement to its final layout 2,264
+                  cells moved, 35 by more than 5 um
+SP-3    high      A register-by-register proof with      Before the placed and final       ``make equiv-placed`` and
+                  ``scan_en`` held low gave              proofs a netlist query checks     ``equiv-final`` on the spare layout;
+                  INCONCLUSIVE (unmatched register) on   that every spare flop is free     the query seen to fail on a spare
+                  a netlist with one spare flop, so      and replaces it by a wire from    flop whose ``D`` is on a
+                  both gate-to-gate proofs would fail    ``SI`` to ``QN``                  functional net
+SP-4    medium    A spare flop standing for an enable    Two AO22x2, four INVx2 and three  the mix table and the count check
+                  register needs two inverters and an    ``pclk`` flops an island           of ``make check-spares``
+                  AO22, all of an island's. A sticky
+                  bit with an APB clear needs three
+                  ``pclk`` flops where an island held
+                  two
+SP-5    medium    The derivation took the lowest wire    Rederived with 0.165 fF/um, the   sign-off timing of the spare layout;
+                  capacitance of 1.3's long two-pin      fixed net's x1 driver on one leg  the rule is 30 um in the band and
+                  nets (median 0.165 fF/um) and an x2    and the x2 spare on the other.    corners and 45 um in the channels
+                  driver on both legs. At 50 um the      Band and corners now keep any     (``make check-spares``)
+                  detour costs 73 ps, not 44, and a      spare within 35 um (about 100 ps
+                  fix about 122 ps, beyond 2% of         a fix), the channels within 50
+                  1.3's SS endpoints                     um
+SP-6    medium    Names and the query carried no clock   Flops are named with their        ``make find-spare`` with
+                  domain. The hazard island got          domain and the query takes        ``DOMAIN``, which refuses a flop
+                  ``pclk`` flops only because a reset    ``DOMAIN``. Only APB registers    query without it
+                  synchronizer sat near it, so a core    count for ``pclk`` flops. Spares
+                  fix asking for the nearest flop got    are LVT
+                  a ``pclk`` one
+SP-7    low       Sign-off's ``[frozen]`` ``layers``     ``keep`` holds ``base_layers``,   none in this release; the next
+                  lists the layers whose wiring must     ports, pins and outline, and      release's configuration
+                  stay equal, so listing M1 to M7 there  ``layers`` lists M8, M9, V7 and
+                  would fail every fix and leave the     V8. The base layers are defined
+                  mesh unchecked                         as the cells as placed
+SP-8    low       The plan gave leakage but not the      About 1% of cell area and 0.07    sign-off power and IR drop of the
+                  clock power of about 90 spare flops    mW of clock power are stated,     spare layout against 1.3's
+                  on the 1 GHz tree (55 to 70 uW), and   with the count bounds of SP-1
+                  "about 1%" bounded nothing
+======  ========  =====================================  ================================  =====================================
+
+The reviewer found no fault in four cases: every island place in its rendering had at
+least 14 um2 of free room against 3.4 um2 needed, and 195 of the 196 overflowing gcell
+edges of 1.3 lie over the macro rows. 1.3's worst scan hop keeps +10.0 ps of hold at FF,
+and 219 of its 8,753 hops carry a hold buffer, so about two of the spare hops can be
+expected to need one. A TIELOx1 driving 32 to 34 inputs meets every Liberty limit, and
+the scan shift and netlist simulations are unaffected while the spares are free.

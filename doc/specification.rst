@@ -672,10 +672,10 @@ Release 1.4 is the 1 GHz layout of release 1.3 (the 1.1 RTL in the 1.0 outline, 
 the 1.0 pins and macro places) with spare cells added, so that a fix found after the
 base layers are made changes only metal and vias. A spare is a placed and powered cell
 that does nothing until a fix wires it in. Spares are the one exception to the rule
-that every cell serves the function: they cost about 1% of the area and leakage now, so
-that a late fix costs a few metal masks instead of a full mask set. Later fixes of every
-grade start from this base, because a block closed at 1 GHz also serves the 800 and
-900 MHz channels.
+that every cell serves the function: they cost about 1% of the cell area and about
+0.07 mW of clock power now, so that a late fix costs a few metal masks instead of a
+full mask set. Later fixes of every grade start from this base, because a block closed
+at 1 GHz also serves the 800 and 900 MHz channels.
 
 Mix
 ~~~
@@ -683,7 +683,8 @@ Mix
 The fixes that a block like this meets late are small: a term added to an enable or a
 select, an inverted polarity, a 2:1 choice between two values, a few bits of state (for
 example a sticky status bit read over APB) and a buffer to mend a long fix wire. Every
-island holds the same set.
+island holds the same set of gates and ``clk`` flops, and islands near the APB
+registers also hold ``pclk`` flops.
 
 ==============  =====  =================================================================
 cell            count  typical use
@@ -692,73 +693,93 @@ NAND2x2         2      a term added to an enable or select, or an AND with an in
 NOR2x2          2      the same for an OR
 AND2x2, OR2x2   1, 1   a term added without an inverter
 AO21x2, OA21x2  1, 1   a term added to an existing AND-OR or OR-AND
-AO22x2          1      a 2:1 choice, with an INVx2 for the select (the library has no
-                       2:1 multiplexer)
+AO22x2          2      a 2:1 choice, or the hold multiplexer of a register with an
+                       enable (the library has no 2:1 multiplexer)
 XOR2x2          1      a polarity set by a signal, or a compare
-INVx2           2      an inverted polarity, or the select's complement
+INVx2           4      an inverted polarity, a select's complement, or the inversion
+                       behind a spare flop's ``QN``
 BUFx4f          1      a repeater on a long fix wire
 SDFHx1, clk     3      state in the core logic
-SDFHx1, pclk    2      state in the APB logic, in islands near it only
+SDFHx1, pclk    3      state in the APB logic, in islands near it only
 TIELOx1         1      holds every spare input of the island low
 TIEHIx1         1      a constant one for a fix, output open
 ==============  =====  =================================================================
 
-Gates are x2 because an x2 carries the longest nets of the block at 1 GHz. In 1.3 the
-longest net driven by an x2 (a BUFx2 over 113 um) took 44 ps in the gate and 19 ps in
-the wire at SS, and a NAND2x2 takes about 2.6 ps per fF there, where an x1 takes about
-twice as much. The flops are the scan flops of the design's own registers, so that a
-spare flop that a fix uses is tested like the others.
+All spares are LVT, the threshold of the design's own cells. Gates are x2 because an x2
+carries the longest nets of the block at 1 GHz: in 1.3 a BUFx2 drove 113 um in 44 ps
+of gate and 19 ps of wire delay at SS. The flops are the scan flops of the design's
+registers, so a spare flop that a fix uses is tested like the others. They have only
+``QN`` and no enable, so a register with an enable takes an AO22x2 and two INVx2 from
+its island besides the flop. A sticky bit that APB reads and clears takes a ``clk``
+flop to catch the core's one-cycle event and a ``pclk`` flop behind the usual two-flop
+synchronizer, so it uses both kinds.
 
-Islands and distance rule
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Distance rule
+~~~~~~~~~~~~~
 
-A fix that wires in a spare at a distance d from the fixed net adds up to 2d of wire to
-the path, from the net to the spare and back to its loads. The figures of 1.3's layout
-at SS (sign-off's extracted wires) give that detour's delay. Extracted signal wire is
-about 0.11 fF/um, which the x2 gate drives at 2.6 ps per fF, so 0.29 ps/um, and the
-wire's own delay grows with the square of its length, 19 ps at 113 um, so about
-0.0015 ps/um2. For a detour of L um the delay is then about 0.29 L + 0.0015 L2 ps.
+A fix that wires in a spare at a distance d from the fixed net adds two legs of wire
+of up to d each: the fixed net's own driver drives the first to the spare's input, and
+the spare drives the second back to the loads. We take the figures from 1.3's layout
+at SS. Extracted signal wire takes
+about 0.165 fF/um (the median of 1.3's two-pin nets over 80 um). Three quarters of the
+logic cells are x1, which take about 5.1 ps per fF at SS, and the x2 spare takes
+2.6 ps per fF. The wire's own delay grows with the square of its length, about
+0.0021 ps/um2 for each leg. A detour then costs about 1.27 d + 0.0042 d2 ps.
 
-=============  ==========  ===========
-d              detour L    delay at SS
-=============  ==========  ===========
-25 um          50 um       18 ps
-50 um          100 um      44 ps
-75 um          150 um      77 ps
-=============  ==========  ===========
+=======  ===========  ====================================
+d        detour, SS   fix with one spare gate (about 50 ps)
+=======  ===========  ====================================
+20 um    27 ps        77 ps
+35 um    50 ps        100 ps
+50 um    74 ps        124 ps
+=======  ===========  ====================================
 
-With the spare gate's own delay of about 50 ps, a fix through a spare 50 um away costs
-about 95 ps at SS. In 1.3, 98% of the setup endpoints at SS have more than 124 ps of
-slack and 99% more than 87 ps, so such a fix fits almost any path of the block. A path
-with less slack needs a nearer spare. The rule is therefore:
+In 1.3, 98.5% of the setup endpoints at SS have 100 ps of slack or more. The rule
+therefore keeps a fix in the band and the corners within 35 um of any spare type:
 
-* every standard cell of the core lies within 45 um (Manhattan) of the centre of an
-  island, and every spare lies within 5 um of its own island's centre, so every cell is
-  within 50 um of a spare of every type;
-* every ``pclk`` register lies within 45 um of the centre of an island that holds
-  ``pclk`` spare flops.
+* every standard cell in the central band and the two north corners lies within 30 um
+  (Manhattan) of the centre of an island;
+* every standard cell in a macro channel lies within 45 um of the centre of an island.
+  The channels hold only the bank-side copies and the macros' hold buffers, and a fix
+  rewires these but puts no logic beside them;
+* every spare lies within 5 um of its island's centre;
+* every APB register lies within 30 um of the centre of an island with ``pclk`` flops.
 
-The spare stage finds the islands by query on the placed 1.3 database:
+The remaining 1.5% of endpoints, the merge loop among them (+77.9 ps in 1.3), cannot
+take a gate and its detour at 1 GHz. A fix there must also shorten the path it changes.
+
+Islands
+~~~~~~~
+
+The spare stage finds the islands by query on the placed 1.3 database. Islands may lie
+in the central band and the two north corners, outside the macro rows, their halos and
+the channel blockages.
 
 1. One island at the centre of the registers of each unit on the data flow: the input
    selector at the west edge, the stage-1 lattice and gradient, stage 2, stage 3, the
    merge, the hazard logic, the step-up conversion, the tap outputs at the east edge,
    and the control and APB logic near the north edge.
 2. One at the band-side mouth of every macro channel (nine in the south row, five in
-   the north row), where the bank-side address and data copies and the macros' hold
-   buffers sit.
-3. While any standard cell is more than 45 um from every island, one more at that
-   cell's place.
+   the north row), 2 um into the band. These cover the channels.
+3. Each place of step 1 that is not allowed moves to the nearest allowed point, and
+   every place then moves to the point within 8 um that has the most free room. A step-1
+   place that ends within 15 um of another island is dropped. Mouth islands are never
+   dropped.
+4. While any standard cell breaks its distance, one more island goes at the allowed
+   point nearest to the farthest such cell, moved as in step 3. A cell that this cannot
+   cover stops the stage.
+5. While any APB register is more than 30 um from every island with ``pclk`` flops, the
+   island nearest to it gets them.
 
-Each place is then moved into the central band or the two north corners, out of the
-macro rows, halos and channel blockages, to the point within 8 um that has the most
-free room. A place within 15 um of an earlier island is dropped. An island gets
-``pclk`` spare flops when a ``pclk`` register lies within 20 um of it.
+The stage stops unless it ends with 20 to 40 islands and a spare count of 1 to 3% of
+the placed cells. Spares are legalized with the rest and then fixed, so that the
+later stages' legalization moves other cells around them.
 
 1.3's global routing overflowed only over the north macro row (x from 80 to 160 um, y
 from 80 to 90 um, with the densest gcell at (108.3, 86.6) um, 120%) and at a few
 gcells of the south row near y = 10 um. The macro rows take no island, so none lies
-in those hot spots.
+in those hot spots. An island needs about 3.4 um2 of cells, against at least 14 um2
+of free room within 5 um of each place in 1.3's band.
 
 Connection
 ~~~~~~~~~~
@@ -769,31 +790,51 @@ Connection
   of the later stages neither resize, buffer nor remove them.
 * Spare flops are added before the clock tree is built, with ``CLK`` on their domain's
   clock net, so that the tree builder gives them leaf clocks like every other
-  register. ``SE`` joins the nearest leaf of the scan enable tree, and each spare flop
-  is inserted into its domain's chain just ahead of the nearest chain flop. The clock
-  tree stage then orders the chains leaf by leaf, spare flops included. A fix that
-  uses a spare flop moves only its ``D`` from the tie net to the new logic, and needs
-  no new clock or chain wiring. The spare flops are not dont-touch, because the tree
-  builder refuses a dont-touch sink, so hold repair may buffer their scan hops as it
-  does every other hop.
+  register. ``SE`` joins the scan enable leaf of the nearest chain flop of the same
+  domain, and each spare flop is inserted into that flop's chain just ahead of it. The
+  clock tree stage then orders the chains leaf by leaf, spare flops included. A fix
+  that uses a spare flop moves only its ``D`` from the tie net to the new logic, and
+  needs no new clock or chain wiring. The spare flops are not dont-touch, because the
+  tree builder refuses a dont-touch sink, so hold repair may buffer their scan hops as
+  it does every other hop.
 * A spare flop's ``QN`` drives only the next flop's ``SI`` (or its chain's
   ``scan_out`` buffer), which ``scan_en`` deselects in functional mode. That is the
   one output connection that a spare has.
 
+Verification
+~~~~~~~~~~~~
+
+The equivalence proofs of the placed and final netlists against the synthesized one
+pair registers one to one, and a spare flop has no partner. Before each of these proofs
+a netlist query checks that every spare flop is free (``D`` on its island's tie net,
+``QN`` reaching only ``SI`` pins or a ``scan_out`` buffer) and replaces it by a wire
+from its ``SI`` to its ``QN`` net, which is what it is with ``scan_en`` low. The query
+fails on a spare flop that is not free. Spare gates stay in the netlists, where nothing
+reads them. The proof of the synthesized netlist against the RTL, the four-state run
+and the testbench on the RTL do not see spares at all. The scan shift test reads the
+final chain file, so it shifts through every spare flop, and the netlist simulations
+run with the spares in place. The placed-design check counts the spares by type and
+island and checks their ties, open outputs and the distance rule, on the spare stage's
+database and again on the final layout.
+
 Metal-only fix
 ~~~~~~~~~~~~~~
 
-The base layers are everything up to and including the cells' own shapes. A metal-only
-fix changes the signal wiring on M1 to M7 and the vias V1 to V6, the layers on which
-the router reaches every cell pin, and nothing else: no cell is added, moved or
-resized, the cells' own M1 shapes and the M1/M2 rails stay, and so do the M5/M6
-straps, M7 stripes and M8/M9 mesh. A fix's sign-off configuration keeps
-``base_layers``, ``ports``, ``pins`` and ``outline`` frozen against this release's
-final layout and lists M1 to M7 and V1 to V6 as the layers that may change.
+The base layers are the cells as placed: their devices, contacts and own shapes,
+including the M1 pins and rails inside them, and the filler and tap cells. A
+metal-only fix changes the signal wiring on M1 to M7 and the vias V1 to V6, the layers
+on which the router reaches every cell pin, and nothing else. No cell is added, moved or
+resized. The supply grid stays: the M1/M2 rails, M5/M6 straps and M7 stripes share
+layers with the signal wiring, so the fix's sign-off holds them through its grid, IR
+and LVS checks, and the M8/M9 mesh and vias V7 and V8 carry no signal at all. A fix's
+sign-off configuration therefore freezes ``base_layers``, ``ports``, ``pins`` and
+``outline`` against this release's final layout, and lists M8, M9, V7 and V8 under
+``layers``, the layers whose wiring must stay equal.
 
 A spare is free when every input is on its island's tie net and its output drives
-nothing (for a flop, when ``D`` is on the tie net). Spares are named
-``spare_ISLAND_CELL_N``, and the query ``make find-spare CELL=NAND2x2 AT="X Y"`` lists
-the free spares of that cell by their Manhattan distance from the point (X, Y) in um,
-with their island and place. A fix takes the nearest, disconnects the pins it uses from
-the tie net and routes them to the new logic.
+nothing, or for a flop, when ``D`` is on the tie net. Gates are named
+``spare_ISLAND_CELL_N`` and flops ``spare_ISLAND_SDFHx1_DOMAIN_N``. The query
+``make find-spare CELL=NAND2x2 AT="X Y"`` lists the free spares of that cell by their
+Manhattan distance from the point (X, Y) in um, with their island and place. For a flop
+it also takes the clock, as in ``CELL=SDFHx1 DOMAIN=pclk``. A fix takes the nearest,
+moves the pins it uses from the tie net to the new logic, and routes them.
