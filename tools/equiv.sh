@@ -60,9 +60,11 @@ report_json: 'report.json'
 log_file: 'eqcheck.log'
 JOB
 else
-    # Against the synthesized netlist, register by register, with scan held off
+    # Against the synthesized netlist, register by register, with scan held off.
+    # Spare flops have no partner there: each free one becomes the wire it is with scan_en low.
     without_scan_out "$golden" > "$out/in/golden.v"
-    without_scan_out "$netlist" > "$out/in/npa.v"
+    python3 scripts/spare_flops.py "$netlist" "$out/spare_free.v"
+    without_scan_out "$out/spare_free.v" > "$out/in/npa.v"
     cat > "$out/job.yaml" <<JOB
 input_paths:
   - ['in/golden.v']
