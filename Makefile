@@ -72,7 +72,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 
 # Layout: one database a stage under build/pnr, each stage a script in flow/
 PNR_DIR := $(B)/pnr
-STAGE_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/place.tcl flow/cts.tcl flow/route.tcl flow/final.tcl
+STAGE_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/place.tcl flow/spares.tcl flow/cts.tcl flow/route.tcl flow/final.tcl
 FLOW_SHARED = $(filter-out $(STAGE_SCRIPTS) flow/views.tcl flow/picture.tcl flow/eco.tcl,$(wildcard flow/*.tcl)) flow/gds_merge.py
 PNR_SETTINGS = $(PNR_VERSION) $(THREADS) $(FLOW_HOME)$(if $(CORE_SIZE), core $(CORE_SIZE))
 
@@ -101,11 +101,23 @@ $(eval $(call pnr_stage,1_floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST)))
 $(eval $(call pnr_stage,2_scan_swap,flow/scan_swap.tcl,$(PNR_DIR)/1_floorplan.odb))
 $(eval $(call pnr_stage,3_pdn,flow/pdn.tcl,$(PNR_DIR)/2_scan_swap.odb))
 $(eval $(call pnr_stage,4_place,flow/place.tcl,$(PNR_DIR)/3_pdn.odb))
-$(eval $(call pnr_stage,5_cts,flow/cts.tcl,$(PNR_DIR)/4_place.odb))
+
+# Spare cells, in release 1.4 only: a stage between placement and the clock tree, on
+# the placed database that SPARE_FROM names
+SPARES :=
+SPARE_FROM := $(PNR_DIR)/4_place.odb
+ifeq ($(SPARES),1)
+$(eval $(call pnr_stage,4_spares,flow/spares.tcl,$(SPARE_FROM)))
+CTS_FROM := $(PNR_DIR)/4_spares.odb
+else
+CTS_FROM := $(PNR_DIR)/4_place.odb
+endif
+
+$(eval $(call pnr_stage,5_cts,flow/cts.tcl,$(CTS_FROM)))
 $(eval $(call pnr_stage,6_route,flow/route.tcl,$(PNR_DIR)/5_cts.odb))
 $(eval $(call pnr_stage,7_final,flow/final.tcl,$(PNR_DIR)/6_route.odb))
 
-PLACED := $(PNR_DIR)/4_place
+PLACED := $(PNR_DIR)/$(if $(filter 1,$(SPARES)),4_spares,4_place)
 FINAL := $(PNR_DIR)/7_final
 
 # The floorplan that checks compare a layout with; an ECO layout keeps that of 1.0
@@ -210,7 +222,7 @@ check-sdc: $(addprefix $(VIEWS_DIR)/,npa.v npa.spef npa_func.sdc npa_shift.sdc)
 	done; done
 
 # Checks of the placed design: constraints in every mode, macros and supplies
-check-placed: $(PLACED).odb
+check-placed: $(PLACED).odb $(if $(filter 1,$(SPARES)),check-spares)
 	for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
 	    log=$(PNR_DIR)/check_placed_$$(basename $$sdc .sdc).log; \
 	    DB_IN=$< SDC=$$sdc $(call pnr_run,scripts/check_placed.tcl,$$log) || { grep -h "^check_placed" $$log; tail -n 5 $$log; exit 1; }; \
@@ -371,16 +383,21 @@ $(call grade_targets,-lef-pins): g%-lef-pins: eco-sources
 	@$(MAKE) --no-print-directory $(VIEWS_DIR)/npa.lef > /dev/null
 	$(call lef_pins_equal,g$*-lef-pins,$(B)/g$*)
 
-# A grade's floorplan keeps 1.0's: die area, rows and the 24 macros' places and orientations are equal
+# A layout keeps 1.0's floorplan: die area, rows and the 24 macros' places and orientations are equal
+# $(1) the target's name, $(2) the layout's DEF, $(3) the folder for the difference
+define outline_equal
+@outline() { sed -n -e '/^DIEAREA/p' -e '/^ROW /p' $$1; sed -n '/^COMPONENTS/,/^END COMPONENTS/p' $$1 | tr '\n' ' ' | tr ';' '\n' \
+    | grep ' fakeregfile_128x64 ' | sed 's/^ *//' | sort; }; \
+diff <(outline $(PNR_DIR)/1_floorplan.def) <(outline $(2)) > $(3)/outline.diff \
+    || { echo "$(1): the floorplan of $(2) differs from 1.0's, see $(3)/outline.diff"; exit 1; }; \
+macros=$$(outline $(2) | grep -c fakeregfile_128x64); \
+test "$$macros" = 24 || { echo "$(1): $$macros macros found, 24 expected"; exit 1; }; \
+echo "$(1): die area, $$(outline $(2) | grep -c '^ROW ') rows and $$macros macro places equal to 1.0's"
+endef
+
 $(call grade_targets,-outline): g%-outline: eco-sources $(PNR_DIR)/1_floorplan.odb
 	@$(call grade_make,$*) $(B)/g$*/pnr/1_floorplan.odb > /dev/null
-	@outline() { sed -n -e '/^DIEAREA/p' -e '/^ROW /p' $$1; sed -n '/^COMPONENTS/,/^END COMPONENTS/p' $$1 | tr '\n' ' ' | tr ';' '\n' \
-	    | grep ' fakeregfile_128x64 ' | sed 's/^ *//' | sort; }; \
-	diff <(outline $(PNR_DIR)/1_floorplan.def) <(outline $(B)/g$*/pnr/1_floorplan.def) > $(B)/g$*/outline.diff \
-	    || { echo "g$*-outline: the grade's floorplan differs from 1.0's, see $(B)/g$*/outline.diff"; exit 1; }; \
-	macros=$$(outline $(B)/g$*/pnr/1_floorplan.def | grep -c fakeregfile_128x64); \
-	test "$$macros" = 24 || { echo "g$*-outline: $$macros macros found, 24 expected"; exit 1; }; \
-	echo "g$*-outline: die area, $$(outline $(B)/g$*/pnr/1_floorplan.def | grep -c '^ROW ') rows and $$macros macro places equal to 1.0's"
+	$(call outline_equal,g$*-outline,$(B)/g$*/pnr/1_floorplan.def,$(B)/g$*)
 
 # Picture of a grade's final layout, and the copy for runs/ at 640 pixels and 256 colours
 $(call grade_targets,-picture): g%-picture: eco-sources
@@ -420,6 +437,71 @@ $(eval $(call class_tables,g900-start,$(B)/g900_start,constraints/npa_900_,$(ECO
 $(eval $(call class_tables,g900-start-check,$(B)/g900_start/check_1250,constraints/npa_,$(ECO_FINAL),npa_eco))
 # Release 1.2 at 1.0 ns before the 1 GHz grade: it needs the sign-off of npa_900 first
 $(eval $(call class_tables,g1000-start,$(B)/g1000_start,constraints/npa_1000_,$(G900_FINAL),npa_900))
+
+# Release 1.4: spare cells in the 1 GHz grade
+# The 1 GHz grade's synthesis and placed database, the spare stage, then the clock tree,
+# routing and final stages under $(B)/spare, through a second make.
+SPARE_B := $(B)/spare
+spare_make = $(MAKE) --no-print-directory B=$(SPARE_B) RTL_FILES="$(ECO_RTL_FILES)" SDC_PREFIX=constraints/npa_1000_ \
+    SDC_COMMON=$(GRADE_SDC_COMMON) SIGNOFF_CONFIG=signoff/npa_spare.toml SIGNOFF_OUT=$(B)/signoff/npa_spare \
+    CORE_SIZE="$(GRADE_CORE_SIZE)" SYNTH_DIR=$(B)/g1000/synth SPARES=1 SPARE_FROM=$(B)/g1000/pnr/4_place.odb \
+    FLOORPLAN_DIR=$(B)/g1000/pnr
+SPARE_FINAL := $(SPARE_B)/pnr/7_final
+
+.PHONY: spare spare-place spare-ci spare-outline spare-lef-pins spare-picture check-spares find-spare
+spare-place: g1000-place
+	$(spare_make) place
+
+spare: g1000-place
+	$(spare_make) final
+
+# What CI runs of release 1.4: the spare stage on the 1 GHz grade's placement, with the placed checks
+spare-ci: g1000-place
+	$(spare_make) place check-placed check-spares-faults equiv-placed early check-floorplan
+
+spare-outline: spare
+	$(call outline_equal,spare-outline,$(SPARE_FINAL).def,$(SPARE_B))
+
+spare-lef-pins: spare
+	@$(spare_make) $(SPARE_B)/views/npa.lef > /dev/null
+	@$(MAKE) --no-print-directory $(VIEWS_DIR)/npa.lef > /dev/null
+	$(call lef_pins_equal,spare-lef-pins,$(SPARE_B))
+
+spare-picture: spare
+	$(spare_make) picture
+	convert $(SPARE_B)/pnr/reports/7_final.png -resize 640x -colors 256 PNG8:$(SPARE_B)/pnr/layout_spare.png
+
+# Islands, ties, open outputs and the distance rule, on the placed or the final layout
+check-spares: $(PLACED).odb
+	DB_IN=$< $(call pnr_run,scripts/check_spares.tcl,$(PNR_DIR)/check_spares_$(notdir $(PLACED)).log) \
+	    || { grep -h "^check_spares" $(PNR_DIR)/check_spares_$(notdir $(PLACED)).log; tail -n 5 $(PNR_DIR)/check_spares_$(notdir $(PLACED)).log; exit 1; }
+	@grep -h "^check_spares" $(PNR_DIR)/check_spares_$(notdir $(PLACED)).log
+
+# The spare checks on damaged copies of the spare stage's database: each must fail
+SPARE_FAULTS := input_on_logic island_removed
+.PHONY: check-spares-faults
+check-spares-faults: $(PLACED).odb $(PLACED).v
+	@for fault in $(SPARE_FAULTS); do \
+	    DB_IN=$(PLACED).odb FAULT=$$fault DB_OUT=$(PNR_DIR)/spare_fault_$$fault.odb \
+	        $(call pnr_run,tests/spares/spare_fault.tcl,$(PNR_DIR)/spare_fault_$$fault.log) || { tail -n 5 $(PNR_DIR)/spare_fault_$$fault.log; exit 1; }; \
+	    log=$(PNR_DIR)/check_spares_fault_$$fault.log; \
+	    if DB_IN=$(PNR_DIR)/spare_fault_$$fault.odb $(call pnr_run,scripts/check_spares.tcl,$$log); then \
+	        echo "check-spares-faults: check_spares passed the layout with fault $$fault"; exit 1; fi; \
+	    grep -q "^check_spares: [0-9]* findings" $$log || { echo "check-spares-faults: $$log ends without findings"; exit 1; }; \
+	    echo "check-spares-faults: $$fault: $$(grep -c '^check_spares: FAIL' $$log) findings, first: $$(grep -m 1 '^check_spares: FAIL' $$log)"; \
+	done
+	@sed -E '/^ *SDFHx1_ASAP7_75t_L spare_[a-z0-9_]+_SDFHx1_clk_0 /,/;/s/\.D\([^)]*\)/.D(scan_en)/' $(PLACED).v > $(PNR_DIR)/spare_fault_tied_off.v
+	@if python3 scripts/spare_flops.py $(PNR_DIR)/spare_fault_tied_off.v /dev/null > $(PNR_DIR)/spare_fault_tied_off.log; then \
+	    echo "check-spares-faults: spare_flops.py passed spare flops with D off the tie net"; exit 1; fi
+	@echo "check-spares-faults: flop_input_on_logic: $$(grep -c FAIL $(PNR_DIR)/spare_fault_tied_off.log) findings, first: $$(head -n 1 $(PNR_DIR)/spare_fault_tied_off.log)"
+
+# Free spares of one cell, nearest first: make find-spare CELL=NAND2x2 AT="X Y", and DOMAIN=clk or pclk for a flop
+find-spare:
+	@test -n "$(CELL)" && test -n "$(AT)" || { echo "find-spare: give CELL and AT, for example CELL=NAND2x2 AT=\"100 50\""; exit 1; }
+	@$(spare_make) $(SPARE_FINAL).odb > /dev/null
+	DB_IN=$(SPARE_FINAL).odb CELL=$(CELL) DOMAIN=$(DOMAIN) AT="$(AT)" $(call pnr_run,scripts/find_spare.tcl,$(SPARE_B)/find_spare.log) \
+	    || { tail -n 5 $(SPARE_B)/find_spare.log; exit 1; }
+	@grep -h "^find_spare" $(SPARE_B)/find_spare.log
 
 # The testbench at other core periods
 # Sign-off runs the bench at the 1.25 ns of design.json only. These runs repeat every
@@ -481,7 +563,7 @@ ci:
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-jobs
 
 .PHONY: ci-jobs
-ci-jobs: tool-check bench eco-bench bench-review missed-edges sram-model four-state synth place check-placed equiv equiv-placed early check-floorplan g900-ci g1000-ci
+ci-jobs: tool-check bench eco-bench bench-review missed-edges sram-model four-state synth place check-placed equiv equiv-placed early check-floorplan g900-ci g1000-ci spare-ci
 
 # The project's own checks run after sign-off even where it or another check fails,
 # so that one failure hides none of the others. make still fails at the end if any did.
@@ -514,14 +596,25 @@ signoff: $(FINAL).odb
 	        done; \
 	    else results+=("FAIL g$${grade} layout"); failed=1; fi; \
 	done; \
-	for script in missed-edges bench-periods $(call grade_targets,-outline -lef-pins -picture) $(GRADES:%=missed-edges-%); do \
+	if $(MAKE) --no-print-directory spare; then \
+	    results+=("PASS spare layout"); \
+	    if signoff run signoff/npa_spare.toml --record; then results+=("PASS signoff run npa_spare"); \
+	    else results+=("FAIL signoff run npa_spare"); failed=1; fi; \
+	    for script in $(SIGNOFF_SCRIPTS); do \
+	        if $(spare_make) $$script; then results+=("PASS spare $$script"); else results+=("FAIL spare $$script"); failed=1; fi; \
+	    done; \
+	    if $(spare_make) PLACED=$(SPARE_FINAL) check-spares; then results+=("PASS spare check-spares final"); \
+	    else results+=("FAIL spare check-spares final"); failed=1; fi; \
+	else results+=("FAIL spare layout"); failed=1; fi; \
+	for script in missed-edges bench-periods $(call grade_targets,-outline -lef-pins -picture) $(GRADES:%=missed-edges-%) \
+	    spare-outline spare-lef-pins spare-picture; do \
 	    if $(MAKE) --no-print-directory $$script; then results+=("PASS $$script"); else results+=("FAIL $$script"); failed=1; fi; \
 	done; \
 	printf 'signoff: %s\n' "$${results[@]}"; \
 	exit $$failed
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(VIEWS_DIR) $(VIEWS_WORK) $(ECO_B) $(addprefix $(B)/g,$(GRADES))
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(VIEWS_DIR) $(VIEWS_WORK) $(ECO_B) $(addprefix $(B)/g,$(GRADES)) $(SPARE_B)
 
 # Test of the two-port SRAM model
 .PHONY: sram-model four-state

@@ -761,13 +761,15 @@ the channel blockages.
    and the control and APB logic near the north edge.
 2. One at the band-side mouth of every macro channel (nine in the south row, five in
    the north row), 2 um into the band. These cover the channels.
-3. Each place of step 1 that is not allowed moves to the nearest allowed point, and
-   every place then moves to the point within 8 um that has the most free room. A step-1
-   place that ends within 15 um of another island is dropped. Mouth islands are never
-   dropped.
+3. Each place moves to the nearest allowed point and then, within 8 um, to the point
+   with the most free room. Mouths move only along the band's edge, so that their
+   channels stay in reach. A unit whose place ends within 15 um of an island merges with
+   it, and the island takes the unit's name. Mouth islands are never dropped.
 4. While any standard cell breaks its distance, one more island goes at the allowed
-   point nearest to the farthest such cell, moved as in step 3. A cell that this cannot
-   cover stops the stage.
+   point nearest to the farthest such cell, moved as in step 3 but only as far as that
+   cell stays in reach. A cell that this cannot cover stops the stage. Islands are
+   planned 2 um inside the rule, which leaves room for the spares' spread around the
+   centre.
 5. While any APB register is more than 30 um from every island with ``pclk`` flops, the
    island nearest to it gets them.
 
