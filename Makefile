@@ -437,6 +437,8 @@ $(eval $(call class_tables,g900-start,$(B)/g900_start,constraints/npa_900_,$(ECO
 $(eval $(call class_tables,g900-start-check,$(B)/g900_start/check_1250,constraints/npa_,$(ECO_FINAL),npa_eco))
 # Release 1.2 at 1.0 ns before the 1 GHz grade: it needs the sign-off of npa_900 first
 $(eval $(call class_tables,g1000-start,$(B)/g1000_start,constraints/npa_1000_,$(G900_FINAL),npa_900))
+# Release 1.4 at 1.0 ns, beside 1.3's tables: it needs the sign-off of npa_spare first
+$(eval $(call class_tables,spare-classes,$(B)/spare_classes,constraints/npa_1000_,$(B)/spare/pnr/7_final,npa_spare))
 
 # Release 1.4: spare cells in the 1 GHz grade
 # The 1 GHz grade's synthesis and placed database, the spare stage, then the clock tree,
@@ -455,8 +457,9 @@ spare-place: g1000-place
 spare: g1000-place
 	$(spare_make) final
 
-# What CI runs of release 1.4: the spare stage on the 1 GHz grade's placement, with the placed checks
-spare-ci: g1000-place
+# What CI runs of release 1.4: the spare stage on the 1 GHz grade's placement, with the placed
+# checks. It follows g1000-ci, so that two makes never build the grade's placement at once.
+spare-ci: g1000-ci
 	$(spare_make) place check-placed check-spares-faults equiv-placed early check-floorplan
 
 spare-outline: spare
@@ -467,9 +470,11 @@ spare-lef-pins: spare
 	@$(MAKE) --no-print-directory $(VIEWS_DIR)/npa.lef > /dev/null
 	$(call lef_pins_equal,spare-lef-pins,$(SPARE_B))
 
+# Picture of the final layout with the spares marked, and the copy for runs/
 spare-picture: spare
-	$(spare_make) picture
-	convert $(SPARE_B)/pnr/reports/7_final.png -resize 640x -colors 256 PNG8:$(SPARE_B)/pnr/layout_spare.png
+	klayout -zz -r flow/spare_picture.py -rd gds_file=$(SPARE_FINAL).gds -rd def_file=$(SPARE_FINAL).def \
+	    -rd macro_lef=$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef -rd image=$(SPARE_B)/pnr/spares.png
+	convert $(SPARE_B)/pnr/spares.png -resize 640x -colors 256 PNG8:$(SPARE_B)/pnr/layout_spare.png
 
 # Islands, ties, open outputs and the distance rule, on the placed or the final layout
 check-spares: $(PLACED).odb
