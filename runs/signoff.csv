@@ -75,3 +75,22 @@ npa_eco,setup_slack_ns,0.134134
 npa_eco,synth_cells,33668
 npa_eco,timed_endpoints,38842
 npa_eco,wire_length_um,291048
+npa_spare,adaptations_per_us,1000
+npa_spare,bench_adapt_per_kcycle,1000
+npa_spare,bench_latency_cycles,21
+npa_spare,bench_rw_distance,13
+npa_spare,bench_traffic_end_ns,7167
+npa_spare,bench_traffic_start_ns,1667
+npa_spare,cell_area_um2,6256.8
+npa_spare,core_area_um2,22931.7
+npa_spare,die_area_um2,24370.5
+npa_spare,excepted_endpoints,2162
+npa_spare,exceptions,10
+npa_spare,hold_slack_ns,0.007967
+npa_spare,max_delays_ns,6
+npa_spare,period_ns,1
+npa_spare,power_mw,101.344
+npa_spare,setup_slack_ns,0.043463
+npa_spare,synth_cells,34352
+npa_spare,timed_endpoints,39052
+npa_spare,wire_length_um,292075
