@@ -618,3 +618,42 @@ edges of 1.3 lie over the macro rows. 1.3's worst scan hop keeps +10.0 ps of hol
 and 219 of its 8,753 hops carry a hold buffer, so about two of the spare hops can be
 expected to need one. A TIELOx1 driving 32 to 34 inputs meets every Liberty limit, and
 the scan shift and netlist simulations are unaffected while the spares are free.
+
+What followed each finding, with the run that covers it:
+
+======  ===============================================  ===================================
+id      outcome                                          run
+======  ===============================================  ===================================
+SP-1    The stage ended with 29 islands, ten of them     s1: ``spares.rpt`` and ``make
+        from the coverage step, and every cell within    check-spares`` on the stage's
+        27.9 um (band and corners) or 43.3 um            database and the final layout;
+        (channels) of an island. It failed as it         ``make check-spares-faults``
+        should with the hazard island removed (channel
+        cells 48.1 um away)
+SP-2    Spares are fixed after the stage's               s1: ``make check-spares`` on the
+        legalization. On the final layout no spare lies  final layout
+        more than 3.43 um from its island's centre
+SP-3    Both gate-to-gate proofs passed with 105 free    s1: ``make equiv-placed`` and
+        spare flops replaced by wires. The query         ``equiv-final``; ``make
+        stopped on spare flops with ``D`` moved to       check-spares-faults``
+        ``scan_en``
+SP-4    Every island holds two AO22x2, four INVx2 and    s1: ``make check-spares``
+        three flops a domain, six of them with ``pclk``
+        flops
+SP-5    The band's rule is 30 um and the channels' 45    s1: sign-off and ``make
+        um. The layout's own setup slack fell by 2.1 ps  spare-classes``
+        at SS, from the repair after the tree rather
+        than from the spares (run record "Release 1.4
+        spare cells")
+SP-6    Flops are named with their domain, and ``make    s1: ``make find-spare``
+        find-spare`` refuses a flop without
+        ``DOMAIN``. Spares are LVT
+SP-7    The integration notes give ``keep`` and          not run; no fix exists yet
+        ``layers`` for the next release's
+        configuration
+SP-8    Spares take 92.0 um2 (1.47% of the cell area)    s1: sign-off power and IR drop
+        and 6 uW of leakage. The clock power fell from
+        5.31 to 4.54 mW with another tree, so the
+        spares' share is not separable. ``VSS`` drop
+        rose from 1.07% to 1.14%
+======  ===============================================  ===================================

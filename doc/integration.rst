@@ -434,3 +434,106 @@ Unlike the earlier releases, both rails are worst in the south-centre gap betwee
 27.8 um) and ``VSS`` at a context-store cell next to it (120.2, 35.6 um). The stage-2
 macro that was worst before sees 6.5 mV and 7.2 mV. A top that was planned with 1.0's
 share (2.10% on ``VSS``) keeps 0.17 points less for its own drop at this grade.
+
+Release 1.4, spare cells
+------------------------
+
+Release 1.4 is release 1.3 with 627 spare cells in 29 islands, the base on which later
+fixes change only metal and vias. It drops into the same slot: ``make spare-outline``
+finds its die area, rows and macro places equal to 1.0's and ``make spare-lef-pins`` its
+194 pins, so the pin table, orientations and supply straps above hold. Its hand-off set
+is written to ``build/spare/views/`` with the same file names. Figures in this section
+come from sign-off run s1 of ``npa_spare`` (run record "Release 1.4 spare cells").
+
+=====================  ===================================================================
+item                   release 1.4
+=====================  ===================================================================
+``clk``                1.0 ns, as in 1.3, with the same port budgets
+setup, hold            +43.5 ps at SS, +8.0 ps at FF (functional mode)
+scan chains            chains 0 to 6 with 1,209 to 1,212 flops and chain 7 (``pclk``)
+                       with 392, spare flops included. Take ``npa_scan_chains.txt`` of
+                       this release
+timing models          written from the 1 GHz constraints, one corner a session, with the
+                       reset arcs as in 1.3
+power                  101.3 mW on the workload at 1.0 ns, 76.1 mW of it in the macros,
+                       leakage 3.2 mW, an estimate
+IR drop                1.14% (8.0 mV) on ``VSS`` and 1.02% on ``VDD``, an estimate, so the
+                       top keeps 1.86% for its own drop
+=====================  ===================================================================
+
+Chains 0 to 6 now differ in length, so check each chain's parity in the chain file
+before a pattern is written.
+
+Spare map
+~~~~~~~~~
+
+Every island holds two NAND2x2, two NOR2x2, one AND2x2, one OR2x2, one AO21x2, one
+OA21x2, two AO22x2, one XOR2x2, four INVx2, one BUFx4f, three ``clk`` scan flops and a
+TIELOx1 and TIEHIx1 (``spare_ISLAND_TIELOx1_0`` and ``spare_ISLAND_TIEHIx1_0``).
+Islands marked ``pclk`` also hold three ``pclk`` scan flops. Centres are the mean place
+of the island's cells in um, from ``spares.rpt`` of run s1.
+
+=====================  ===============  ====  ======================================
+island                 centre           pclk  serves
+=====================  ===============  ====  ======================================
+input_selector         (9.1, 38.9)            input selector, channel west of bank 0
+mouth_south_1          (42.3, 38.9)           stage-1 bank channel
+hazard                 (69.5, 38.9)           hazard logic, stage-1 bank channel
+mouth_south_3          (96.8, 38.9)           stage-1 bank channel
+stage_2                (114.0, 38.9)          stage-2 datapath, centre channel
+mouth_south_5          (151.3, 39.0)          stage-3 bank channel
+mouth_south_6          (167.5, 38.9)          stage-3 bank channel
+mouth_south_7          (189.7, 38.8)          stage-3 bank channel
+mouth_south_8          (221.9, 38.9)          channel east of stage-3 bank
+mouth_north_9          (53.6, 65.2)     yes   stage-2 bank channel, APB side
+mouth_north_10         (96.7, 65.2)     yes   stage-2 bank channel
+merge                  (119.0, 65.2)          merge and history
+mouth_north_12         (148.3, 65.1)          stage-2 bank channel
+mouth_north_13         (162.5, 65.2)    yes   stage-2 bank channel, readback
+stage_1                (34.0, 62.6)           stage-1 lattice and gradient
+stage_3                (196.2, 52.4)          stage-3 datapath
+step_up_tap_outputs    (221.7, 65.5)          step-up conversion and tap outputs
+control                (72.9, 60.5)           core control
+apb                    (45.6, 82.3)     yes   APB registers
+cover_0                (193.8, 95.0)          north-east corner
+cover_1                (10.0, 94.5)           north-west corner
+cover_2                (13.6, 74.7)           north-west corner
+cover_3                (56.8, 44.9)           band, stage 1
+cover_4                (203.4, 44.5)          band, stage 3
+cover_5                (26.1, 96.5)     yes   north-west corner
+cover_6                (183.7, 83.4)    yes   north-east corner
+cover_7                (49.0, 91.8)           north-west corner
+cover_8                (143.6, 62.2)          band, stage 2 and merge
+cover_9                (217.5, 93.2)          north-east corner
+=====================  ===============  ====  ======================================
+
+``make find-spare CELL=NAND2x2 AT="110 50"`` lists the free spares of a cell, nearest
+first (for a flop, add ``DOMAIN=clk`` or ``DOMAIN=pclk``)::
+
+    find_spare: 58 free NAND2x2 spares, nearest to (110, 50) first
+    find_spare: spare_stage_2_NAND2x2_0                  island stage_2              at ( 112.91,  39.55) um,  13.4 um away
+
+Metal-only fix on this base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix is a stage script on the routed 1.4 database, like the 1.1 ECO, with its RTL change
+as a patch in ``eco/``:
+
+1. Synthesize the patched RTL and find the logic that the fix adds. Map it onto spare
+   types only, since no cell may be added, moved or resized.
+2. Pick the spares with ``make find-spare``, nearest to the nets they join. The
+   specification's distance rule keeps one of each type within 35 um of any cell in the
+   band and corners, which costs a path about 100 ps at SS.
+3. In the stage, clear the dont-touch marks of the spares used and of their island's tie
+   net, since the database refuses to disconnect a dont-touch pin. Move each used input
+   from the tie net to its new net, connect the outputs, and for a spare flop move only
+   ``D``. Clock, scan enable and chain stay as they are.
+4. Route the changed nets only: ``global_route -start_incremental``,
+   ``odb::dbWire_destroy`` on every net whose pins changed, ``global_route
+   -end_incremental`` and ``detailed_route``, on M1 to M7 as the flow does. Hold can be
+   mended only with spare buffers.
+5. Sign off with a configuration that includes the 1 GHz limits, freezes
+   ``base_layers``, ``ports``, ``pins`` and ``outline`` against
+   ``build/spare/pnr/7_final.def``, and lists M8, M9, V7 and V8 under ``layers``. Prove
+   the fixed netlist against the patched RTL. ``make check-spares`` then reports the
+   spares that the fix used as no longer free, and the fix's record lists them.

@@ -672,9 +672,9 @@ Release 1.4 is the 1 GHz layout of release 1.3 (the 1.1 RTL in the 1.0 outline, 
 the 1.0 pins and macro places) with spare cells added, so that a fix found after the
 base layers are made changes only metal and vias. A spare is a placed and powered cell
 that does nothing until a fix wires it in. Spares are the one exception to the rule
-that every cell serves the function: they cost about 1% of the cell area and about
-0.07 mW of clock power now, so that a late fix costs a few metal masks instead of a
-full mask set. Later fixes of every grade start from this base, because a block closed
+that every cell serves the function: they cost about 1.5% of the cell area, a few uW of
+leakage and the clock power of about a hundred flops now, so that a late fix costs a few
+metal masks instead of a full mask set. Later fixes of every grade start from this base, because a block closed
 at 1 GHz also serves the 800 and 900 MHz channels.
 
 Mix

@@ -32,6 +32,7 @@ outline goal r9            6041306  sign-off        +134   0       +10.9  0     
 `1.2 at 1.0 ns`_           cb75f12  timing only     -18.7  -425.2  +11.8  n/a       n/a      6,136
 `1 GHz`_ h1                cb75f12  sign-off        +45.6  0       +10.0  1         0        6,247
 `1 GHz`_ release 1.3       3575247  sign-off        +45.6  0       +10.0  1         0        6,247
+`spares`_ s1               4f1c0dc  sign-off        +43.5  0       +8.0   0         0        6,257
 =========================  =======  ==============  =====  ======  =====  ========  =======  =========
 
 Run r9 is the first whole sign-off against the limits with the outline goal (die
@@ -83,6 +84,10 @@ Every other item passed. Its global routing also ended with one track over on on
 edge. The release 1.3 run is ``make signoff`` in a fresh clone, which signs off all four
 layouts and wrote the grade's record.
 
+The spare rows are release 1.4, release 1.3's placement with spare cells added and routed
+again under ``build/spare``. Run s1 was signed off with ``--record``, which wrote the
+first rows of ``npa_spare``, and its global routing ended with no track over.
+
 The synthesis slack is the tool's plain report, with ideal clocks and wires by
 fan-out, before any repair. Its layout estimate met the clock with 9 ps to spare.
 
@@ -101,3 +106,4 @@ fan-out, before any repair. Its layout estimate met the clock with 9 ps to spare
 .. _900 MHz: grade_900.rst
 .. _1.2 at 1.0 ns: grade_1000_start.rst
 .. _1 GHz: grade_1000.rst
+.. _spares: spare.rst
