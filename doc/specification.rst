@@ -674,8 +674,8 @@ base layers are made changes only metal and vias. A spare is a placed and powere
 that does nothing until a fix wires it in. Spares are the one exception to the rule
 that every cell serves the function: they cost about 1.5% of the cell area, a few uW of
 leakage and the clock power of about a hundred flops now, so that a late fix costs a few
-metal masks instead of a full mask set. Later fixes of every grade start from this base, because a block closed
-at 1 GHz also serves the 800 and 900 MHz channels.
+metal masks instead of a full mask set. Later fixes of every grade start from this base,
+because a block closed at 1 GHz also serves the 800 and 900 MHz channels.
 
 Mix
 ~~~
@@ -720,10 +720,9 @@ Distance rule
 A fix that wires in a spare at a distance d from the fixed net adds two legs of wire
 of up to d each: the fixed net's own driver drives the first to the spare's input, and
 the spare drives the second back to the loads. We take the figures from 1.3's layout
-at SS. Extracted signal wire takes
-about 0.165 fF/um (the median of 1.3's two-pin nets over 80 um). Three quarters of the
-logic cells are x1, which take about 5.1 ps per fF at SS, and the x2 spare takes
-2.6 ps per fF. The wire's own delay grows with the square of its length, about
+at SS. Extracted signal wire takes about 0.165 fF/um (the median of 1.3's two-pin nets
+over 80 um). Three quarters of the logic cells are x1, which take about 5.1 ps per fF at
+SS, and the x2 spare takes 2.6 ps per fF. The wire's own delay grows with the square of its length, about
 0.0021 ps/um2 for each leg. A detour then costs about 1.27 d + 0.0042 d2 ps.
 
 =======  ===========  ====================================
@@ -752,15 +751,15 @@ Islands
 ~~~~~~~
 
 The spare stage finds the islands by query on the placed 1.3 database. Islands may lie
-in the central band and the two north corners, outside the macro rows, their halos and
-the channel blockages.
+in the central band and the two north corners, at least 3 um from the macros, the
+channel blockages and the core's edge, so never in a macro row or halo.
 
 1. One island at the centre of the registers of each unit on the data flow: the input
    selector at the west edge, the stage-1 lattice and gradient, stage 2, stage 3, the
    merge, the hazard logic, the step-up conversion, the tap outputs at the east edge,
    and the control and APB logic near the north edge.
 2. One at the band-side mouth of every macro channel (nine in the south row, five in
-   the north row), 2 um into the band. These cover the channels.
+   the north row), at the band's edge. These cover the channels.
 3. Each place moves to the nearest allowed point and then, within 8 um, to the point
    with the most free room. Mouths move only along the band's edge, so that their
    channels stay in reach. A unit whose place ends within 15 um of an island merges with
