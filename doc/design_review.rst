@@ -487,7 +487,9 @@ SH-3    Lever struck. No port register took skew         sign-off h1: port regis
                                                          ps and APB +14 ps at FF
 SH-4    The specification's margins section now says     specification, "Margins at 900 MHz
         what the derates take of the insertion and       and 1 GHz"; sign-off h1: ``det_*``
-        gives the ``det_*`` share as about 370 ps        +210 ps at SS
+        gives the ``det_*`` share as about 370 ps, in    +210 ps at SS
+        the text and, since release 1.4, as a row of
+        the margin table
 SH-5    Allowance struck. The macros stay at the 1.0     ``make g1000-outline`` on h1 (24
         places                                           macro places equal to 1.0's)
 ======  ===============================================  ===================================

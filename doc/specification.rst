@@ -356,6 +356,9 @@ path                           outside  1.25 ns   1.111 ns  1.0 ns    the block'
 ``det_*`` in, ``clk``          560 ps   653 ps    514 ps    403 ps    wire, input buffer and setup
                                                                       of the IN registers
                                                                       (``npa_input_selector``)
+``det_*`` in, net of the       560 ps   --        --        370 ps    the same, after what the
+insertion loss (below)                                                derates take of the clock
+                                                                      insertion
 ``tap_*`` out, ``clk``         625 ps   588 ps    449 ps    338 ps    clock-to-output of the OUT
                                                                       registers and the wire to the
                                                                       east pins
@@ -378,8 +381,10 @@ do not. An input's reference register launches at its late arrival and the captu
 register takes its early one, with no common-path credit between them, so part of the
 insertion is lost. In the 1.2 layout timed at 1.0 ns this cost ``det_nrz[0]`` 32.9 ps
 at SS and ``det_noise[29]`` 22.8 ps of hold at FF, which leaves the ``det_*`` inputs
-about 370 ps of the 403 ps above. A port register clocked later or earlier than the
-mean also takes the difference out of the block's share. Hold does not depend on the period. The minimum input and output delays
+about 370 ps of the 403 ps, the share that the table gives net of the loss. The loss was
+measured at 1.0 ns only, so the slower grades' columns give no net figure. A port
+register clocked later or earlier than the mean also takes the difference out of the
+block's share. Hold does not depend on the period. The minimum input and output delays
 of 0 ps and the 8 ps of hold uncertainty are the same at every grade.
 
 The crossings between the two clocks carry words that are held while a four-phase
