@@ -5,9 +5,10 @@ npa has been released in one outline, with one pin plan and one set of macro pla
 that every release drops into the same slot of the read-channel strip. Release 1.0 is
 the RTL in ``rtl/``, which is locked. Release 1.1 changes the command handshake as a
 functional ECO on the routed 1.0 database. Releases 1.2 and 1.3 are speed grades: release
-1.1's function laid out afresh for a 900 MHz and a 1 GHz core clock. Every release stays
-buildable, and ``make signoff`` builds and signs off all four (configurations ``npa``,
-``npa_eco``, ``npa_900`` and ``npa_1000``).
+1.1's function laid out afresh for a 900 MHz and a 1 GHz core clock. Release 1.4 is the
+1 GHz layout with spare cells designed in, the base for metal-only fixes. Every release
+stays buildable, and ``make signoff`` builds and signs off all five (configurations
+``npa``, ``npa_eco``, ``npa_900``, ``npa_1000`` and ``npa_spare``).
 
 After each sign-off ``make signoff`` runs the project's own checks on that layout: the
 four-state run, the scan shift through all eight chains, latency and read-to-write
@@ -15,8 +16,8 @@ distance on the routed netlist, the proofs of the synthesized netlist against th
 of the final netlist against the synthesized one, the floorplan check, clock skew and
 insertion, the SLVT share, the hand-off views, and the check that the delivered SDCs
 reproduce sign-off's port slacks with only the delivered views. For 1.1 and the grades it
-also checks that the abstract's pins equal 1.0's, and for the grades that die area, rows
-and macro places equal 1.0's.
+also checks that the abstract's pins equal 1.0's, for the grades and 1.4 that die area,
+rows and macro places equal 1.0's, and for 1.4 the spares on the final layout.
 
 Figures below name the run that made them. Run records are in ``runs/``, with one row per
 run in the run table there.
@@ -197,10 +198,64 @@ The grade's routed layout, as ``make g1000-picture`` draws it:
 
 .. image:: ../runs/layout_1000.png
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with spare cells designed in, the base from which later fixes
+of every grade change only metal and vias. ``flow/spares.tcl`` runs between the 1 GHz
+grade's placement and its clock tree, for this release only, and puts 627 spares (464
+gates, 105 scan flops and 58 tie cells, 1.6% of the placed cells) into 29 islands found
+by query from the data flow and the macro channels. Every cell lies within 30 um of an
+island in the band and corners and 45 um in the channels. The specification (section
+"Spare cells") derives the mix, count and rule and says what a metal-only fix may change,
+and the integration notes give the spare map and the fix procedure. ``make spare`` builds
+the layout under ``build/spare/`` from 1.3's synthesis and placed database, and
+``signoff/npa_spare.toml`` signs it off against the 1 GHz grade's locked limits. Releases
+1.0 to 1.3 build as before, and 1.3's final DEF is unchanged.
+
+The spare plan was reviewed before the stage was written (document "Design review",
+section "Release 1.4: spare cells", SP-1 to SP-8), and fixed: coverage is checked after
+every move, spares are fixed in place, the mix and the distance rule grew, and spare
+flops leave the gate-to-gate proofs only when a netlist query finds them free. The first
+layout, run s1, gave ``SIGNOFF PASS npa_spare`` (28 checks) with setup +43.5 ps at SS
+and hold +8.0 ps at FF, and passed every own check, ``make check-spares`` among them
+(run record "Release 1.4 spare cells").
+
+``make signoff`` in a fresh clone of commit a40ff6d, with an empty ``build/``, built and
+signed off all five releases in 194 minutes (run record "Release 1.4 spare cells", section
+"Release run"). It gave ``SIGNOFF PASS`` for ``npa``, ``npa_eco``, ``npa_900``,
+``npa_1000`` and ``npa_spare`` (28 checks passed), the last three with ``--record``, and
+all 66 own-check lines passed, the spare check on the final layout among them. The clone
+stood where sign-off found no lock folder for the first two runs, which marked lock not
+applicable there (``npa`` 29 checks passed, ``npa_eco`` 30); a lock-only run of both on
+the same clone then passed. The 1.3 layout's final DEF was byte-identical to that of
+1.3's release run, and the ``--record`` runs left ``runs/signoff.csv`` unchanged, so
+``npa_spare`` gave run s1's figures again.
+
+The layout with its spares marked (gates red, ``clk`` flops blue, ``pclk`` flops green,
+tie cells black), as ``make spare-picture`` draws it:
+
+.. image:: ../runs/layout_spare.png
+
 Open points
 -----------
 
 These are open, have little margin, or are not checked.
+
+Release 1.4:
+
+* Hold slack at FF is +8.0 ps, now the least of any release, on a scan hop of the stage-1
+  gradient. A hop out of a spare flop follows at +8.1 ps.
+* No fix has been made on the base yet, so the metal-only procedure and its ``[frozen]``
+  configuration are untried. The distance rule's detour cost (about 100 ps at 35 um) is
+  an estimate from 1.3's wires, not a timed fix.
+* The merge loop (+77.6 ps) and about 1.5% of the SS endpoints cannot take a spare gate
+  and its detour at 1 GHz.
+* After the tree, the repair's resizes were all taken back, so the layout keeps the
+  placement's 3.7% SLVT where 1.3 ended with 2.1%. Leakage differs by 6 uW.
+* Sign-off's RTL comparison is not a full proof: 365 of 29,962 compare points (stage 3's
+  gradient products) rest on 20,000 random cycles, as in 1.2 and 1.3. The project's two
+  register-by-register proofs are complete.
 
 Release 1.3:
 

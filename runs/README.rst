@@ -33,6 +33,8 @@ outline goal r9            6041306  sign-off        +134   0       +10.9  0     
 `1 GHz`_ h1                cb75f12  sign-off        +45.6  0       +10.0  1         0        6,247
 `1 GHz`_ release 1.3       3575247  sign-off        +45.6  0       +10.0  1         0        6,247
 `spares`_ s1               4f1c0dc  sign-off        +43.5  0       +8.0   0         0        6,257
+`spares`_ cut off          4ec9c2e  spare layout    n/a    n/a     n/a    n/a       n/a      n/a
+`spares`_ release 1.4      a40ff6d  sign-off        +43.5  0       +8.0   0         0        6,257
 =========================  =======  ==============  =====  ======  =====  ========  =======  =========
 
 Run r9 is the first whole sign-off against the limits with the outline goal (die
@@ -86,7 +88,11 @@ layouts and wrote the grade's record.
 
 The spare rows are release 1.4, release 1.3's placement with spare cells added and routed
 again under ``build/spare``. Run s1 was signed off with ``--record``, which wrote the
-first rows of ``npa_spare``, and its global routing ended with no track over.
+first rows of ``npa_spare``, and its global routing ended with no track over. A first
+release run, in a fresh clone of 4ec9c2e, passed the sign-offs of the four earlier
+releases and was cut off by a machine restart while it built the spare layout. The release
+1.4 run is ``make signoff`` in a fresh clone of a40ff6d, which signs off all five layouts
+and gave s1's figures again.
 
 The synthesis slack is the tool's plain report, with ideal clocks and wires by
 fan-out, before any repair. Its layout estimate met the clock with 9 ps to spare.

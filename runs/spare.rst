@@ -131,6 +131,49 @@ core size left out of its settings, and make then rebuilt the layout from the sp
 stage on. The rebuilt DEF has the same components, places and number of wire segments
 as the one that sign-off read, and the own checks above ran on it.
 
+Release run
+-----------
+
+``make signoff`` in a fresh clone of commit a40ff6d, with an empty ``build/``, ran on
+2026-12-21 from 12:16 to 15:30 UTC (194 minutes, eight threads a stage) and built and
+signed off all five releases. Its summary lines::
+
+    SIGNOFF PASS npa: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+    SIGNOFF PASS npa_eco: 30 passed; not applicable: lock, antenna, rebuilt, levels
+    SIGNOFF PASS npa_900: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS npa_1000: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS npa_spare: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    check_spares: 627 spares in 29 islands (6 with pclk flops), 1.57% of 39858 placed cells
+    check_spares: farthest cell 27.9 um from an island in the band and corners (limit 30.0), 43.3 um in the channels (limit 45.0)
+    check_spares: farthest APB register 21.9 um from an island with pclk flops (limit 30.0)
+    check_spares: PASS
+    spare_flops: 105 free spare flops replaced by wires
+    spare-outline: die area, 1908 rows and 24 macro places equal to 1.0's
+    spare-lef-pins: 194 pins equal to 1.0's
+
+All 75 result lines of the run passed: five sign-offs, four layouts and 66 own-check lines.
+For ``npa`` and ``npa_eco`` sign-off found no lock folder beside the clone and marked lock
+not applicable; ``signoff run CONFIG --only lock`` on both, on the same clone after the
+run, passed (3 and 2 items). The three later sign-offs compared the lock and passed it.
+
+The ``--record`` runs of ``npa_900``, ``npa_1000`` and ``npa_spare`` left
+``runs/signoff.csv`` unchanged, so ``npa_spare`` repeated s1's 19 recorded figures, and
+``make spare-picture`` drew the committed picture again pixel for pixel. The final DEFs
+of the grades had these SHA-256 sums, the same as in an earlier release run of commit
+4ec9c2e, where they were found byte-identical to those of 1.3's release build:
+
+======================  ====================================================================
+layout                  SHA-256 of ``7_final.def``
+======================  ====================================================================
+1.2, ``build/g900``     dea2ef627f6dc85243f0fb5f7ba45fb99cf2ddc7641f716fdb9f69444033bf69
+1.3, ``build/g1000``    03ffade3d8c51f177a3e4d3ac7909f8ba2b1bf79b63840dd7468b144ffe1a341
+1.4, ``build/spare``    2569999f6a59563152b771954d682e778f341257dff8cb32a89f24b3ed2a32b2
+======================  ====================================================================
+
+That earlier run, a fresh clone of 4ec9c2e, had passed the sign-offs of the four earlier
+releases when the machine restarted during its spare part, and was not resumed. The
+commits between 4ec9c2e and a40ff6d change only documents and notes.
+
 Not checked
 -----------
 
