@@ -74,8 +74,9 @@ holds the contexts whose bits 9:7 equal b, at word address context[6:0].
 Closed: every target above for 1.0 to 1.4, with `SIGNOFF PASS` of `npa` (30 checks),
 `npa_eco` (31), `npa_900` (28), `npa_1000` (28) and `npa_spare` (28) and every own check
 on each layout, the spare checks of 1.4 on its placed and final layouts, the bench at
-core periods from 1.0 to 1.25 ns, and the missed-edge check at every grade's period.
-Open, with more in the notes:
+core periods from 1.0 to 1.25 ns, and the missed-edge check at every grade's period. In
+the 1.4 release run the lock of `npa` and `npa_eco` passed in a lock-only run of its own
+([release notes](doc/releases.rst), release 1.4). Open, with more in the notes:
 
 * Hold at FF has the least margin, +10.9 ps (1.0, 1.1), +11.8 ps (1.2), +10.0 ps (1.3) and +8.0 ps (1.4), at the scan hops and the SRAM inputs.
 * No fix has been made on the 1.4 base yet, so its metal-only procedure is untried.
@@ -97,8 +98,8 @@ outline check against 1.0 and the same flow and checks. Release 1.4 adds its spa
 the 1 GHz placement, the placed-design checks with the spare checks and their fault cases,
 the equivalence proof of its placed netlist, the early sign-off and the floorplan check.
 Mutants and coverage of the 1.1 RTL, which `npa_eco` and both grades share, run once, in the 900 MHz grade's job (and for
-every configuration in `make signoff`). On a clean clone of commit 7136da0, with an empty
-HOME and nothing else running, CI took 14 min 43 s.
+every configuration in `make signoff`). On a clean clone of commit 9b093a6, with an empty
+HOME and nothing else running, CI took 16 min 45 s.
 
 `make signoff` builds 1.0 to GDS and its hand-off set, signs off `npa` and runs the
 project's own checks on it, then does the same for `npa_eco` (the ECO on the routed 1.0
