@@ -323,8 +323,8 @@ eco: $(ECO_FINAL).odb
 # Pictures of the ECO layout with its cells marked
 eco-picture: $(ECO_B)/pnr/8_eco.png
 
-$(ECO_B)/pnr/8_eco.png: $(ECO_FINAL).odb flow/eco_picture.py
-	klayout -zz -r flow/eco_picture.py -rd gds_file=$(ECO_FINAL).gds -rd def_file=$(ECO_FINAL).def \
+$(ECO_B)/pnr/8_eco.png: $(ECO_FINAL).odb flow/marked_picture.py
+	klayout -zz -r flow/marked_picture.py -rd marks=eco -rd gds_file=$(ECO_FINAL).gds -rd def_file=$(ECO_FINAL).def \
 	    -rd macro_lef=$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef -rd image=$@ -rd zoom_image=$(ECO_B)/pnr/8_eco_zoom.png
 
 # The testbench on the patched RTL, as CI runs it for 1.0
@@ -472,7 +472,7 @@ spare-lef-pins: spare
 
 # Picture of the final layout with the spares marked, and the copy for runs/
 spare-picture: spare
-	klayout -zz -r flow/spare_picture.py -rd gds_file=$(SPARE_FINAL).gds -rd def_file=$(SPARE_FINAL).def \
+	klayout -zz -r flow/marked_picture.py -rd marks=spare -rd gds_file=$(SPARE_FINAL).gds -rd def_file=$(SPARE_FINAL).def \
 	    -rd macro_lef=$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef -rd image=$(SPARE_B)/pnr/spares.png
 	convert $(SPARE_B)/pnr/spares.png -resize 640x -colors 256 PNG8:$(SPARE_B)/pnr/layout_spare.png
 

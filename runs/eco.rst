@@ -85,7 +85,7 @@ Where the ECO's cells are
 -------------------------
 
 ``make eco-picture`` draws the ECO layout from its GDS and DEF with KLayout
-(``flow/eco_picture.py``) and marks the 60 added cone cells in red, the three
+(``flow/marked_picture.py``) and marks the 60 added cone cells in red, the three
 counter flops in blue and the five redriven registers in yellow. Macros are dark
 grey. Most of the new logic sits at the north-west, beside the registers of
 ``u_apb`` and ``u_ctrl/cmd_ack``. The cells further east belong to the acknowledge's

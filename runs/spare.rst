@@ -107,6 +107,19 @@ although 105 flops joined the tree: the tree builder made another tree (skew 7.3
 spares add 6 uW of leakage. The worst ``VSS`` drop stays at the same context-store cell
 at (120.2, 35.6 um), 0.48 mV deeper.
 
+Where the spares are
+--------------------
+
+``make spare-picture`` draws the final layout from its GDS and DEF with KLayout
+(``flow/marked_picture.py``, ``marks=spare``) and marks the spare gates in red, the
+``clk`` flops in blue, the ``pclk`` flops in green and the tie cells in black, each
+enlarged by 0.6 um so that a lone cell shows. Macros are dark grey. It stops when the DEF
+lacks the macros or any kind of spare. The 14 channel-mouth islands sit at the mouths of
+the channels between the macros of both rows (nine south, five north), the unit islands
+in the band, and seven of the ten coverage islands in the two north corners:
+
+.. image:: layout_spare.png
+
 Sign-off and own checks
 -----------------------
 
@@ -169,6 +182,14 @@ layout                  SHA-256 of ``7_final.def``
 1.3, ``build/g1000``    03ffade3d8c51f177a3e4d3ac7909f8ba2b1bf79b63840dd7468b144ffe1a341
 1.4, ``build/spare``    2569999f6a59563152b771954d682e778f341257dff8cb32a89f24b3ed2a32b2
 ======================  ====================================================================
+
+After the run, the two picture scripts of 1.1 and 1.4 were merged into
+``flow/marked_picture.py``, which drew the ECO's two pictures and this one again with no
+pixel changed (ImageMagick ``compare -metric AE`` 0 on each, from the release run's
+databases). On that occasion the scripts' own checks were found unable to fail: under
+KLayout, ``raise SystemExit`` with a message ends with status 0. The merged script exits
+with status 1, and was seen to do so on a DEF without spares (the 1.3 layout), on the
+1.4 DEF for the ECO's marks (no added cells) and on an unknown ``marks`` value.
 
 That earlier run, a fresh clone of 4ec9c2e, had passed the sign-offs of the four earlier
 releases when the machine restarted during its spare part, and was not resumed. The
