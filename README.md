@@ -98,8 +98,8 @@ outline check against 1.0 and the same flow and checks. Release 1.4 adds its spa
 the 1 GHz placement, the placed-design checks with the spare checks and their fault cases,
 the equivalence proof of its placed netlist, the early sign-off and the floorplan check.
 Mutants and coverage of the 1.1 RTL, which `npa_eco` and both grades share, run once, in the 900 MHz grade's job (and for
-every configuration in `make signoff`). On a clean clone of commit 9b093a6, with an empty
-HOME and nothing else running, CI took 16 min 45 s.
+every configuration in `make signoff`). On clean clones of commits 9b093a6 and 03f52cd, with
+an empty HOME and nothing else running, CI passed in 16 min 45 s and 14 min 29 s.
 
 `make signoff` builds 1.0 to GDS and its hand-off set, signs off `npa` and runs the
 project's own checks on it, then does the same for `npa_eco` (the ECO on the routed 1.0
