@@ -156,7 +156,8 @@ offset   name            access  reset       fields
 0x00C    ``INIT_POWER``  rw      0x00000400  19:0 power written by initialization
 0x010    ``COMMAND``     wo      (reads 0)   17:16 ``OP``, 9:0 ``CONTEXT``
 0x014    ``STATUS``      ro      see below   bit 0 ``READY``, bit 1 ``CFG_PENDING``,
-                                             bit 2 ``CORE_RESET``
+                                             bit 2 ``CORE_RESET``, bit 3 ``K_SAT``
+                                             (from release 1.5)
 0x020    ``RB1_LO``      ro      0           stage 1 word bits 31:0
 0x024    ``RB1_HI``      ro      0           stage 1 word bits 57:32 in 25:0
 0x028    ``RB2_LO``      ro      0           stage 2 word bits 31:0
@@ -182,6 +183,27 @@ until the core has taken the new configuration. ``READY`` is set when a configur
 transfer is acknowledged and cleared by either reset. After ``presetn`` alone the
 register reads 0x2 until the defaults have reached the core, although the core goes
 on working with its old copy meanwhile.
+
+``K_SAT`` (release 1.5) tells software that an adaptation has driven a reflection
+coefficient to its clamp, which usually means that a step size in ``STEP`` is too large
+for the channel. It is kept in the core and set at edge t+17 of an adaptation slot t
+whose merge saturated k in any stage, that is at the edge where the clamped word is
+written. It stays set until the core clears it, which happens at the edge where the core
+loads a configuration and while either reset acts in the core. Any accepted write of
+``CTRL``, ``STEP``, ``FREEZE`` or ``INIT_POWER`` therefore clears it once the transfer
+reaches the core. A clamp whose edge t+17 is the load edge itself is not recorded, and
+one at the next edge is. Slots in flight keep the configuration they started with, so
+a clamp can set ``K_SAT`` again shortly after a load: software changes ``STEP`` with
+``ENABLE`` low or with no traffic, as for every change of ``STEP``.
+
+``K_SAT`` reaches ``STATUS`` through a two-flop synchronizer in ``pclk`` without a
+reset. A read captures ``STATUS`` at the ``pclk`` edge that ends its setup phase. If
+the flag changes at ``clk`` edge c, and P1, P2, ... are the ``pclk`` edges after c, a
+read captured at P2 or earlier returns the old value, one captured at P4 or later the
+new one, and one captured at P3 either, depending on whether the synchronizer's first
+flop takes the change at P1 or at P2. An initialization or readback slot never sets
+the flag, and neither does an adaptation that adds no step (see Merge in the
+specification).
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -296,6 +318,10 @@ freeze of set s, then initialization of s  every initialization slot sends its z
 ``det_valid`` low for g cycles             the first delivery after the gap adapts
                                            nothing, later ones adapt normally; the phase
                                            continues
+clamp of k at the edge where the core      the load clears ``K_SAT`` and the clamp is
+loads a configuration (release 1.5)        lost; a clamp at the next edge sets it
+``STATUS`` read while ``K_SAT`` changes    bit 3 is the old or the new value, never
+(release 1.5)                              unknown, as set out under ``STATUS``
 =========================================  ==============================================
 
 Resets
@@ -330,7 +356,9 @@ wait states.
   a waiting ``COMMAND`` write ends four ``pclk`` edges after ``CORE_RESET`` is first
   seen, with ``apb_pslverr`` unless the acknowledge arrived first (see Commands);
 * after release, the APB side sends the configuration, the core sets ``READY`` once
-  it is loaded and issues no slot before that.
+  it is loaded and issues no slot before that;
+* clears ``K_SAT`` at edge e+2, with the other core registers. ``STATUS`` shows it
+  as for any clear, within four ``pclk`` edges.
 
 ``presetn`` alone:
 
@@ -338,7 +366,15 @@ wait states.
 * is seen by the core, which drops its half of both handshakes and issues no further
   slot of a command in progress (slots already issued complete);
 * the defaults then reach the core through the configuration transfer. Until then
-  the core keeps working with its old copy.
+  the core keeps working with its old copy;
+* clears ``K_SAT``. The core's synchronizer of ``presetn`` holds it clear from the
+  second ``clk`` edge after it first samples ``presetn`` low until the second edge
+  after it samples it high. Clamps after that set it again, since the core keeps
+  adapting with its old copy, and the load of the defaults clears it once more. The
+  ``K_SAT`` synchronizer has no reset, but a reset of at least three ``pclk`` cycles
+  lets it take the cleared flag before ``apb_pready`` can rise again, so the first read
+  after ``presetn`` alone returns 0 in bit 3 unless a clamp came after the core's
+  release.
 
 Test mode
 ---------

@@ -844,3 +844,137 @@ nothing, or for a flop, when ``D`` is on the tie net. Gates are named
 Manhattan distance from the point (X, Y) in um, with their island and place. For a flop
 it also takes the clock, as in ``CELL=SDFHx1 DOMAIN=pclk``. A fix takes the nearest,
 moves the pins it uses from the tie net to the new logic, and routes them.
+
+Release 1.5: saturation flag
+----------------------------
+
+Release 1.5 is the first metal-only revision of release 1.4. It adds ``K_SAT``, bit 3
+of ``STATUS``, which is set when an adaptation drives a reflection coefficient to its
+clamp and cleared by either reset and by every configuration load (see the interface
+document, section "APB registers"). Ports and the rest of the function stay as they
+are. The fix uses only 1.4's spares and wires, on 1.4's routed database.
+
+Function
+~~~~~~~~
+
+The RTL of 1.5 is the 1.1 RTL with three additions, written so that each register
+has exactly one spare flop to hold it:
+
+* ``npa_merge`` registers, for each stage s, ``k_clamped[s] = merge_valid && add_step
+  && !write_init && k_sum[18] != k_sum[17]`` at the merge edge t+16, so the clamp of
+  slot t is in ``k_clamped`` during cycle t+16. ``merge_valid`` is the store's
+  ``valid_q[15]``, the valid bit of the slot that merges. Without it an idle cycle,
+  whose kind reads as an adaptation and whose step is whatever the datapath holds,
+  can raise the flag;
+* ``npa_core_ctrl`` keeps ``k_sat``. At each edge it clears when ``handshake_rst_n`` is
+  low (either reset, through the core's synchronizers) or ``cfg_load`` is high, and
+  otherwise sets when any ``k_clamped`` bit is high. The clear wins, so a clamp whose
+  edge t+17 is the load edge is lost;
+* ``npa_apb_regs`` passes ``k_sat`` through an ``npa_sync`` into ``pclk`` and reads it as
+  ``STATUS`` bit 3.
+
+The clamp is registered beside each stage, not combined at once, because the three
+stages' merge adders lie far apart in 1.4. The net that selects the unclamped sum of
+stage 1 is driven at (47, 71) um, that of stage 2 at (179, 87) and that of stage 3 at
+(212, 49). At SS these nets settle 757 ps after the clock edge (956 ps with the tree's
+199 ps), about 100 ps before the merge register needs them. A gate and a flop within
+15 um take that, while an OR of the three stages at one place would add a detour of
+80 to 110 um, about 150 ps by the distance rule, and miss by 50.
+
+Nets the fix reads
+~~~~~~~~~~~~~~~~~~
+
+Synthesis did not keep a net for the clamp itself. Each stage's merge has a select net
+that is high when the slot adds a step, does not initialize and the k sum fits, so the
+clamp is that net low while a step is added. The netlist names below are those of
+1.4's routed netlist, and the fix finds each net by its driver pin.
+
+===================  =========================================  =============================
+net                  meaning in the RTL                         driver pin, loads
+===================  =========================================  =============================
+``write_back_1``     ``add_step && !write_init`` and stage 1's  ``u_store/_15277_/Y``
+                     k sum fits                                 (OA331x2, 17 loads)
+``write_back_2``     the same for stage 2                       ``u_store/_17735_/Y``
+                                                                (OA21x2, 16 loads)
+``write_back_3``     the same for stage 3                       ``u_store/_19973_/Y``
+                                                                (OA211x2, 17 loads)
+``add_step_n``       ``!add_step``                              ``u_store/u_merge/add_step``
+                                                                flop, ``QN``
+``write_init``       ``write_init``                             ``rebuffer2570/Y``
+``merge_valid_n``    ``!valid_q[15]``                           ``u_store/valid_q[15]``
+                                                                flop, ``QN``
+``handshake_rst_n``  ``handshake_rst_n`` of ``npa_core_ctrl``   ``u_ctrl/_1046_/Y``
+``cfg_load_n``       ``!cfg_load``                              ``u_ctrl/_0915_/Y``
+``status_read_n``    the word address is not ``STATUS``         ``u_apb/_1262_/Y``
+``read_load_n``      no read data is registered at this edge    ``u_apb/_1274_/Y``
+``prdata_3_term``    ``!(read_data[3] && read load)``, into     ``u_apb/_1295_/Y``
+                     the next state of ``apb_prdata[3]``        (into ``u_apb/_1296_/B``)
+===================  =========================================  =============================
+
+Spares and logic
+~~~~~~~~~~~~~~~~
+
+Each spare is the nearest free one of its cell to the driver it serves, or to the spare
+it works with, as the query returns it. ``QN`` of a spare flop already drives the next
+scan input, and the fix adds its loads to that net.
+
+===================  =======  ==================  =======================================
+name                 cell     island              function
+===================  =======  ==================  =======================================
+``no_step``          OR2x2    stage_2             ``add_step_n | write_init``
+``no_merge_step``    OR2x2    mouth_south_5       ``no_step | merge_valid_n``, low
+                                                  while a valid slot adds a step
+``clamp_s``          NOR2x2   mouth_north_9,      ``!(write_back_s | no_merge_step)``,
+                              cover_6, cover_4    the clamp of stage s = 1, 2, 3
+``k_clamped_s``      SDFHx1   the same            ``D = clamp_s``, ``clk``
+                     (clk)
+``clamped_23``       NAND2x2  cover_6             ``k_clamped_2 | k_clamped_3``
+``k_sat_keep``       AND2x2   apb                 ``handshake_rst_n & cfg_load_n``
+``k_sat_set``        NAND2x2  apb                 ``k_sat | k_clamped_1``
+``k_sat_next``       OA21x2   apb                 ``(k_sat_set | clamped_23) &
+                                                  k_sat_keep``
+``k_sat``            SDFHx1   apb                 ``D = k_sat_next``, ``clk``
+                     (clk)
+``k_sat_out``        INVx2    apb                 ``k_sat`` from its ``QN``, the crossing
+``sync_first``       SDFHx1   apb                 ``D = k_sat_out``, ``pclk``
+                     (pclk)
+``sync_link``        INVx2    apb                 ``sync_first`` from its ``QN``
+``sync_second``      SDFHx1   apb                 ``D = sync_link``, ``pclk``, on the
+                     (pclk)                       same leaf as ``sync_first``
+``status_term``      OR2x2    cover_7             ``status_read_n | read_load_n``
+``prdata_3_next``    OA21x2   cover_5             ``(status_term | !k_sat_sync) &
+                                                  prdata_3_term``, into
+                                                  ``u_apb/_1296_/B``
+===================  =======  ==================  =======================================
+
+The last gate puts ``k_sat_sync`` into ``read_data[3]`` for the ``STATUS`` address:
+``prdata_3_term`` becomes low also when a read of ``STATUS`` is registered while
+``sync_second`` holds a 1. The synchronizer has the same form as the design's own,
+two flops with an inverter between them, and ``sync_first`` does not end a chain. In
+all, 13 gates and 6 flops of 1.4's 627 spares are used.
+
+Layers
+~~~~~~
+
+Every new pin connection needs a V1 via, whose landing is drawn on M1, so M1 and V1
+change with any fix. The fix's nets are routed on M2 to M4 only. M4 is the lowest top
+layer that global routing accepts on this database, because the macros' pins lie on
+M4, and the longest of the fix's nets (``no_merge_step``, to three islands 60 to 100
+um away, and ``clamped_23``, 140 um) get its wider tracks. So M1, V1, M2, V2, M3, V3 and
+M4 are new masks, and V4, M5 and everything above stay as in 1.4. A fix confined to
+M2 and M3 would save two masks, but the router then took its guides up to M6 and
+disturbed two other nets.
+
+Timing
+~~~~~~
+
+At SS, on sign-off's parasitics of 1.4, the three ``write_back`` pins have 107, 99
+and 98 ps of slack. Each gains one x2 input about 10 um away, which is about 2 fF or
+5 ps. The ``clamp_s`` flops then have about 120 ps: the net settles at 956 ps, the
+NOR2x2 and 10 um take about 30 ps, and the flop needs its ``D`` about 1,110 ps after
+the launching edge (the tree's 165 ps, less 37 ps of uncertainty and 20 ps of setup).
+The flag's own path starts at a flop and has a whole cycle for up to 160 um, and the
+crossing into ``pclk`` is bounded by the 1 ns maximum delay of the constraints. At FF
+every new path starts at a flop and passes at least one gate. The closest is
+``sync_first`` to ``sync_second`` through one INVx2 on a common leaf, which is a scan
+hop with an inverter added; 1.4's tightest scan hop had 8.0 ps of hold.
