@@ -63,7 +63,7 @@ else
     # Against the synthesized netlist, register by register, with scan held off.
     # Spare flops have no partner there: each free one becomes the wire it is with scan_en low.
     without_scan_out "$golden" > "$out/in/golden.v"
-    python3 scripts/spare_flops.py "$netlist" "$out/spare_free.v"
+    python3 scripts/spare_flops.py "$netlist" "$out/spare_free.v" ${USED_SPARES:+"$USED_SPARES" "$golden"}
     without_scan_out "$out/spare_free.v" > "$out/in/npa.v"
     cat > "$out/job.yaml" <<JOB
 input_paths:
