@@ -1,11 +1,12 @@
 # Pictures of a final layout with some of its cells marked
 #
-# klayout -zz -r flow/marked_picture.py -rd marks=eco|spare -rd gds_file=GDS -rd def_file=DEF \
-#   -rd macro_lef=LEF -rd image=PNG [-rd zoom_image=PNG]
+# klayout -zz -r flow/marked_picture.py -rd marks=eco|spare|metal -rd gds_file=GDS -rd def_file=DEF \
+#   -rd macro_lef=LEF -rd image=PNG [-rd zoom_image=PNG] [-rd used_spares=FILE]
 #
 # marks=eco   release 1.1: the ECO's added cells, its counter flops and the registers it
 #             redrove, and a second picture zoomed onto them (zoom_image)
 # marks=spare release 1.4: the spare gates, clk and pclk flops and tie cells
+# marks=metal release 1.5: the spares that the fix uses (used_spares) and its nets' wires
 
 import re
 import sys
@@ -39,6 +40,19 @@ styles = {
         "macro_grow": 0.0, "marker_grow": 0.6,
         "outline": (0xe0e0e0, 0xb0b0b0), "marker_width": 1,
     },
+    # The used spares are read from the fix's list below; wires are those of every
+    # net that reaches a used spare, tie nets aside
+    "metal": {
+        "kinds": [
+            ("used gates", None, 0xff2020),
+            ("used clk flops", None, 0x2060ff),
+            ("used pclk flops", None, 0x00b050),
+        ],
+        "expected": {},
+        "macro_grow": 0.0, "marker_grow": 0.8,
+        "outline": (0xe0e0e0, 0xb0b0b0), "marker_width": 1,
+        "wires": 0xff8000,
+    },
 }
 # klayout ends with status 0 on SystemExit with a message, so a failure exits with 1 itself
 def fail(message):
@@ -51,6 +65,20 @@ if marks not in styles:
 style = styles[marks]
 name_of_run = f"{marks}_picture"
 kinds = [macro_kind] + style["kinds"]
+
+if marks == "metal":
+    try:
+        with open(used_spares) as text:
+            used = [line.split()[0] for line in text if line.strip()]
+    except (NameError, OSError) as error:
+        fail(f"{name_of_run}: give the fix's used_spares list ({error})")
+    if not used:
+        fail(f"{name_of_run}: {used_spares} names no spare")
+    pick = lambda names: re.compile("^(" + "|".join(re.escape(name) for name in names) + ")$")
+    kinds = [macro_kind,
+             ("used gates", pick([n for n in used if "_SDFH" not in n]), 0xff2020),
+             ("used clk flops", pick([n for n in used if n.endswith(tuple(f"_clk_{i}" for i in range(10)))]), 0x2060ff),
+             ("used pclk flops", pick([n for n in used if "_pclk_" in n]), 0x00b050)]
 
 layout = db.Layout()
 layout.read(gds_file)
@@ -96,8 +124,37 @@ with open(def_file) as text:
                     boxes[kind].append(db.Box(x, y, x + box.width(), y + box.height()))
                     break
 
+# Wires of the nets that reach a used spare, from the DEF's routing
+wire_paths = []
+if marks == "metal":
+    used_set = set(used)
+    with open(def_file) as text:
+        content = text.read()
+    start = content.find("\nNETS ")
+    end = content.find("\nEND NETS", start)
+    if start < 0 or end < 0:
+        fail(f"{name_of_run}: no NETS section in {def_file}")
+    point = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
+    for statement in content[start:end].split(";"):
+        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+ ROUTED")[0])
+        words = statement.split()
+        if len(words) < 2 or words[1].endswith("_tie_low"):
+            continue
+        if not any(inst.replace("\\", "") in used_set for inst, _ in pins):
+            continue
+        for segment in re.split(r"\+ ROUTED|\bNEW\b", statement)[1:]:
+            previous = None
+            for x_text, y_text in point.findall(segment):
+                x = previous[0] if x_text == "*" else int(x_text)
+                y = previous[1] if y_text == "*" else int(y_text)
+                if previous is not None and (x, y) != previous:
+                    wire_paths.append([previous, (x, y)])
+                previous = (x, y)
+    if not wire_paths:
+        fail(f"{name_of_run}: no wire of the fix's nets in {def_file}")
+
 counts = {kind: len(found) for kind, found in boxes.items()}
-shown = {kind: count for kind, count in counts.items() if marks == "spare" or kind != "macros"}
+shown = {kind: count for kind, count in counts.items() if marks != "eco" or kind != "macros"}
 print(f"{name_of_run}: " + ", ".join(f"{count} {kind}" for kind, count in shown.items()))
 if any(count == 0 for count in counts.values()):
     fail(f"{name_of_run}: the DEF lacks a kind of marked cell, or the macros")
@@ -113,6 +170,15 @@ for number, (kind, _, color) in enumerate(kinds):
     for box in boxes[kind]:
         top.shapes(layer).insert(box.enlarged(grow))
     marker_layers.append((layer, color))
+if wire_paths:
+    layer = layout.layer(db.LayerInfo(1100, 0, "fix wires"))
+    width = int(0.6 / units)
+    for (x1, y1), (x2, y2) in wire_paths:
+        start_point = db.Point(int(x1 / def_units / units), int(y1 / def_units / units))
+        end_point = db.Point(int(x2 / def_units / units), int(y2 / def_units / units))
+        top.shapes(layer).insert(db.Path([start_point, end_point], width))
+    marker_layers.insert(1, (layer, style["wires"]))
+    print(f"{name_of_run}: {len(wire_paths)} wire segments of the fix's nets")
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")

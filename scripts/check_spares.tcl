@@ -26,6 +26,21 @@ set most_islands 40
 set least_share 1.0
 set most_share 3.0
 
+# Spares that a metal-only fix has wired in, from the fix's list; every other spare stays free
+set used [dict create]
+if {[info exists env(USED_SPARES)]} {
+  set list_file [open $env(USED_SPARES)]
+  foreach line [split [read $list_file] \n] {
+    if {[llength $line]} {
+      dict set used [lindex $line 0] 0
+    }
+  }
+  close $list_file
+  if {![dict size $used]} {
+    finding "$env(USED_SPARES) names no spare"
+  }
+}
+
 proc um {value} {
   return [expr {double($value) / $::dbu}]
 }
@@ -229,7 +244,12 @@ dict for {island members} $islands {
         if {![string match SDFH* $master]} {
           finding "$name is a $master"
         }
-        if {[[$inst findITerm D] getNet] ne $tie_net} {
+        if {[dict exists $used $name]} {
+          dict set used $name 1
+          if {[[$inst findITerm D] getNet] eq $tie_net} {
+            finding "$name is listed as used but has D on its island's tie net"
+          }
+        } elseif {[[$inst findITerm D] getNet] ne $tie_net} {
           finding "$name has D off its island's tie net"
         }
         if {[source_port [$inst findITerm CLK]] ne $domain} {
@@ -240,7 +260,11 @@ dict for {island members} $islands {
         }
         set qn [[$inst findITerm QN] getNet]
         set loads [expr {$qn eq "NULL" ? {} : [scan_loads $qn]}]
-        if {[llength $loads] != 1 || ([lindex $loads 0] ne "SI" && ![string match port:scan_out* [lindex $loads 0]])} {
+        if {[dict exists $used $name]} {
+          if {"SI" ni $loads && ![llength [lsearch -all -inline $loads port:scan_out*]]} {
+            finding "$name has left its scan chain"
+          }
+        } elseif {[llength $loads] != 1 || ([lindex $loads 0] ne "SI" && ![string match port:scan_out* [lindex $loads 0]])} {
           finding "$name drives [expr {[llength $loads] ? [join $loads ,] : {nothing}}], one SI or scan_out expected"
         }
         if {[[$inst findITerm SI] getNet] eq "NULL"} {
@@ -250,6 +274,19 @@ dict for {island members} $islands {
       default {
         if {$master ne "${kind}_ASAP7_75t_L"} {
           finding "$name is a $master"
+        }
+        if {[dict exists $used $name]} {
+          dict set used $name 1
+          set wired 0
+          foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne $tie_net} {
+              set wired 1
+            }
+          }
+          if {!$wired} {
+            finding "$name is listed as used but every input is on its island's tie net"
+          }
+          continue
         }
         foreach iterm [$inst getITerms] {
           if {[$iterm isInputSignal] && [$iterm getNet] ne $tie_net} {
@@ -341,6 +378,15 @@ foreach inst [$block getInsts] {
   }
 }
 puts "check_spares: farthest APB register [format %.1f $worst_apb] um from an island with pclk flops (limit $pclk_reach)"
+
+dict for {name seen} $used {
+  if {!$seen} {
+    finding "used spare $name is not in the layout"
+  }
+}
+if {[dict size $used]} {
+  puts "check_spares: [dict size $used] spares used by the fix, the rest free"
+}
 
 if {$failures} {
   puts "check_spares: $failures findings"

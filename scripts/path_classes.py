@@ -123,6 +123,10 @@ def classify(row):
         return "input selector"
     if end.startswith("u_ctrl/"):
         return "slot issue and control"
+
+    # Spare flops that a metal-only fix has wired in
+    if end.startswith("spare_"):
+        return "fix registers"
     return "unclassified"
 
 

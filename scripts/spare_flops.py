@@ -3,10 +3,12 @@
 
 A register-by-register equivalence proof with scan_en held low has no partner for a
 spare flop. A free spare flop holds its D on its island's tie net and drives only
-scan inputs, so with scan_en low it is the wire that replaces it. Any spare flop
-that is not free stops the script.
+scan inputs, so with scan_en low it is the wire that replaces it. A spare flop that
+a metal-only fix uses takes the name of the register that it holds in the golden
+netlist. Any other spare flop that is not free stops the script.
 
-usage: spare_flops.py NETLIST_IN NETLIST_OUT
+usage: spare_flops.py NETLIST_IN NETLIST_OUT [USED_SPARES GOLDEN_NETLIST]
+USED_SPARES lines: spare name, name in the fix, register of the RTL or -
 """
 import re
 import sys
@@ -21,8 +23,20 @@ def plain(name):
     return name.strip().lstrip("\\")
 
 
+def match_name(statement):
+    return STATEMENT.match(statement).group(2)
+
+
 def main():
     source, target = sys.argv[1:3]
+    used = {}
+    golden_names = []
+    if len(sys.argv) == 5:
+        for line in open(sys.argv[3]):
+            fields = line.split()
+            if len(fields) == 3 and fields[2] != "-":
+                used[fields[0]] = fields[2]
+        golden_names = [plain(name) for name in re.findall(r"^\s*\S+\s+(\\\S+\s|\S+)\s*\(", open(sys.argv[4]).read(), re.M)]
     text = open(source).read()
     start = text.index(";", text.index("module")) + 1
     end = text.rindex("endmodule")
@@ -63,12 +77,22 @@ def main():
         return found
 
     replaced = []
+    renamed = []
     errors = []
     for name, (master, pins, index) in sorted(instances.items()):
         match = SPARE_FLOP.match(name)
         if not match:
             continue
         island = match.group(1)
+        if name in used:
+            register = used.pop(name)
+            partners = [golden for golden in golden_names if golden == register or golden.startswith(register + "$")]
+            if len(partners) != 1:
+                errors.append(f"{name}: {len(partners)} registers named {register} in the golden netlist, one expected")
+                continue
+            statements[index] = statements[index].replace(match_name(statements[index]), f"\\{partners[0]} ", 1)
+            renamed.append(name)
+            continue
         tie = drivers.get(pins.get("D", ""), ("", ""))[0]
         if tie != f"spare_{island}_TIELOx1_0":
             errors.append(f"{name}: D is not on its island's tie net")
@@ -84,13 +108,15 @@ def main():
         statements[index] = f"\n assign {pins['QN']} = {pins['SI']} "
         replaced.append(name)
 
+    errors += [f"{name}: listed as used but not in the netlist" for name in used]
     if errors:
         for error in errors:
             print(f"spare_flops: FAIL {error}")
         sys.exit(1)
     with open(target, "w") as out:
         out.write(text[:start] + ";".join(statements) + text[end:])
-    print(f"spare_flops: {len(replaced)} free spare flops replaced by wires")
+    print(f"spare_flops: {len(replaced)} free spare flops replaced by wires"
+          + (f", {len(renamed)} used ones renamed to their registers" if renamed else ""))
 
 
 if __name__ == "__main__":
