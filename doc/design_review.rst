@@ -659,3 +659,179 @@ SP-8    Spares take 92.0 um2 (1.47% of the cell area)    s1: sign-off power and 
         spares' share is not separable. ``VSS`` drop
         rose from 1.07% to 1.14%
 ======  ===============================================  ===================================
+
+Release 1.5: saturation flag
+----------------------------
+
+The plan of the metal-only fix (specification, section "Release 1.5: saturation flag",
+and the ``K_SAT`` text of the interface document) was reviewed by a reviewer who had no
+part in it and got the requirements and the plan. The review ran while the first draft
+of the fix stage was built, so it judged that draft and the revision that followed its
+first finding. The reviewer timed both drafts and 1.4 at SS and FF in both modes on
+sign-off's parasitics, simulated the cones of the tapped nets with random vectors, ran a
+``STATUS`` test of its own on the 1.5 RTL and on both routed netlists from four-state and
+random starts with clamps forced around resets and loads, ran the scan shift test and the
+register-by-register proof on the revision, compared the first draft's GDS with 1.4's
+layer by layer, routed the revised fix again in a scratch copy held to M2 and M3, and
+read both sign-off runs of ``npa_metal``.
+
+======  ========  ==============================================  ========================================  ======================================
+id      severity  failing case                                    fix                                       covered by
+======  ========  ==============================================  ========================================  ======================================
+MF-1    high      In the first draft an empty slot still has      The clamp takes the merging slot's valid  Bench run with ENABLE low from reset
+                  add_step high, because its kind reads as an     bit (valid_q[15]), as the revised         while traffic runs, then a frozen set
+                  adaptation, and its step registers hold         specification and RTL patch now do, with  and det_valid gaps after a clamp,
+                  whatever the last adaptation left. Its merge    a spare OR2x2 in mouth_south_5 that adds  K_SAT against the model, and
+                  can overflow, so k_clamped and K_SAT are set    merge_valid_n to the step term. On the    sign-off's gate simulation from random
+                  although no adaptation ran. With ENABLE at its  revision the same test read 0 in 20 of    and all-ones starts
+                  reset value 0 and random start states, the 1.5  20 starts, the revised routed netlist
+                  RTL read K_SAT = 1 after reset and again after  read 0 from a four-state start and from
+                  a configuration load in 16 of 20 starts, with   six random ones, and sign-off's gate
+                  every clamp in an empty slot. The routed        simulation passed the seven runs that
+                  netlist read bit 3 as X from a four-state       have no real clamp from all four starts
+                  start. Sign-off's gate simulation of npa_metal
+                  failed in all 13 runs at the first STATUS read
+                  (0x0000000a, or 0x00000009 in test mode)
+MF-2    high      The bench and the reference model are           K_SAT goes into the model (set at t+17    Bench cases: a clamp in each stage, a
+                  unchanged (the 1.5 bench patch is empty), but   of a clamping adaptation, cleared by      clamp at the load edge and one edge
+                  the design description of 1.5 adds a run        each load and by either reset, the load   later, no flag from initialization,
+                  +test=k_sat. That run stops with "unknown test  edge's own clamp lost, the old value at   readback, no-step or empty slots, each
+                  k_sat", and a 13th run fails sign-off's design  P2, either at P3, the new one from P4),   reset alone in mid-traffic with a
+                  check (13 runs, at most 12). The 1.1 bench      the STATUS checks compare bit 3 with it,  STATUS read in the first cycle after
+                  wants STATUS bits 31:3 to read 0, so every      and the K_SAT cases join an existing run  it. Sign-off bench, coverage, mutants
+                  real clamp fails a run. In sign-off of the      so that the design keeps 12 runs          and gate simulation of npa_metal
+                  revision 5 of the 12 old runs failed in this
+                  way, in the bench and in gate simulation of
+                  both netlists, and coverage and mutants could
+                  not run. A copy of the registers run (seed 5)
+                  counted 27 clamps in issued slots and none in
+                  empty ones, so these failures come from the
+                  bench. No run checks K_SAT
+MF-3    medium    The four-state run makes no APB transfer, so    The four-state run reads STATUS after     Four-state run on the 1.5 RTL, seen to
+                  STATUS bit 3 never reaches apb_prdata, and it   both resets and after a configuration     fail once with the first draft's clamp
+                  runs on the RTL, where ``else if                load, and k_sat is written as one         term
+                  (|k_clamped)`` takes an X as false. On the      assignment, ``k_sat <= !clear && (k_sat
+                  first draft the RTL read K_SAT as 0 from a      || |k_clamped)``, so that an X on a
+                  four-state start while the routed netlist read  clamp reaches the flag in the RTL as it
+                  X, and the four-state run passed. The run       does in the gates
+                  cannot simply move to the netlist, where
+                  scan_out is X from the chain flops that have
+                  no reset
+MF-4    medium    M4 and V3 are kept among the new masks because  Route the fix in an incremental session   GDS layer comparison against 1.4
+                  global routing refuses M2 to M3 on this         alone on M2 and M3, keep the M4 stubs of  expecting M1, V1, M2, V2 and M3, and
+                  database. That holds for a global route of the  the rewired nets (trim their wires        sign-off's frozen check with V3 and M4
+                  whole design, which stopped on a macro pin      instead of destroying them), and reach    listed, with its timing, DRC and LVS
+                  with no shape below M3 (rdata_out[0] of stage   write_init below M4. If M4 and V3 then
+                  1, bank 3). A scratch copy of the revised fix   match 1.4, two masks are saved, and V3
+                  that routed only its edits (incremental         and M4 join the [frozen] layers
+                  session, no full global route) on M2 to M3
+                  ended with no router violation and no other
+                  net changed in length. M5 to M7 and V4 to V6
+                  kept every shape. M4 and V3 differed from 1.4
+                  only by one V3 via onto write_init's existing
+                  M4 wire, and by four M4 pieces of 0.5 to 3.0
+                  um and eight V3 vias that the rewired tie nets
+                  (apb, mouth_north_9) and sync_first's QN net
+                  lost. The stated climb to M6 did not occur,
+                  and on the router's extraction the clamp flops
+                  kept their setup within 4 ps of the revision
+MF-5    low       The specification gives about 2 fF or 5 ps for  The measured figures in the               The fix's timing report on sign-off's
+                  each write_back tap. On sign-off's parasitics   specification's Timing and Layers         parasitics of the fixed layout, and
+                  of both drafts the three nets gained 2.7, 2.5   sections                                  sign-off slack of npa_metal
+                  and 3.1 fF (the NOR2x2 input is 1.9 fF, and
+                  5.3, 5.1 and 10.4 um of added wire 0.7 to 1.2
+                  fF) and lost 8.0, 6.5 and 9.9 ps at the driver
+                  (107.6 to 99.6, 99.2 to 92.7 and 98.3 to 88.4
+                  ps). It puts no_merge_step's three islands 60
+                  to 100 um away, but they lie 56.6, 75.7 and
+                  126.0 um from its OR2x2 (222 um routed). It
+                  says every new path starts at a flop, but the
+                  STATUS term starts at the APB ports
+MF-6    low       The interface document still says that after    Reword it to say 0x2, or 0xA once a       Bench run with presetn alone in
+                  presetn alone STATUS reads 0x2 until the        clamp after the core's release has set    mid-traffic and a clamp after the
+                  defaults have reached the core. Its own Resets  K_SAT                                     core's release, checked against the
+                  section lets a clamp after the core's release                                             model
+                  set K_SAT before the defaults are loaded, so
+                  STATUS can read 0xA in that window
+======  ========  ==============================================  ========================================  ======================================
+
+The reviewer found no fault in these cases:
+
+==========================  ================================================================================================
+case                        result
+==========================  ================================================================================================
+Merge loop at SS            The worst loop endpoint keeps +77.6 ps (merge_word[96], which no tap reaches), as in 1.4. The
+                            lowest endpoint behind a tapped select has +88.4 ps (merge_word[9], +98.3 ps in 1.4). The clamp
+                            flops have +138.0, +137.2 and +121.6 ps of setup.
+Hold at FF                  sync_first to sync_second keeps +24.9 ps, against +8.0 ps on 1.4's tightest scan hop. The clamp
+                            flops have +67.7 to +71.8 ps and k_sat +40.3 ps. The scan hops out of the six used flops have
+                            +16.6 to +35.8 ps (+12.0 to +13.6 ps in 1.4), apb_prdata[3] has +30.3 ps as in 1.4, and the
+                            loads of valid_q[15] have at least +21.9 ps. Shift mode gives the same figures, and the design's
+                            worst hold stays +7.97 ps.
+Spare distances             Every tapped driver has a free spare of each type that the fix needs within 21 um, and the fix
+                            takes the nearest. The NOR2x2 gates lie 10.9, 7.5 and 13.3 um and the clk flops 9.7, 5.7 and
+                            12.0 um from the three write_back drivers, the apb island 5.4 to 8.4 um from the core-control
+                            drivers, the OR2x2 and OA21x2 of the read path 12.8 and 13.5 um from u_apb/_1296_, and the
+                            second OR2x2 20.3 um from valid_q[15]. The long nets end at flops with room (no_merge_step, 222
+                            um routed, at least +121.6 ps, and clamped_23, 168 um, +565.6 ps), and their slews stay at 235
+                            ps or less at SS against 320 ps. The STATUS term costs apb_prdata[3] 58.6 ps of its 5.49 ns of
+                            setup slack.
+Meaning of the tapped nets  In 1.4's routed netlist the cones of write_back_1 to write_back_3, handshake_rst_n, cfg_load_n,
+                            status_read_n, read_load_n and prdata_3_term matched the meanings that the specification gives
+                            on 4,096 random vectors each, with address-biased vectors added for the APB terms. add_step_n
+                            and merge_valid_n are flop outputs and write_init is an inverter of one, so no net had to be
+                            built from spares.
+Resets, loads, test mode    With clamps forced at the merge, the revised RTL and routed netlist read K_SAT as 0 in the first
+                            STATUS read after rst_n alone and after presetn alone (pulses of three pclk cycles), lost a
+                            clamp in the cycle that ends at the load edge, kept one a cycle later, and cleared the flag in
+                            test mode through the bypassed reset. The clear reaches sync_second at most about 23 ns after
+                            the reset's fall, before a read after a 30 ns pulse can be captured.
+Crossing and scan chains    Sign-off's crossing check passed on both drafts (377 crossings, the new one under its
+                            synchroniser entry). sync_first is position 112 of 392 in chain 7, followed by u_apb/step[3], so
+                            no chain ends on it. k_sat's QN drives the crossing through an INVx2 whose only load is
+                            sync_first's D, and also feeds k_sat_set and the next chain flop's SI. The 1 ns bound leaves
+                            +876.8 ps at SS. The scan shift test passed on the revision (8 chains, 2,524 shifts).
+Equivalence                 The project's register-by-register proof of the revised layout against the revised synthesized
+                            netlist ended equivalent, with 99 free spare flops replaced by wires and 6 used ones renamed to
+                            their registers. On both drafts sign-off's equiv proved 8,872 of 8,872 registers, and rtl proved
+                            8,506 and left 366 compare points to 64 random runs of 20,000 cycles, with no difference (365 in
+                            1.4).
+Layers and [frozen]         The first draft's GDS differs from 1.4's on exactly M1, V1, M2, V2, M3, V3 and M4. Sign-off's
+                            frozen check passed on both drafts with no change on V4 to M9, the base layers, ports, pins, pin
+                            order, outline, placement and clock tree (35 and 39 nets rerouted), and the revision's DEF keeps
+                            every shape on M5 to M7 and V4 to V6. The [frozen] table matches the masks as planned.
+==========================  ================================================================================================
+
+Resets in mid-traffic were run with forced clamps only in the review, and the TT corner
+was not timed there. The M2 to M3 trial had no sign-off, DRC or LVS.
+
+What followed each finding, with the run that covers it:
+
+======  ===============================================  ===================================
+id      outcome                                          run
+======  ===============================================  ===================================
+MF-1    The clamp takes ``valid_q[15]`` (RTL port        m2: sign-off's gate simulation of
+        ``merge_valid``, spare OR2x2 of mouth_south_5    both netlists from random and
+        on the flop's ``QN``). The first draft's         all-ones starts; the four-state
+        sign-off (run m1) failed its gate simulation     run (MF-3)
+        in all 13 runs at the first ``STATUS`` read
+MF-2    The model predicts ``K_SAT`` and every           sign-off bench, coverage, mutants
+        ``STATUS`` check compares bit 3. The ``K_SAT``   and gate simulation of
+        cases run inside run ``review``, so the design   ``npa_metal``
+        keeps 12 runs
+MF-3    The four-state run reads ``STATUS`` once the     ``make four-state`` on every
+        configuration has reached the core, and          release; with the first draft's
+        ``k_sat`` is one assignment. On the first        clamp term it failed (six cycles
+        draft's clamp term the run reads bit 3 as X      unknown)
+        and fails
+MF-4    Not taken. Keeping M4 and V3 needs the old       ``make metal-layers`` expects M1
+        wires of four rerouted nets trimmed in place     to M4 and V1 to V3, and sign-off's
+        and ``write_init`` joined below M4, which the    ``frozen`` check holds V4 and above
+        stage does not do. The specification now gives
+        this reason, and the release notes list it
+MF-5    The specification gives the measured figures     specification, section "Release
+                                                         1.5: saturation flag"
+MF-6    The interface document says 0x2, or 0xA once a   interface document, section "APB
+        clamp after the core's release has set           registers"
+        ``K_SAT``
+======  ===============================================  ===================================

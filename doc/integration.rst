@@ -517,23 +517,82 @@ Metal-only fix on this base
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A fix is a stage script on the routed 1.4 database, like the 1.1 ECO, with its RTL change
-as a patch in ``eco/``:
+as a patch in a folder of its own. Release 1.5 (below) was made this way, and the steps
+here are the ones it used:
 
-1. Synthesize the patched RTL and find the logic that the fix adds. Map it onto spare
-   types only, since no cell may be added, moved or resized.
-2. Pick the spares with ``make find-spare``, nearest to the nets they join. The
-   specification's distance rule keeps one of each type within 35 um of any cell in the
-   band and corners, which costs a path about 100 ps at SS.
-3. In the stage, clear the dont-touch marks of the spares used and of their island's tie
-   net, since the database refuses to disconnect a dont-touch pin. Move each used input
-   from the tie net to its new net, connect the outputs, and for a spare flop move only
-   ``D``. Clock, scan enable and chain stay as they are.
-4. Route the changed nets only: ``global_route -start_incremental``,
-   ``odb::dbWire_destroy`` on every net whose pins changed, ``global_route
-   -end_incremental`` and ``detailed_route``, on M1 to M7 as the flow does. Hold can be
-   mended only with spare buffers.
-5. Sign off with a configuration that includes the 1 GHz limits, freezes
-   ``base_layers``, ``ports``, ``pins`` and ``outline`` against
-   ``build/spare/pnr/7_final.def``, and lists M8, M9, V7 and V8 under ``layers``. Prove
-   the fixed netlist against the patched RTL. ``make check-spares`` then reports the
-   spares that the fix used as no longer free, and the fix's record lists them.
+1. Write the RTL patch so that each new register has exactly one spare flop to hold it,
+   with its own value (a spare flop has ``QN`` only, so an inverter follows where the
+   true value is needed). Qualify every new event with the slot's valid bit: an idle
+   cycle carries whatever the datapath holds, and sign-off's gate-level simulation from
+   random starts shows such a flag at once.
+2. Find the nets that the fix reads in the routed netlist. Synthesis keeps registers by
+   name, but a signal of the RTL such as a clamp may have no net of its own. Simulate the
+   candidate cones with random values and compare them with the RTL's meaning, and name
+   each net by its driver pin. The register-by-register proof confirms the choice later.
+3. Map the added logic onto spare types only, since no cell may be added, moved or
+   resized. Where the tapped nets lie far apart, register beside each tap first, because
+   the distance rule's detour (about 150 ps at 100 um) does not fit at 1 GHz.
+4. Pick the spares by query, nearest to the pin they serve (``make find-spare``, or the
+   same query in the stage).
+5. In the stage, clear the dont-touch marks of the spares used and of their island's tie
+   net, since the database refuses to disconnect a dont-touch pin, and set them again
+   afterwards. Move each used input from the tie net to its new net, connect the outputs,
+   and for a spare flop move only ``D``. Clock, scan enable and chain stay as they are.
+6. Set the routing layers before the first global route, to the lowest top layer that
+   the macro pins allow (M4). Layers set after it let the incremental route take the
+   fix's nets up to M6 and disturb two other nets. Then ``global_route
+   -start_incremental``, the edits, ``global_route -end_incremental``,
+   ``odb::dbWire_destroy`` on every net whose pins changed (tie nets and tapped nets
+   included) and ``detailed_route``. For 39 nets this took 3 s and touched no other net.
+   Every new pin needs a V1 via, so M1 and V1 change with any fix.
+7. Sign off with a configuration that includes the 1 GHz limits, freezes ``base_layers``,
+   ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement`` and ``clock_tree``
+   against ``build/spare/pnr/7_final.def``, and lists every layer the fix leaves alone
+   under ``layers``. Name the synchronizer's first flop, a spare, in its ``[[crossing]]``.
+   Prove the fixed netlist against the patched RTL with the list of used spares, run the
+   spare check with that list, and compare the GDS with 1.4's layer by layer
+   (``make metal-layers``).
+
+Release 1.5, saturation flag
+----------------------------
+
+Release 1.5 is release 1.4 with ``STATUS`` bit 3 (``K_SAT``, see the interface document)
+wired in from 19 of its spares, on metal and vias only. Cells, fill, ports, pins, the
+outline, the clock tree and the scan chains are those of 1.4, so the pin table,
+orientations, supply straps and chain file of 1.4 hold. Its hand-off set is written to
+``build/metal/views/``. Figures in this section come from sign-off run m2 of
+``npa_metal`` (run record "Release 1.5 metal-only fix").
+
+=====================  ===================================================================
+item                   release 1.5
+=====================  ===================================================================
+changed masks          M1, V1, M2, V2, M3, V3 and M4; V4, M5 and all above are 1.4's
+                       (``make metal-layers`` on the two GDS files)
+base layers            unchanged: no cell added, removed, moved or resized (sign-off's
+                       ``frozen`` check)
+setup, hold            +43.5 ps at SS, +8.0 ps at FF (functional mode), as in 1.4
+scan chains            1.4's chains and chain file, the six used spare flops included
+power, IR drop         101.3 mW on the workload, 1.14% on ``VSS``, as in 1.4, estimates
+=====================  ===================================================================
+
+The used spares, by island:
+
+=====================  ===============================================================
+island                 spares used by the fix
+=====================  ===============================================================
+apb                    AND2x2_0, NAND2x2_1, OA21x2_0, INVx2_0, INVx2_1, SDFHx1_clk_2,
+                       SDFHx1_pclk_1, SDFHx1_pclk_2
+cover_4                NOR2x2_0, SDFHx1_clk_1
+cover_5                OA21x2_0
+cover_6                NOR2x2_0, NAND2x2_1, SDFHx1_clk_0
+cover_7                OR2x2_0
+mouth_north_9          NOR2x2_0, SDFHx1_clk_0
+mouth_south_5          OR2x2_0
+stage_2                OR2x2_0
+=====================  ===============================================================
+
+The other 608 spares stay free. Every island keeps at least one spare of each type,
+except for the AND2x2 and OA21x2 of apb, the OA21x2 of cover_5 and the OR2x2 of cover_7,
+mouth_south_5 and stage_2. A neighbouring island holds each of these within 20 um.
+``make find-spare`` queries 1.4's database, so a fix on 1.5 skips the spares listed
+above.

@@ -181,8 +181,9 @@ bound derived in the specification.
 ``CFG_PENDING`` is 1 from an accepted configuration write (or a reset of either side)
 until the core has taken the new configuration. ``READY`` is set when a configuration
 transfer is acknowledged and cleared by either reset. After ``presetn`` alone the
-register reads 0x2 until the defaults have reached the core, although the core goes
-on working with its old copy meanwhile.
+register reads 0x2 (0xA once a clamp after the core's release has set ``K_SAT``, in
+release 1.5) until the defaults have reached the core, although the core goes on
+working with its old copy meanwhile.
 
 ``K_SAT`` (release 1.5) tells software that an adaptation has driven a reflection
 coefficient to its clamp, which usually means that a step size in ``STEP`` is too large

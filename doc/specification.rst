@@ -957,24 +957,30 @@ Layers
 ~~~~~~
 
 Every new pin connection needs a V1 via, whose landing is drawn on M1, so M1 and V1
-change with any fix. The fix's nets are routed on M2 to M4 only. M4 is the lowest top
-layer that global routing accepts on this database, because the macros' pins lie on
-M4, and the longest of the fix's nets (``no_merge_step``, to three islands 60 to 100
-um away, and ``clamped_23``, 140 um) get its wider tracks. So M1, V1, M2, V2, M3, V3 and
-M4 are new masks, and V4, M5 and everything above stay as in 1.4. A fix confined to
-M2 and M3 would save two masks, but the router then took its guides up to M6 and
-disturbed two other nets.
+change with any fix. The fix's nets are routed on M2 to M4 only, so M1, V1, M2, V2, M3,
+V3 and M4 are new masks, and V4, M5 and everything above stay as in 1.4.
+
+M3 would be the lowest top layer that the pins allow, and it would save two masks, but
+the stage reroutes every net whose pins change as a whole. The tie nets of the apb and
+mouth_north_9 islands, the net of ``sync_first``'s ``QN`` and ``write_init`` already
+run partly on M4, so rerouting them on M2 and M3 alone still changes M4 and V3, by
+pieces of 0.5 to 3 um that they lose. Keeping those masks needs the router to trim the
+old wires in place and to join ``write_init`` below M4, which the stage does not do.
+The longest nets (``no_merge_step``, 222 um routed to islands 57 to 126 um away, and
+``clamped_23``, 168 um) end at flops with room to spare on M2 to M4.
 
 Timing
 ~~~~~~
 
-At SS, on sign-off's parasitics of 1.4, the three ``write_back`` pins have 107, 99
-and 98 ps of slack. Each gains one x2 input about 10 um away, which is about 2 fF or
-5 ps. The ``clamp_s`` flops then have about 120 ps: the net settles at 956 ps, the
+At SS, on sign-off's parasitics of 1.4, the three ``write_back`` pins have 108, 99
+and 98 ps of slack. Each gains one NOR2x2 input (1.9 fF) 5 to 10 um away, 2.5 to 3.1
+fF in all, which costs 6.5 to 9.9 ps, and the merge loop's worst endpoint
+(``merge_word[96]``, +77.6 ps) is behind none of them. The ``clamp_s`` flops then have about 120 ps: the net settles at 956 ps, the
 NOR2x2 and 10 um take about 30 ps, and the flop needs its ``D`` about 1,110 ps after
 the launching edge (the tree's 165 ps, less 37 ps of uncertainty and 20 ps of setup).
-The flag's own path starts at a flop and has a whole cycle for up to 160 um, and the
-crossing into ``pclk`` is bounded by the 1 ns maximum delay of the constraints. At FF
-every new path starts at a flop and passes at least one gate. The closest is
+The flag's own path starts at a flop and has a whole cycle for up to 170 um, and the
+crossing into ``pclk`` is bounded by the 1 ns maximum delay of the constraints. The
+``STATUS`` term adds two gates to the APB ports' path into ``apb_prdata[3]``, which
+has over 5 ns to spare at 100 MHz. At FF every new path passes at least one gate. The closest is
 ``sync_first`` to ``sync_second`` through one INVx2 on a common leaf, which is a scan
 hop with an inverter added; 1.4's tightest scan hop had 8.0 ps of hold.

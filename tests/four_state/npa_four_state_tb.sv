@@ -11,6 +11,9 @@ module npa_four_state_tb;
   logic        apb_pready;
   logic        apb_pslverr;
   logic [7:0]  scan_out;
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic [11:0] apb_paddr = 12'd0;
   int          unknown_cycles = 0;
 
   npa dut (
@@ -20,10 +23,10 @@ module npa_four_state_tb;
     .det_set     (5'd0),
     .tap_valid   (tap_valid),
     .tap_data    (tap_data),
-    .apb_psel    (1'b0),
-    .apb_penable (1'b0),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
     .apb_pwrite  (1'b0),
-    .apb_paddr   (12'd0),
+    .apb_paddr   (apb_paddr),
     .apb_pwdata  (32'd0),
     .apb_prdata  (apb_prdata),
     .apb_pready  (apb_pready),
@@ -56,10 +59,27 @@ module npa_four_state_tb;
     end
     rst_n = 1'b1;
     presetn = 1'b1;
-    repeat (2000) begin
-      @(negedge clk);
-      if ($isunknown({tap_valid, apb_prdata, apb_pready, apb_pslverr, scan_out})) unknown_cycles++;
-    end
+    fork
+      repeat (2000) begin
+        @(negedge clk);
+        if ($isunknown({tap_valid, apb_prdata, apb_pready, apb_pslverr, scan_out})) unknown_cycles++;
+      end
+      // One read of STATUS once the configuration has reached the core
+      begin
+        repeat (60) @(posedge pclk);
+        #1 apb_psel = 1'b1;
+        apb_paddr = 12'h014;
+        @(posedge pclk);
+        #1 apb_penable = 1'b1;
+        @(posedge pclk);
+        if (!apb_pready || $isunknown(apb_prdata)) begin
+          unknown_cycles++;
+          $display("STATUS read at %0t: pready %b prdata %h", $time, apb_pready, apb_prdata);
+        end
+        #1 apb_psel = 1'b0;
+        apb_penable = 1'b0;
+      end
+    join
     if (unknown_cycles != 0) $error("FOUR-STATE FAIL: %0d cycles with an unknown output", unknown_cycles);
     else $display("FOUR-STATE PASS");
     $finish;
