@@ -73,7 +73,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 # Layout: one database a stage under build/pnr, each stage a script in flow/
 PNR_DIR := $(B)/pnr
 STAGE_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/place.tcl flow/spares.tcl flow/cts.tcl flow/route.tcl flow/final.tcl
-FLOW_SHARED = $(filter-out $(STAGE_SCRIPTS) flow/views.tcl flow/picture.tcl flow/eco.tcl,$(wildcard flow/*.tcl)) flow/gds_merge.py
+FLOW_SHARED = $(filter-out $(STAGE_SCRIPTS) flow/views.tcl flow/picture.tcl flow/eco.tcl flow/metal.tcl,$(wildcard flow/*.tcl)) flow/gds_merge.py
 PNR_SETTINGS = $(PNR_VERSION) $(THREADS) $(FLOW_HOME)$(if $(CORE_SIZE), core $(CORE_SIZE))
 
 # The stage scripts read these
@@ -265,7 +265,7 @@ equiv-placed: $(PLACED).v $(SYNTH_NETLIST)
 # The final netlist (hold buffers, reordered chains) against the synthesized one, as for placement
 equiv-final: $(FINAL).odb $(SYNTH_NETLIST)
 	@start=$$(date +%s); \
-	$(EQUIV_ENV) $(EQUIV) $(FINAL).v $(PNR_DIR)/equiv_final $(SYNTH_NETLIST); status=$$?; \
+	$(EQUIV_ENV) $(if $(USED_SPARES),USED_SPARES=$(USED_SPARES)) $(EQUIV) $(FINAL).v $(PNR_DIR)/equiv_final $(SYNTH_NETLIST); status=$$?; \
 	echo "equiv-final: $$(( $$(date +%s) - start )) s"; exit $$status
 
 # ECO of release 1.1
@@ -439,6 +439,8 @@ $(eval $(call class_tables,g900-start-check,$(B)/g900_start/check_1250,constrain
 $(eval $(call class_tables,g1000-start,$(B)/g1000_start,constraints/npa_1000_,$(G900_FINAL),npa_900))
 # Release 1.4 at 1.0 ns, beside 1.3's tables: it needs the sign-off of npa_spare first
 $(eval $(call class_tables,spare-classes,$(B)/spare_classes,constraints/npa_1000_,$(B)/spare/pnr/7_final,npa_spare))
+# Release 1.5 at 1.0 ns: it needs the sign-off of npa_metal first
+$(eval $(call class_tables,metal-classes,$(B)/metal_classes,constraints/npa_1000_,$(B)/metal/pnr/8_metal,npa_metal))
 
 # Release 1.4: spare cells in the 1 GHz grade
 # The 1 GHz grade's synthesis and placed database, the spare stage, then the clock tree,
@@ -478,7 +480,7 @@ spare-picture: spare
 
 # Islands, ties, open outputs and the distance rule, on the placed or the final layout
 check-spares: $(PLACED).odb
-	DB_IN=$< $(call pnr_run,scripts/check_spares.tcl,$(PNR_DIR)/check_spares_$(notdir $(PLACED)).log) \
+	DB_IN=$< $(if $(USED_SPARES),USED_SPARES=$(USED_SPARES)) $(call pnr_run,scripts/check_spares.tcl,$(PNR_DIR)/check_spares_$(notdir $(PLACED)).log) \
 	    || { grep -h "^check_spares" $(PNR_DIR)/check_spares_$(notdir $(PLACED)).log; tail -n 5 $(PNR_DIR)/check_spares_$(notdir $(PLACED)).log; exit 1; }
 	@grep -h "^check_spares" $(PNR_DIR)/check_spares_$(notdir $(PLACED)).log
 
@@ -507,6 +509,107 @@ find-spare:
 	DB_IN=$(SPARE_FINAL).odb CELL=$(CELL) DOMAIN=$(DOMAIN) AT="$(AT)" $(call pnr_run,scripts/find_spare.tcl,$(SPARE_B)/find_spare.log) \
 	    || { tail -n 5 $(SPARE_B)/find_spare.log; exit 1; }
 	@grep -h "^find_spare" $(SPARE_B)/find_spare.log
+
+# Release 1.5: a metal-only fix on release 1.4
+# The 1.1 RTL and bench with the patches of metal/ under $(METAL_B). flow/metal.tcl wires
+# the fix into 1.4's routed database from its spares, timed first on sign-off's parasitics
+# of 1.4; the patched RTL is synthesized only for the proofs and the early checks. The
+# project's checks then run on the fixed layout through a second make with its paths.
+METAL_B := $(B)/metal
+METAL_RTL_FILES := $(patsubst rtl/%,$(METAL_B)/rtl/%,$(RTL_FILES))
+METAL_PATCHES := $(ECO_PATCHES) metal/rtl.patch metal/tb.patch
+METAL_FINAL := $(METAL_B)/pnr/8_metal
+SPARE_PARASITICS := $(B)/signoff/npa_spare/parasitics
+METAL_USED := $(METAL_B)/pnr/reports/used_spares.txt
+# Layers that the fix changes, as the specification plans them
+METAL_LAYERS := M1 V1 M2 V2 M3 V3 M4
+metal_make = $(MAKE) --no-print-directory B=$(METAL_B) RTL_FILES="$(METAL_RTL_FILES)" SDC_PREFIX=constraints/npa_1000_ \
+    SDC_COMMON=$(GRADE_SDC_COMMON) SIGNOFF_CONFIG=signoff/npa_metal.toml SIGNOFF_OUT=$(B)/signoff/npa_metal \
+    CORE_SIZE="$(GRADE_CORE_SIZE)" FINAL=$(METAL_FINAL) PLACED=$(METAL_FINAL) FLOORPLAN_DIR=$(B)/g1000/pnr \
+    USED_SPARES=$(abspath $(METAL_USED))
+
+.PHONY: metal-sources metal-synth metal metal-bench metal-ci metal-outline metal-lef-pins metal-layers metal-picture
+metal-sources: $(METAL_B)/rtl/npa.sv
+
+$(METAL_B)/sources.sha: FORCE
+	@$(call stamp,$(wildcard rtl/*.sv tb/*.sv tb/models/*.sv) $(METAL_PATCHES),)
+
+$(METAL_B)/rtl/npa.sv: $(METAL_B)/sources.sha
+	rm -rf $(METAL_B)/rtl $(METAL_B)/tb
+	cp -r rtl tb $(METAL_B)/
+	for patch in $(METAL_PATCHES); do patch --no-backup-if-mismatch -s -p1 -d $(METAL_B) < $$patch || exit 1; done
+	touch $@
+
+metal-synth: metal-sources
+	$(metal_make) synth
+
+$(METAL_B)/stage.sha: FORCE | spare
+	@for spef in $(SPARE_PARASITICS)/SS.spef $(SPARE_PARASITICS)/FF.spef; do \
+	    test -s $$spef || { echo "metal: $$spef is missing; the stage starts from sign-off's parasitics of the 1.4 layout"; exit 1; }; \
+	done
+	@$(call stamp,$(SPARE_FINAL).odb $(SPARE_B)/pnr/reports/scan_chains.txt $(SPARE_PARASITICS)/SS.spef \
+	    $(SPARE_PARASITICS)/FF.spef flow/metal.tcl $(FLOW_SHARED) constraints/npa_1000_func.sdc $(GRADE_SDC_COMMON),$(PNR_SETTINGS))
+
+$(METAL_FINAL).odb: $(METAL_B)/stage.sha
+	@mkdir -p $(METAL_B)/pnr/reports
+	DB_IN=$(SPARE_FINAL).odb SIGNOFF_PARASITICS=$(SPARE_PARASITICS) CHAINS_IN=$(SPARE_B)/pnr/reports/scan_chains.txt \
+	SDC=constraints/npa_1000_func.sdc RESULTS=$(METAL_B)/pnr/reports DB_OUT=$@ DEF_OUT=$(METAL_FINAL).def GDS_OUT=$(METAL_FINAL).gds \
+	$(call pnr_run,flow/metal.tcl,$(METAL_FINAL).log) || { tail -n 30 $(METAL_FINAL).log; exit 1; }
+	@test -s $@ && test -s $(METAL_FINAL).def && touch $@
+	@grep -v "^  disturbed" $(METAL_B)/pnr/reports/metal.rpt
+
+metal: $(METAL_FINAL).odb metal-synth
+
+# Lock, design, bench, mutants and coverage of the 1.5 RTL
+metal-bench: metal-sources
+	signoff run signoff/npa_metal.toml --only lock,design,bench,mutants,coverage
+
+# What CI runs of release 1.5: its bench, mutants and coverage, and the early checks on its
+# synthesized netlist (the fix itself needs 1.4's routed layout, which CI does not build)
+metal-ci: metal-bench
+	$(metal_make) synth
+	signoff run signoff/npa_metal.toml --early $(METAL_B)/synth/npa.v
+
+metal-outline: metal
+	$(call outline_equal,metal-outline,$(METAL_FINAL).def,$(METAL_B))
+
+metal-lef-pins: metal
+	@$(metal_make) $(METAL_B)/views/npa.lef > /dev/null
+	@$(MAKE) --no-print-directory $(VIEWS_DIR)/npa.lef > /dev/null
+	$(call lef_pins_equal,metal-lef-pins,$(METAL_B))
+
+# The fix's GDS against 1.4's, layer by layer: exactly the planned layers differ
+# The same with M4 left out of the plan must fail
+metal-layers: metal
+	klayout -zz -r scripts/gds_layers.py -rd before=$(SPARE_FINAL).gds -rd after=$(METAL_FINAL).gds -rd expect="$(METAL_LAYERS)"
+	@if klayout -zz -r scripts/gds_layers.py -rd before=$(SPARE_FINAL).gds -rd after=$(METAL_FINAL).gds \
+	    -rd expect="$(filter-out M4,$(METAL_LAYERS))" > $(METAL_B)/gds_layers_fault.log 2>&1; then \
+	    echo "metal-layers: gds_layers.py passed a plan without M4"; exit 1; fi
+	@echo "metal-layers: a plan without M4: $$(grep FAIL $(METAL_B)/gds_layers_fault.log)"
+
+# The spare check and the proofs' spare handling on damaged lists of used spares: each must fail
+.PHONY: metal-spares-faults
+metal-spares-faults: metal
+	@mkdir -p $(METAL_B)/faults
+	@{ cat $(METAL_USED); echo "spare_apb_XOR2x2_0 unused -"; } > $(METAL_B)/faults/free_listed.txt
+	@head -n -1 $(METAL_USED) > $(METAL_B)/faults/used_unlisted.txt
+	@for fault in free_listed used_unlisted; do \
+	    log=$(METAL_B)/faults/check_spares_$$fault.log; \
+	    if DB_IN=$(METAL_FINAL).odb USED_SPARES=$(METAL_B)/faults/$$fault.txt $(call pnr_run,scripts/check_spares.tcl,$$log); then \
+	        echo "metal-spares-faults: check_spares passed the list with fault $$fault"; exit 1; fi; \
+	    grep -q "^check_spares: [0-9]* findings" $$log || { echo "metal-spares-faults: $$log ends without findings"; exit 1; }; \
+	    echo "metal-spares-faults: $$fault: $$(grep -c '^check_spares: FAIL' $$log) findings, first: $$(grep -m 1 '^check_spares: FAIL' $$log)"; \
+	done
+	@sed 's|u_ctrl/k_sat$$|u_ctrl/k_saturated|' $(METAL_USED) > $(METAL_B)/faults/register_misnamed.txt
+	@if python3 scripts/spare_flops.py $(METAL_FINAL).v /dev/null $(METAL_B)/faults/register_misnamed.txt $(METAL_B)/synth/npa.v \
+	    > $(METAL_B)/faults/spare_flops.log; then echo "metal-spares-faults: spare_flops.py passed a misnamed register"; exit 1; fi
+	@echo "metal-spares-faults: register_misnamed: $$(grep -c FAIL $(METAL_B)/faults/spare_flops.log) findings, first: $$(head -n 1 $(METAL_B)/faults/spare_flops.log)"
+
+# Picture of the fixed layout with the fix's cells and wires marked, and the copy for runs/
+metal-picture: metal
+	klayout -zz -r flow/marked_picture.py -rd marks=metal -rd gds_file=$(METAL_FINAL).gds -rd def_file=$(METAL_FINAL).def \
+	    -rd macro_lef=$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef -rd used_spares=$(METAL_USED) -rd image=$(METAL_B)/pnr/metal.png
+	convert $(METAL_B)/pnr/metal.png -resize 640x -colors 256 PNG8:$(METAL_B)/pnr/layout_metal.png
 
 # The testbench at other core periods
 # Sign-off runs the bench at the 1.25 ns of design.json only. These runs repeat every
@@ -568,7 +671,7 @@ ci:
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-jobs
 
 .PHONY: ci-jobs
-ci-jobs: tool-check bench eco-bench bench-review missed-edges sram-model four-state synth place check-placed equiv equiv-placed early check-floorplan g900-ci g1000-ci spare-ci
+ci-jobs: tool-check bench eco-bench metal-ci bench-review missed-edges sram-model four-state synth place check-placed equiv equiv-placed early check-floorplan g900-ci g1000-ci spare-ci
 
 # The project's own checks run after sign-off even where it or another check fails,
 # so that one failure hides none of the others. make still fails at the end if any did.
@@ -611,15 +714,23 @@ signoff: $(FINAL).odb
 	    if $(spare_make) PLACED=$(SPARE_FINAL) check-spares; then results+=("PASS spare check-spares final"); \
 	    else results+=("FAIL spare check-spares final"); failed=1; fi; \
 	else results+=("FAIL spare layout"); failed=1; fi; \
+	if $(MAKE) --no-print-directory metal; then \
+	    results+=("PASS metal stage"); \
+	    if signoff run signoff/npa_metal.toml --record; then results+=("PASS signoff run npa_metal"); \
+	    else results+=("FAIL signoff run npa_metal"); failed=1; fi; \
+	    for script in $(SIGNOFF_SCRIPTS) check-spares; do \
+	        if $(metal_make) $$script; then results+=("PASS metal $$script"); else results+=("FAIL metal $$script"); failed=1; fi; \
+	    done; \
+	else results+=("FAIL metal stage"); failed=1; fi; \
 	for script in missed-edges bench-periods $(call grade_targets,-outline -lef-pins -picture) $(GRADES:%=missed-edges-%) \
-	    spare-outline spare-lef-pins spare-picture; do \
+	    spare-outline spare-lef-pins spare-picture metal-outline metal-lef-pins metal-layers metal-spares-faults metal-picture; do \
 	    if $(MAKE) --no-print-directory $$script; then results+=("PASS $$script"); else results+=("FAIL $$script"); failed=1; fi; \
 	done; \
 	printf 'signoff: %s\n' "$${results[@]}"; \
 	exit $$failed
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(VIEWS_DIR) $(VIEWS_WORK) $(ECO_B) $(addprefix $(B)/g,$(GRADES)) $(SPARE_B)
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(VIEWS_DIR) $(VIEWS_WORK) $(ECO_B) $(addprefix $(B)/g,$(GRADES)) $(SPARE_B) $(METAL_B)
 
 # Test of the two-port SRAM model
 .PHONY: sram-model four-state

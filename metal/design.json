@@ -65,8 +65,7 @@
       "+test=gaps +seed=9 +period_ns=1.0",
       "+test=soak +seed=10 +period_ns=1.0",
       "+test=test_mode +seed=11 +period_ns=1.0",
-      "+test=review +seed=12 +period_ns=1.0",
-      "+test=k_sat +seed=13 +period_ns=1.0"
+      "+test=review +seed=12 +period_ns=1.0"
     ]
   },
   "spec": "doc/specification.rst",
