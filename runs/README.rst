@@ -35,6 +35,9 @@ outline goal r9            6041306  sign-off        +134   0       +10.9  0     
 `spares`_ s1               4f1c0dc  sign-off        +43.5  0       +8.0   0         0        6,257
 `spares`_ cut off          4ec9c2e  spare layout    n/a    n/a     n/a    n/a       n/a      n/a
 `spares`_ release 1.4      a40ff6d  sign-off        +43.5  0       +8.0   0         0        6,257
+`metal fix`_ m1            (draft)  sign-off        +43.5  0       +8.0   0         0        6,257
+`metal fix`_ m2            (draft)  sign-off        +43.5  0       +8.0   0         0        6,257
+`metal fix`_ m3            0ad423d  sign-off        +43.5  0       +8.0   0         0        6,257
 =========================  =======  ==============  =====  ======  =====  ========  =======  =========
 
 Run r9 is the first whole sign-off against the limits with the outline goal (die
@@ -94,6 +97,13 @@ releases and was cut off by a machine restart while it built the spare layout. T
 1.4 run is ``make signoff`` in a fresh clone of a40ff6d, which signs off all five layouts
 and gave s1's figures again.
 
+The metal fix rows are release 1.5, 1.4's routed layout with a fix wired in from its
+spares on M1 to M4. Overflow is 1.4's, since the fix routes only its own nets. Run m1, the
+first draft of the stage, and run m2, the revised stage with the 1.1 bench, passed every
+layout, timing, equivalence and frozen check and failed the bench and gate simulation
+(m1 also at every first ``STATUS`` read, from an idle slot's clamp). Run m3, with the bench
+patch and ``--record``, wrote the first rows of ``npa_metal``.
+
 The synthesis slack is the tool's plain report, with ideal clocks and wires by
 fan-out, before any repair. Its layout estimate met the clock with 9 ps to spare.
 
@@ -113,3 +123,4 @@ fan-out, before any repair. Its layout estimate met the clock with 9 ps to spare
 .. _1.2 at 1.0 ns: grade_1000_start.rst
 .. _1 GHz: grade_1000.rst
 .. _spares: spare.rst
+.. _metal fix: metal.rst

@@ -75,6 +75,25 @@ npa_eco,setup_slack_ns,0.134134
 npa_eco,synth_cells,33668
 npa_eco,timed_endpoints,38842
 npa_eco,wire_length_um,291048
+npa_metal,adaptations_per_us,1000
+npa_metal,bench_adapt_per_kcycle,1000
+npa_metal,bench_latency_cycles,21
+npa_metal,bench_rw_distance,13
+npa_metal,bench_traffic_end_ns,7167
+npa_metal,bench_traffic_start_ns,1667
+npa_metal,cell_area_um2,6256.8
+npa_metal,core_area_um2,22931.7
+npa_metal,die_area_um2,24370.5
+npa_metal,excepted_endpoints,2168
+npa_metal,exceptions,10
+npa_metal,hold_slack_ns,0.007967
+npa_metal,max_delays_ns,6
+npa_metal,period_ns,1
+npa_metal,power_mw,101.345
+npa_metal,setup_slack_ns,0.043463
+npa_metal,synth_cells,34232
+npa_metal,timed_endpoints,39064
+npa_metal,wire_length_um,292785
 npa_spare,adaptations_per_us,1000
 npa_spare,bench_adapt_per_kcycle,1000
 npa_spare,bench_latency_cycles,21

@@ -8,7 +8,7 @@ error powers with a normalized gradient step, and sends three new whitening taps
 detector. The context store holds 1,024 contexts in 24 two-port 128 x 64 SRAMs. The
 block is built for ASAP7 and closed at SS, 0.63 V, 100 C.
 
-![release 1.4 with its spare cells marked: gates red, clk flops blue, pclk flops green, tie cells black](runs/layout_spare.png)
+![release 1.5 with its metal-only fix marked: used spare gates red, clk flops blue, pclk flops green, the fix's wires orange](runs/layout_metal.png)
 
 Every release keeps the 1.0 outline and pins, so it drops into the same slot of the
 read-channel strip. Releases 1.0 to 1.4 are signed off. The
@@ -21,6 +21,7 @@ read-channel strip. Releases 1.0 to 1.4 are signed off. The
 | 1.2 | 1.1 laid out afresh for the 3.6 Gb/s channel | 900 MHz | `npa_900` | `build/g900/views/` |
 | 1.3 | 1.1 laid out afresh for the 4.0 Gb/s channel | 1 GHz | `npa_1000` | `build/g1000/views/` |
 | 1.4 | 1.3 with 627 spare cells in 29 islands, the base for metal-only fixes ([spare map](doc/integration.rst)) | 1 GHz | `npa_spare` | `build/spare/views/` |
+| 1.5 | 1.4 with `STATUS.K_SAT`, a sticky flag of a clamped reflection coefficient, wired in from 19 spares on M1 to M4 only | 1 GHz | `npa_metal` | `build/metal/views/` |
 
 ## Targets and results
 
@@ -30,25 +31,25 @@ of `npa`, `npa_eco` and `npa_900` again, and its `npa_1000` figures equal run h1
 figures of `npa_900` equal run g2 on commit 80254ce. The 1.4 run gave the same figures of
 the four earlier releases again, and its `npa_spare` figures equal run s1.
 
-| target | specification | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 |
-|---|---|---|---|---|---|---|
-| release run | | commit 4d97fad, record "Release 1.0", and again in the 1.1 run | commit 5f904ad, record "Release 1.1 ECO" | commit 367bdd9, record "Release 1.2 at 900 MHz" | commit 3575247, record "Release 1.3 at 1 GHz" | commit a40ff6d, record "Release 1.4 spare cells" |
-| clock | 800 MHz (1.0, 1.1), 900 MHz (1.2) or 1 GHz (1.3, 1.4) at SS, 0.63 V, 100 C, 37 ps setup uncertainty, 5% OCV | setup slack +134.1 ps (func), +774.2 ps (shift, 100 MHz) | +134.1 ps (func), +774.2 ps (shift) | +92.3 ps (func), +611.9 ps (shift) | +45.6 ps (func), +486.2 ps (shift) | +43.5 ps (func), +479.1 ps (shift) |
-| hold | 8 ps uncertainty, every corner | +10.9 ps (FF) | +10.9 ps (FF) | +11.8 ps (FF) | +10.0 ps (FF) | +8.0 ps (FF) |
-| throughput | 800 (1.0, 1.1), 900 (1.2) or 1,000 (1.3, 1.4) million adaptations per second | 1,000 per 1,000 cycles, 800 per us (bench `workload`) | the same | 1,000 per 1,000 cycles, 900.09 per us (bench `workload` at 1.111 ns) | 1,000 per 1,000 cycles, 1,000 per us (bench `workload` at 1.0 ns) | 1,000 per 1,000 cycles, 1,000 per us (bench `workload` at 1.0 ns) |
-| latency, sample in to tap out | at most 21 cycles | 21 (bench), 21 on the routed netlist | 21, 21 | 21, 21 | 21, 21 | 21, 21 |
-| read-to-write distance | exactly 13 | 13 (bench), 13 at the routed netlist's macro pins | 13, 13 | 13, 13 | 13, 13 | 13, 13 |
-| port budgets | det 560 ps in, tap 625 ps out, APB 4.0 ns, at every grade | met, port registers within 2.6 ps of the mean clock arrival | the same | met (least port slack +298.8 ps at SS, `tap_data[18]`), port registers within 4.3 ps of the mean | met (least port slack +185.6 ps at SS, `tap_data[11]`), port registers within 3.1 ps of the mean | met (least port slack +190.9 ps at SS, `tap_data[23]`), port registers within 2.7 ps of the mean |
-| clock slew | 60 ps (kit) | 31.9 ps | 31.9 ps | 32.8 ps | 25.0 ps | 31.0 ps |
-| starting utilization | 54% | 54.00% at the floorplan, 54.58% with taps and scan flops (`make check-floorplan`) | the same floorplan | 54.14%, 54.73% with taps (1.0's outline given) | 54.32%, 54.91% with taps (1.0's outline given) | 1.3's floorplan and placement, 1.6% spares added |
-| outline | fixed at RTL freeze, die at most 24,371 um2 | die 232.632 x 104.760 um (24,371 um2), core 228.312 x 100.440 um | the same | the same, die area, rows and macro places equal to 1.0's (`make g900-outline`) | the same (`make g1000-outline`) | the same (`make spare-outline`) |
-| layers | signals M1 to M7, power M8 and M9 | met, the grid also has M1/M2 rails and M5 to M7 straps (record "Power grid layers") | met, same grid | met, same grid | met, same grid | met, same grid |
-| SLVT share | at most 32% of cells | 1.8% of the routed cells | 1.8% | 1.5% | 2.1% | 3.7% |
-| static IR drop | at most 3% per rail | 0.90% (6.3 mV), estimate, fed at the block's M9 pins | 0.90% (6.3 mV), estimate | 1.02% (7.1 mV) on VSS, 0.92% on VDD, estimate, 1.98 points below the limit | 1.07% (7.52 mV) on VSS, 1.03% on VDD, estimate, 1.93 points below the limit | 1.14% (8.0 mV) on VSS, 1.02% on VDD, estimate |
-| power | (none) | 81.9 mW on the workload, macros 61.9 mW, estimate | 81.9 mW, estimate | 91.6 mW on the workload at 1.111 ns, macros 69.0 mW (2.25 mW each from the limits), estimate | 102.2 mW on the workload at 1.0 ns, macros 76.1 mW (2.5 mW each from the limits), estimate | 101.3 mW on the workload at 1.0 ns, macros 76.1 mW, estimate |
-| size | about 50,000 cells | 33,652 synthesized, 38,466 placed (without fill) | 33,668, 38,510 | 33,968, 39,422 | 34,352, 39,766 | 34,352, 39,858 (627 spares) |
-| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | 100%, 100% | 100%, 100% (the 1.1 RTL) | 100%, 100% (the 1.1 RTL) | 100%, 100% (the 1.1 RTL) |
-| mutants | 85% of 30, 70% of 20 in control | 100%, 100% | 100%, 95% (mutant 93 survives) | 100%, 95% (the same survivor) | 100%, 95% (the same survivor) | 100%, 95% (the same survivor) |
+| target | specification | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 | 1.5 |
+|---|---|---|---|---|---|---|---|
+| release run | | commit 4d97fad, record "Release 1.0", and again in the 1.1 run | commit 5f904ad, record "Release 1.1 ECO" | commit 367bdd9, record "Release 1.2 at 900 MHz" | commit 3575247, record "Release 1.3 at 1 GHz" | commit a40ff6d, record "Release 1.4 spare cells" |run m3 on commit 0ad423d, record "Release 1.5 metal-only fix" |
+| clock | 800 MHz (1.0, 1.1), 900 MHz (1.2) or 1 GHz (1.3 to 1.5) at SS, 0.63 V, 100 C, 37 ps setup uncertainty, 5% OCV | setup slack +134.1 ps (func), +774.2 ps (shift, 100 MHz) | +134.1 ps (func), +774.2 ps (shift) | +92.3 ps (func), +611.9 ps (shift) | +45.6 ps (func), +486.2 ps (shift) | +43.5 ps (func), +479.1 ps (shift) |+43.5 ps (func), +479.1 ps (shift) |
+| hold | 8 ps uncertainty, every corner | +10.9 ps (FF) | +10.9 ps (FF) | +11.8 ps (FF) | +10.0 ps (FF) | +8.0 ps (FF) |+8.0 ps (FF) |
+| throughput | 800 (1.0, 1.1), 900 (1.2) or 1,000 (1.3 to 1.5) million adaptations per second | 1,000 per 1,000 cycles, 800 per us (bench `workload`) | the same | 1,000 per 1,000 cycles, 900.09 per us (bench `workload` at 1.111 ns) | 1,000 per 1,000 cycles, 1,000 per us (bench `workload` at 1.0 ns) | 1,000 per 1,000 cycles, 1,000 per us (bench `workload` at 1.0 ns) |1,000 per 1,000 cycles, 1,000 per us (bench `workload` at 1.0 ns) |
+| latency, sample in to tap out | at most 21 cycles | 21 (bench), 21 on the routed netlist | 21, 21 | 21, 21 | 21, 21 | 21, 21 |21, 21 |
+| read-to-write distance | exactly 13 | 13 (bench), 13 at the routed netlist's macro pins | 13, 13 | 13, 13 | 13, 13 | 13, 13 |13, 13 |
+| port budgets | det 560 ps in, tap 625 ps out, APB 4.0 ns, at every grade | met, port registers within 2.6 ps of the mean clock arrival | the same | met (least port slack +298.8 ps at SS, `tap_data[18]`), port registers within 4.3 ps of the mean | met (least port slack +185.6 ps at SS, `tap_data[11]`), port registers within 3.1 ps of the mean | met (least port slack +190.9 ps at SS, `tap_data[23]`), port registers within 2.7 ps of the mean |met (least port slack +190.9 ps at SS, `tap_data[23]`), port registers within 2.7 ps of the mean |
+| clock slew | 60 ps (kit) | 31.9 ps | 31.9 ps | 32.8 ps | 25.0 ps | 31.0 ps |31.0 ps |
+| starting utilization | 54% | 54.00% at the floorplan, 54.58% with taps and scan flops (`make check-floorplan`) | the same floorplan | 54.14%, 54.73% with taps (1.0's outline given) | 54.32%, 54.91% with taps (1.0's outline given) | 1.3's floorplan and placement, 1.6% spares added |1.4's layout, no cell added or moved |
+| outline | fixed at RTL freeze, die at most 24,371 um2 | die 232.632 x 104.760 um (24,371 um2), core 228.312 x 100.440 um | the same | the same, die area, rows and macro places equal to 1.0's (`make g900-outline`) | the same (`make g1000-outline`) | the same (`make spare-outline`) |the same (`make metal-outline`) |
+| layers | signals M1 to M7, power M8 and M9 | met, the grid also has M1/M2 rails and M5 to M7 straps (record "Power grid layers") | met, same grid | met, same grid | met, same grid | met, same grid |met, same grid; the fix changes M1 to M4 and V1 to V3 only (`make metal-layers`) |
+| SLVT share | at most 32% of cells | 1.8% of the routed cells | 1.8% | 1.5% | 2.1% | 3.7% |3.7% |
+| static IR drop | at most 3% per rail | 0.90% (6.3 mV), estimate, fed at the block's M9 pins | 0.90% (6.3 mV), estimate | 1.02% (7.1 mV) on VSS, 0.92% on VDD, estimate, 1.98 points below the limit | 1.07% (7.52 mV) on VSS, 1.03% on VDD, estimate, 1.93 points below the limit | 1.14% (8.0 mV) on VSS, 1.02% on VDD, estimate |1.14% (8.0 mV) on VSS, 1.02% on VDD, estimate |
+| power | (none) | 81.9 mW on the workload, macros 61.9 mW, estimate | 81.9 mW, estimate | 91.6 mW on the workload at 1.111 ns, macros 69.0 mW (2.25 mW each from the limits), estimate | 102.2 mW on the workload at 1.0 ns, macros 76.1 mW (2.5 mW each from the limits), estimate | 101.3 mW on the workload at 1.0 ns, macros 76.1 mW, estimate |101.3 mW on the workload at 1.0 ns, macros 76.1 mW, estimate |
+| size | about 50,000 cells | 33,652 synthesized, 38,466 placed (without fill) | 33,668, 38,510 | 33,968, 39,422 | 34,352, 39,766 | 34,352, 39,858 (627 spares) |34,232 synthesized (1.5 RTL), 39,858 placed (1.4's, 19 spares used) |
+| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | 100%, 100% | 100%, 100% (the 1.1 RTL) | 100%, 100% (the 1.1 RTL) | 100%, 100% (the 1.1 RTL) |100%, 100% (the 1.5 RTL) |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 100% | 100%, 95% (mutant 93 survives) | 100%, 95% (the same survivor) | 100%, 95% (the same survivor) | 100%, 95% (the same survivor) |100%, 95% (the same survivor) |
 
 Figures that involve the macros (read timing, the macros' hold, power, IR drop) are
 estimates. They rest on the abstract SRAM model, which has a typical view only, and on
