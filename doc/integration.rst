@@ -560,7 +560,7 @@ Release 1.5 is release 1.4 with ``STATUS`` bit 3 (``K_SAT``, see the interface d
 wired in from 19 of its spares, on metal and vias only. Cells, fill, ports, pins, the
 outline, the clock tree and the scan chains are those of 1.4, so the pin table,
 orientations, supply straps and chain file of 1.4 hold. Its hand-off set is written to
-``build/metal/views/``. Figures in this section come from sign-off run m2 of
+``build/metal/views/``. Figures in this section come from sign-off run m3 of
 ``npa_metal`` (run record "Release 1.5 metal-only fix").
 
 =====================  ===================================================================

@@ -237,18 +237,69 @@ tie cells black), as ``make spare-picture`` draws it:
 
 .. image:: ../runs/layout_spare.png
 
+Release 1.5
+-----------
+
+Release 1.5 is the first metal-only revision of release 1.4. It adds ``K_SAT``, bit 3 of
+``STATUS``, which tells software that an adaptation has driven a reflection coefficient to
+its clamp, and which either reset and every configuration load clear. The RTL and bench
+of 1.5 are those of 1.1 with the patches in ``metal/``. ``flow/metal.tcl`` wires the
+change into 1.4's routed database from 19 of its spares (13 gates and 6 scan flops in
+eight islands), with no cell added, moved or resized, and routes 39 nets on M2 to M4.
+The specification (section "Release 1.5: saturation flag") gives the nets it reads, the
+spares, the layers and the timing, and the integration notes list the changed masks (M1
+to M4, V1 to V3), the used spares and the procedure as the fix ran it. ``make metal``
+builds the layout under ``build/metal/``, and ``signoff/npa_metal.toml`` signs it off
+against the 1 GHz grade's locked limits with a ``[frozen]`` table against 1.4's final
+layout. Releases 1.0 to 1.4 build as before.
+
+The plan was reviewed while the first draft of the stage was built (document "Design
+review", section "Release 1.5: saturation flag", MF-1 to MF-6). The first draft set the
+flag from idle cycles, which sign-off's gate simulation showed at once (run m1), so the
+clamp now takes the merging slot's valid bit. The bench patch models the flag, checks
+bit 3 in every ``STATUS`` read and runs the ``K_SAT`` cases after the review's, and the
+four-state run now reads ``STATUS``. The review's trial of a fix on M2 and M3 alone,
+which would save two masks, was not adopted. Run m3 gave ``SIGNOFF PASS npa_metal`` (29
+checks) with setup +43.5 ps at SS and hold +8.0 ps at FF, as in 1.4, and passed every own
+check (run record "Release 1.5 metal-only fix").
+
+The layout with the fix marked (used gates red, ``clk`` flops blue, ``pclk`` flops green,
+the fix's wires orange), as ``make metal-picture`` draws it:
+
+.. image:: ../runs/layout_metal.png
+
 Open points
 -----------
 
 These are open, have little margin, or are not checked.
 
+Release 1.5:
+
+* The fix changes seven masks (M1, V1, M2, V2, M3, V3 and M4). A fix routed on M2 and M3
+  alone would save M4 and V3, but four of the nets that the stage reroutes whole already
+  run partly on M4, so the stage would have to trim their old wires in place and join
+  ``write_init`` below M4 (design review MF-4).
+* The missed-edge check does not run on 1.5: its synchronizer models and monitor do not
+  know the ``K_SAT`` synchronizer, and would count its short pulses (a set followed by a
+  clear within its latency) as failures. The bench's ``K_SAT`` cases passed with those
+  models in scratch runs only.
+* Three taps on the merge stage's select nets cost 6.5 to 9.9 ps each. The loop's worst
+  endpoint is behind none of them and keeps +77.6 ps, and the worst one behind a tap has
+  +88.4 ps, so a second fix on the same nets has little room.
+* Around the APB block, the apb, cover_5 and cover_7 islands have used their only
+  AND2x2, OA21x2 or OR2x2, so the next fix there reaches about 13 to 18 um further for
+  these types.
+* ``make find-spare`` queries 1.4's database, so a fix on 1.5 must skip the spares that
+  1.5 uses (listed in the integration notes).
+* Mutant 93 of the 1.1 RTL survives sign-off's mutant check of the 1.5 RTL as well.
+
 Release 1.4:
 
 * Hold slack at FF is +8.0 ps, now the least of any release, on a scan hop of the stage-1
   gradient. A hop out of a spare flop follows at +8.1 ps.
-* No fix has been made on the base yet, so the metal-only procedure and its ``[frozen]``
-  configuration are untried. The distance rule's detour cost (about 100 ps at 35 um) is
-  an estimate from 1.3's wires, not a timed fix.
+* The distance rule's detour cost (about 100 ps at 35 um) is an estimate from 1.3's
+  wires. Release 1.5's fix used spares 2 to 20 um from the pins they serve and did not
+  test it further.
 * The merge loop (+77.6 ps) and about 1.5% of the SS endpoints cannot take a spare gate
   and its detour at 1 GHz.
 * After the tree, the repair's resizes were all taken back, so the layout keeps the

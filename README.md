@@ -98,6 +98,9 @@ sign-off and the floorplan check. Each grade adds its lock, design and bench che
 outline check against 1.0 and the same flow and checks. Release 1.4 adds its spare stage on
 the 1 GHz placement, the placed-design checks with the spare checks and their fault cases,
 the equivalence proof of its placed netlist, the early sign-off and the floorplan check.
+Release 1.5 adds the lock, design, bench, mutant and coverage checks of its RTL and the
+early sign-off of its synthesized netlist, since its fix needs 1.4's routed layout, which
+CI does not build.
 Mutants and coverage of the 1.1 RTL, which `npa_eco` and both grades share, run once, in the 900 MHz grade's job (and for
 every configuration in `make signoff`). On clean clones of commits 9b093a6 and 03f52cd, with
 an empty HOME and nothing else running, CI passed in 16 min 45 s and 14 min 29 s.
@@ -106,9 +109,11 @@ an empty HOME and nothing else running, CI passed in 16 min 45 s and 14 min 29 s
 project's own checks on it, then does the same for `npa_eco` (the ECO on the routed 1.0
 database), `npa_900`, `npa_1000` and `npa_spare` (the last three with `--record`). It ends
 with the missed-edge check, the bench at three core periods, and the grades' and 1.4's
-outline, LEF-pin and picture checks. `make eco`, `make g900`, `make g1000` and `make
-spare` build one release's layout, and `make find-spare CELL=NAND2x2 AT="X Y"` lists the
-free spares of 1.4 nearest to a point.
+outline, LEF-pin and picture checks. It then applies the 1.5 fix to 1.4's routed layout,
+signs off `npa_metal` (with `--record`), runs every own check on it with the spare check
+on its list of used spares, and compares its GDS with 1.4's layer by layer. `make eco`,
+`make g900`, `make g1000`, `make spare` and `make metal` build one release's layout, and
+`make find-spare CELL=NAND2x2 AT="X Y"` lists the free spares of 1.4 nearest to a point.
 
 The flow needs the machine's `signoff` command, OpenROAD, OpenSTA, the synthesis, layout,
 simulation and equivalence tools listed with their versions in [tools/](tools/README.rst),
@@ -119,12 +124,13 @@ the ASAP7 platform under `$FLOW_HOME`, and make, Tcl, Python 3 and the GNU tools
 |---|---|
 | `rtl/` | SystemVerilog, one module per file (release 1.0, locked) |
 | `eco/` | release 1.1 patches of the RTL and bench, changed registers, configuration of the patched design |
+| `metal/` | release 1.5 patches of the RTL and bench, on top of 1.1's, and the design description of the patched level |
 | `grade_900/`, `grade_1000/`, `spare/` | design descriptions of the 900 MHz and 1 GHz grades (releases 1.2 and 1.3) and of release 1.4 |
 | `tb/` | testbench, reference model, SRAM model, list of pending items |
 | `tests/` | own simulations (four-state, scan shift, netlist figures, SRAM model, missed edges), planted faults, damaged spare layouts |
 | `constraints/` | SDC for the functional and scan-shift modes, of 1.0 and of the speed grades |
-| `flow/` | floorplan, scan, power grid, placement, spare, clock tree, routing, finishing, ECO and hand-off stages |
-| `scripts/` | own checks, the ECO's cone extraction, timing by path class, spare query and the spare flops' step before the proofs |
+| `flow/` | floorplan, scan, power grid, placement, spare, clock tree, routing, finishing, ECO, metal-only fix and hand-off stages |
+| `scripts/` | own checks, the ECO's cone extraction, timing by path class, spare query, the spare flops' step before the proofs and the GDS layer comparison |
 | `signoff/` | sign-off configurations and locked limits |
 | `doc/` | specification, interface, integration notes, design review, release notes |
 | `runs/` | run table, run records and layout pictures |
