@@ -86,12 +86,30 @@ wire length                    292,075 um              292,785 um
 Slacks of single pins come from OpenSTA on each layout's sign-off parasitics with the
 1 GHz constraints. Power and IR drop are estimates on the abstract SRAM model.
 
+Slack by path class at SS in the functional mode (``classes.txt`` of each), with the
+endpoints under +100 ps:
+
+==============================  ==================  ==================
+class                           1.4, run s1         1.5, run m3
+==============================  ==================  ==================
+step-up products                +43.5 ps, 33        +43.5 ps, 33
+gradient shift and saturate     +43.9 ps, 52        +43.9 ps, 52
+gradient squares                +68.0 ps, 14        +67.8 ps, 14
+gradient k*S product            +68.0 ps, 33        +67.8 ps, 33
+configuration fan-out           +72.9 ps, 7         +72.9 ps, 7
+lattice products                +75.2 ps, 11        +75.2 ps, 11
+merge loop                      +77.6 ps, 11        +77.6 ps, 56
+fix registers                   n/a                 +121.6 ps, 0
+crossings                       +794 ps             +794 ps
+APB                             +5,430 ps           +5,411 ps
+==============================  ==================  ==================
+
 The three taps cost 6.5 to 9.9 ps each: a NOR2x2 input of 1.9 fF and 5 to 10 um of wire.
 The merge loop's worst endpoint is behind none of them and keeps +77.6 ps, and the worst
-endpoint behind a tap now has +88.4 ps. The path classes of 1.5 equal 1.4's but for the
-merge loop's count under +100 ps (56 endpoints, 11 in 1.4) and the new class of the fix's
-registers (+121.6 ps at SS, +40.3 ps of hold at FF). The workload has no clamp, so the
-fix adds no measurable power.
+endpoint behind a tap now has +88.4 ps. The other classes stay within 0.2 ps of 1.4's
+at SS (APB within 19 ps), and the merge loop has 56 endpoints under +100 ps where 1.4
+had 11. The fix's registers have +121.6 ps at SS and +40.3 ps of hold at FF. Power on the workload is 101.3 mW in
+both, to the 0.1 mW that sign-off prints.
 
 Layers
 ------
