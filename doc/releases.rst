@@ -263,6 +263,14 @@ which would save two masks, was not adopted. Run m3 gave ``SIGNOFF PASS npa_meta
 checks) with setup +43.5 ps at SS and hold +8.0 ps at FF, as in 1.4, and passed every own
 check (run record "Release 1.5 metal-only fix").
 
+``make signoff`` in a fresh clone of commit adc3be6, with an empty ``build/``, built and
+signed off all six releases in 223 minutes (run record "Release 1.5 metal-only fix",
+section "Release run"). It gave ``SIGNOFF PASS`` for ``npa`` (30 checks), ``npa_eco``
+(31), ``npa_900``, ``npa_1000``, ``npa_spare`` (28 each) and ``npa_metal`` (29), the last
+four with ``--record``, and all 93 own-check lines passed. The ``--record`` runs left
+``runs/signoff.csv`` unchanged, the final DEFs of 1.2 to 1.4 kept their sums from the
+1.4 record, and 1.5's equals run m3's.
+
 The layout with the fix marked (used gates red, ``clk`` flops blue, ``pclk`` flops green,
 the fix's wires orange), as ``make metal-picture`` draws it:
 

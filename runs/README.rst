@@ -38,6 +38,7 @@ outline goal r9            6041306  sign-off        +134   0       +10.9  0     
 `metal fix`_ m1            (draft)  sign-off        +43.5  0       +8.0   0         0        6,257
 `metal fix`_ m2            (draft)  sign-off        +43.5  0       +8.0   0         0        6,257
 `metal fix`_ m3            0ad423d  sign-off        +43.5  0       +8.0   0         0        6,257
+`metal fix`_ release 1.5   adc3be6  sign-off        +43.5  0       +8.0   0         0        6,257
 =========================  =======  ==============  =====  ======  =====  ========  =======  =========
 
 Run r9 is the first whole sign-off against the limits with the outline goal (die
@@ -102,7 +103,9 @@ spares on M1 to M4. Overflow is 1.4's, since the fix routes only its own nets. R
 first draft of the stage, and run m2, the revised stage with the 1.1 bench, passed every
 layout, timing, equivalence and frozen check and failed the bench and gate simulation
 (m1 also at every first ``STATUS`` read, from an idle slot's clamp). Run m3, with the bench
-patch and ``--record``, wrote the first rows of ``npa_metal``.
+patch and ``--record``, wrote the first rows of ``npa_metal``. The release 1.5 run is
+``make signoff`` in a fresh clone of adc3be6, which signs off all six layouts and gave
+m3's figures again.
 
 The synthesis slack is the tool's plain report, with ideal clocks and wires by
 fan-out, before any repair. Its layout estimate met the clock with 9 ps to spare.

@@ -150,3 +150,32 @@ Not run on 1.5: the missed-edge check, whose synchronizer models and monitor do 
 the new synchronizer. The bench's ``K_SAT`` cases ran with those models in scratch runs
 only. Resets in mid-traffic are checked by the bench with real clamps, and by the review
 with forced ones.
+
+Release run
+-----------
+
+``make signoff`` in a fresh clone of commit adc3be6, with an empty ``build/``, built and
+signed off all six releases in 223 minutes on eight threads. Its summary lines::
+
+    SIGNOFF PASS npa: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS npa_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS npa_900: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS npa_1000: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS npa_spare: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS npa_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+All 93 result lines of the project's own checks passed, the 18 of release 1.5 among them.
+The ``--record`` runs of ``npa_900``, ``npa_1000``, ``npa_spare`` and ``npa_metal`` left
+``runs/signoff.csv`` unchanged, so each gave its record's figures again, those of
+``npa_metal`` being run m3's. The final DEFs of 1.2 to 1.4 kept the SHA-256 sums of the
+1.4 record, and 1.5's equals run m3's:
+
+======================  ====================================================================
+layout                  SHA-256 of the final DEF
+======================  ====================================================================
+1.2, ``build/g900``     dea2ef627f6dc85243f0fb5f7ba45fb99cf2ddc7641f716fdb9f69444033bf69
+1.3, ``build/g1000``    03ffade3d8c51f177a3e4d3ac7909f8ba2b1bf79b63840dd7468b144ffe1a341
+1.4, ``build/spare``    2569999f6a59563152b771954d682e778f341257dff8cb32a89f24b3ed2a32b2
+1.5, ``build/metal``    b3d9dcf6c92b84dff4dead6b5c5792c5af07ea5ffd36d169829a717addc4da04
+======================  ====================================================================
+

@@ -11,7 +11,7 @@ block is built for ASAP7 and closed at SS, 0.63 V, 100 C.
 ![release 1.5 with its metal-only fix marked: used spare gates red, clk flops blue, pclk flops green, the fix's wires orange](runs/layout_metal.png)
 
 Every release keeps the 1.0 outline and pins, so it drops into the same slot of the
-read-channel strip. Releases 1.0 to 1.4 are signed off. The
+read-channel strip. Releases 1.0 to 1.5 are signed off. The
 [release notes](doc/releases.rst) give each release's runs and every open point.
 
 | release | change | core clock | sign-off configuration | hand-off set |
@@ -29,11 +29,13 @@ Each column is of its release run, a `make signoff` in a fresh clone with an emp
 `build/` (first row), unless a cell names another run. The 1.3 run gave the same figures
 of `npa`, `npa_eco` and `npa_900` again, and its `npa_1000` figures equal run h1. The 1.2
 figures of `npa_900` equal run g2 on commit 80254ce. The 1.4 run gave the same figures of
-the four earlier releases again, and its `npa_spare` figures equal run s1.
+the four earlier releases again, and its `npa_spare` figures equal run s1. The 1.5 run
+gave the same figures of the five earlier releases again, and its `npa_metal` figures
+equal run m3.
 
 | target | specification | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 | 1.5 |
 |---|---|---|---|---|---|---|---|
-| release run | | commit 4d97fad, record "Release 1.0", and again in the 1.1 run | commit 5f904ad, record "Release 1.1 ECO" | commit 367bdd9, record "Release 1.2 at 900 MHz" | commit 3575247, record "Release 1.3 at 1 GHz" | commit a40ff6d, record "Release 1.4 spare cells" |run m3 on commit 0ad423d, record "Release 1.5 metal-only fix" |
+| release run | | commit 4d97fad, record "Release 1.0", and again in the 1.1 run | commit 5f904ad, record "Release 1.1 ECO" | commit 367bdd9, record "Release 1.2 at 900 MHz" | commit 3575247, record "Release 1.3 at 1 GHz" | commit a40ff6d, record "Release 1.4 spare cells" | commit adc3be6, record "Release 1.5 metal-only fix" |
 | clock | 800 MHz (1.0, 1.1), 900 MHz (1.2) or 1 GHz (1.3 to 1.5) at SS, 0.63 V, 100 C, 37 ps setup uncertainty, 5% OCV | setup slack +134.1 ps (func), +774.2 ps (shift, 100 MHz) | +134.1 ps (func), +774.2 ps (shift) | +92.3 ps (func), +611.9 ps (shift) | +45.6 ps (func), +486.2 ps (shift) | +43.5 ps (func), +479.1 ps (shift) |+43.5 ps (func), +479.1 ps (shift) |
 | hold | 8 ps uncertainty, every corner | +10.9 ps (FF) | +10.9 ps (FF) | +11.8 ps (FF) | +10.0 ps (FF) | +8.0 ps (FF) |+8.0 ps (FF) |
 | throughput | 800 (1.0, 1.1), 900 (1.2) or 1,000 (1.3 to 1.5) million adaptations per second | 1,000 per 1,000 cycles, 800 per us (bench `workload`) | the same | 1,000 per 1,000 cycles, 900.09 per us (bench `workload` at 1.111 ns) | 1,000 per 1,000 cycles, 1,000 per us (bench `workload` at 1.0 ns) | 1,000 per 1,000 cycles, 1,000 per us (bench `workload` at 1.0 ns) |1,000 per 1,000 cycles, 1,000 per us (bench `workload` at 1.0 ns) |
@@ -72,16 +74,18 @@ holds the contexts whose bits 9:7 equal b, at word address context[6:0].
 
 ## Status
 
-Closed: every target above for 1.0 to 1.4, with `SIGNOFF PASS` of `npa` (30 checks),
-`npa_eco` (31), `npa_900` (28), `npa_1000` (28) and `npa_spare` (28) and every own check
-on each layout, the spare checks of 1.4 on its placed and final layouts, the bench at
-core periods from 1.0 to 1.25 ns, and the missed-edge check at every grade's period. In
-the 1.4 release run the lock of `npa` and `npa_eco` passed in a lock-only run of its own
-([release notes](doc/releases.rst), release 1.4). Open, with more in the notes:
+Closed: every target above for 1.0 to 1.5, with `SIGNOFF PASS` of `npa` (30 checks),
+`npa_eco` (31), `npa_900` (28), `npa_1000` (28), `npa_spare` (28) and `npa_metal` (29)
+in one release run of commit adc3be6, and every own check on each layout: the spare
+checks of 1.4 on its placed and final layouts, those of 1.5 with its list of used
+spares, 1.5's GDS against 1.4's layer by layer, the bench at core periods from 1.0 to
+1.25 ns, and the missed-edge check of 1.1 at every grade's period. Open, with more in
+the [release notes](doc/releases.rst):
 
-* Hold at FF has the least margin, +10.9 ps (1.0, 1.1), +11.8 ps (1.2), +10.0 ps (1.3) and +8.0 ps (1.4), at the scan hops and the SRAM inputs.
-* No fix has been made on the 1.4 base yet, so its metal-only procedure is untried.
-* Mutant 93 of the 1.1 RTL survives sign-off's mutant check (the missed-edge check catches it).
+* Hold at FF has the least margin, +10.9 ps (1.0, 1.1), +11.8 ps (1.2), +10.0 ps (1.3) and +8.0 ps (1.4, 1.5), at the scan hops and the SRAM inputs.
+* The 1.5 fix changes seven masks (M1 to M4, V1 to V3); a fix on M2 and M3 alone might save two, but needs old wires trimmed in place.
+* The missed-edge check does not run on 1.5, whose new synchronizer its models do not know.
+* Mutant 93 of the 1.1 RTL survives sign-off's mutant check in 1.1 to 1.5 (the missed-edge check of 1.1 catches it).
 * No capture-mode scan test or fault coverage figure exists.
 
 ## Use
@@ -107,11 +111,11 @@ an empty HOME and nothing else running, CI passed in 16 min 45 s and 14 min 29 s
 
 `make signoff` builds 1.0 to GDS and its hand-off set, signs off `npa` and runs the
 project's own checks on it, then does the same for `npa_eco` (the ECO on the routed 1.0
-database), `npa_900`, `npa_1000` and `npa_spare` (the last three with `--record`). It ends
-with the missed-edge check, the bench at three core periods, and the grades' and 1.4's
-outline, LEF-pin and picture checks. It then applies the 1.5 fix to 1.4's routed layout,
-signs off `npa_metal` (with `--record`), runs every own check on it with the spare check
-on its list of used spares, and compares its GDS with 1.4's layer by layer. `make eco`,
+database), `npa_900`, `npa_1000`, `npa_spare` and `npa_metal` (the 1.5 fix on 1.4's routed
+database, with the spare check on its list of used spares), the last four with
+`--record`. It ends with the missed-edge check, the bench at three core periods, the
+grades', 1.4's and 1.5's outline, LEF-pin and picture checks, 1.5's GDS against 1.4's
+layer by layer and the fault cases of 1.5's spare list. `make eco`,
 `make g900`, `make g1000`, `make spare` and `make metal` build one release's layout, and
 `make find-spare CELL=NAND2x2 AT="X Y"` lists the free spares of 1.4 nearest to a point.
 
