@@ -106,8 +106,9 @@ Release 1.5 adds the lock, design, bench, mutant and coverage checks of its RTL 
 early sign-off of its synthesized netlist, since its fix needs 1.4's routed layout, which
 CI does not build.
 Mutants and coverage of the 1.1 RTL, which `npa_eco` and both grades share, run once, in the 900 MHz grade's job (and for
-every configuration in `make signoff`). On clean clones of commits 9b093a6 and 03f52cd, with
-an empty HOME and nothing else running, CI passed in 16 min 45 s and 14 min 29 s.
+every configuration in `make signoff`). On a clean clone of commit 6198abc, with an empty HOME
+and nothing else running, CI passed in 16 min 7 s (27 min while a release run shared the
+machine).
 
 `make signoff` builds 1.0 to GDS and its hand-off set, signs off `npa` and runs the
 project's own checks on it, then does the same for `npa_eco` (the ECO on the routed 1.0
