@@ -131,6 +131,15 @@ slot. With every delivery valid and nothing frozen, one update leaves every cycl
 ``tap_data`` holds the last update while ``tap_valid`` is low and is 0 after
 ``rst_n``.
 
+Every slot whose write lands in the store sends its tap update, also across a core
+reset (from release 1.6), so that after any reset the detector's table equals the
+step-up of the store. If edge e is the first ``clk`` edge that samples ``rst_n`` low,
+the writes of slots t = e-18 to e-15 still land (section "Resets"), and their tap
+updates are registered at edges t+20 = e+2 to e+5 as usual. ``tap_valid`` and
+``tap_data`` are 0 from edge e+6 until the first update after the reset. In releases
+1.0 to 1.5 the tap output cleared at edge e+2 with the rest of the core, so that the
+updates of those four slots were lost.
+
 The read of slot t happens at the macro edge t+4 and its write at edge t+17, so reads
 and writes of one context are exactly 13 edges apart. A read returns the contents
 before any write at the same edge.
@@ -316,6 +325,13 @@ freeze of set s, then initialization of s  every initialization slot sends its z
                                            where the reset clears the core (e+2),
                                            ``apb_pslverr`` otherwise, within eight
                                            ``pclk`` cycles of the reset's fall
+``rst_n`` amid adaptations (release 1.6)   every slot whose write lands sends its tap
+                                           update: with e the first edge that samples
+                                           ``rst_n`` low, slots up to e-15 write at
+                                           macro edges up to e+2 and send at edges up
+                                           to e+5; ``tap_valid`` and ``tap_data`` are 0
+                                           from edge e+6; slots from e-14 on neither
+                                           write nor send
 ``det_valid`` low for g cycles             the first delivery after the gap adapts
                                            nothing, later ones adapt normally; the phase
                                            continues
@@ -335,7 +351,8 @@ changes only at a rising edge of its own clock, so an asynchronous assertion nev
 reaches a data pin or a macro's write enable unsynchronized, and the reset paths are
 timed like any other. A reset must therefore be held low for at least three ``pclk``
 cycles (30 ns), so that both domains see it. Logic behind a port does not accept a transfer while it is in reset: the core
-discards ``det_*`` until it holds a configuration again, ``tap_valid`` is 0 in reset,
+discards ``det_*`` until it holds a configuration again, ``tap_valid`` is 0 in reset
+once the updates of the writes that landed have left (four edges after the core clears),
 and ``apb_pready`` stays low until ``presetn`` has been released through its
 synchronizer. An access that starts as ``presetn`` rises therefore sees up to three
 wait states.
@@ -345,11 +362,17 @@ wait states.
 * clears every slot in flight, the phase, the sample and decision histories, the core
   copy of the configuration, the command sequencer and the tap output registers;
 * takes effect two edges after it is sampled. If edge e is the first ``clk`` edge
-  that samples ``rst_n`` low, the core registers clear at edge e+2. Tap updates
-  registered up to edge e+1 still appear;
+  that samples ``rst_n`` low, the core registers clear at edge e+2, except the tap
+  output registers (see below);
 * keeps the memory contents. Writes due at macro edges up to e+2 still land, because
   the macros sample the write enable registered at the edge before; later writes of
   slots in flight are dropped;
+* sends the tap update of every slot whose write landed (from release 1.6): the tap
+  output registers clear four edges after the rest of the core, at edge e+6, so the
+  updates of slots up to e-15 are registered at edges up to e+5 and appear, and
+  ``tap_valid`` and ``tap_data`` are 0 from edge e+6. Slots from e-14 on neither write
+  nor send. In releases 1.0 to 1.5 the tap output registers cleared at edge e+2, and
+  only updates registered up to edge e+1 appeared;
 * keeps the command handshake. The core holds its acknowledge and leaves its wait for
   a low request only after release, and the APB side holds the request until the
   write ends;
@@ -383,7 +406,10 @@ Test mode
 With ``test_mode`` high and ``scan_en`` low the block works as in functional mode,
 except that each reset synchronizer is bypassed: ``rst_n`` and ``presetn`` reset
 the logic of both domains directly, at the next edge of each clock, and release it
-the same way. The resets must then change away from the clock edges, as a tester
+the same way. The tap output registers still clear four edges after the rest of the
+core (from release 1.6): if edge e is the first to see ``rst_n`` low, the last write
+lands at macro edge e, its tap update is registered at edge e+3 and the tap output is
+0 from edge e+4. The resets must then change away from the clock edges, as a tester
 drives them, because they reach the synchronous resets of the flops directly. Scan
 shift holds ``scan_en`` and ``test_mode`` high and both resets inactive.
 

@@ -231,8 +231,10 @@ positions count cycles, not issued slots. A readback slot writes nothing and doe
 enter the window as a write. Its merged value (the latest word) is captured for APB.
 An initialization slot passes STEP and OUT like an adaptation: its word has k = 0 in
 every stage, so it sends a tap update with its context and zero taps, frozen set or
-not, and the detector's table never keeps taps that the store no longer holds. A
-readback slot sends no tap update.
+not, and the detector's table never keeps taps that the store no longer holds. From
+release 1.6 this holds across a core reset too, because the step-up unit clears four
+edges after the rest of the core (section "Release 1.6: tap updates across a core
+reset"). A readback slot sends no tap update.
 
 The merge loop (select, 20-bit add, saturate in one cycle) and the fixed read-to-write
 distance cannot be pipelined further. Both are set by the algorithm.
@@ -256,7 +258,8 @@ module                  function                                               e
 ``npa_lattice``         lattice evaluator                                      
 ``npa_gradient``        one stage's gradient unit (parameters width and G)     
 ``npa_reciprocal``      leading-one normalization and mantissa table           
-``npa_step_up``         step-up conversion and the tap port registers          t+17..t+20
+``npa_step_up``         step-up conversion and the tap port registers, the     t+17..t+20
+                        core reset four edges late (1.6)                       
 ``npa_sync``            two-flop synchronizer                                  
 ``npa_reset_sync``      reset synchronizer with ``test_mode`` bypass           
 ``npa_clock_gate``      integrated clock gate with ``scan_en`` test enable     
@@ -299,7 +302,8 @@ reset pin so that scan can control it. No register has an asynchronous pin, beca
 ASAP7's scan flops have none, so a reset synchronizer that asserted asynchronously
 would put an unsynchronized edge on the data pins of every register behind it. The
 price is a minimum reset pulse of three ``pclk`` cycles and an assertion two edges
-late. Full scan uses eight chains: seven in ``clk`` and one in ``pclk``, never
+late. The step-up unit takes the core reset four more edges late (release 1.6).
+Full scan uses eight chains: seven in ``clk`` and one in ``pclk``, never
 crossing domains, stitched by location after the first global placement. Once the
 clock tree exists, each chain keeps its flops but visits them leaf buffer by leaf
 buffer, because a hop between two leaves whose capture side is clocked later needs
@@ -984,3 +988,60 @@ crossing into ``pclk`` is bounded by the 1 ns maximum delay of the constraints. 
 has over 5 ns to spare at 100 MHz. At FF every new path passes at least one gate. The closest is
 ``sync_first`` to ``sync_second`` through one INVx2 on a common leaf, which is a scan
 hop with an inverter added; 1.4's tightest scan hop had 8.0 ps of hold.
+
+Release 1.6: tap updates across a core reset
+--------------------------------------------
+
+Release 1.6 sends the tap update of every slot whose write lands in the store, also
+across a core reset. In 1.0 to 1.5 the step-up unit cleared its valid pipeline and the
+tap port registers with the rest of the core. With edge e the first ``clk`` edge that
+samples ``rst_n`` low, the core clears at edge e+2, where the store also drops its
+write enables. Enables registered up to e+1 still reach the macros, so slots e-18 to
+e-15 write at macro edges e-1 to e+2, but their tap updates were due at edges e+2 to
+e+5 and were lost. The detector then kept older taps for a context that those slots
+adapted, until the context adapted again, and for good if its set was frozen after the
+reset.
+
+Function
+~~~~~~~~
+
+``npa_step_up`` takes the core reset through four flops of its own, so its valid
+pipeline, ``tap_valid`` and the tap port registers clear four edges after the rest of
+the core. Let c be the edge where the core clears (e+2 in functional mode, e in test
+mode, where the synchronizers are bypassed). The last write lands at macro edge c from
+the slot that merged at c-1, and that slot's update is registered at c+3. The merge
+stage's own valid register clears at c, so no later slot reaches the unit, and the late
+clear at c+4 finds an empty pipeline and only sets ``tap_data`` to 0. After release the
+unit stays in reset four edges longer than the core, which costs nothing, because the
+first slot after a reset waits for the configuration transfer and needs 16 more edges
+to reach the unit.
+
+The four flops have no reset of their own and take the reset's level, as a synchronizer
+does. They sit behind the core's reset synchronizer in ``clk``, so they add no crossing,
+and they are scan flops like every other register. No other unit holds a slot between
+its write and its output. A readback writes nothing, and ``K_SAT`` is set at the write
+edge itself, so a clamp at edge c is lost to the reset as defined for 1.5.
+
+Implementation
+~~~~~~~~~~~~~~
+
+A metal-only fix on 1.5 was possible: four ``clk`` spares from the step_up and
+tap_outputs islands in a chain, and the few gate inputs that take the core reset inside
+``npa_step_up`` moved to its end. We lay 1.6 out afresh instead. Its netlist then
+matches its RTL with ``K_SAT`` in registers of its own rather than in spares, the next
+metal-only fix gets a full set of spares, and the build no longer needs the ECO and
+metal-only stages. The 1.5 RTL with the change is synthesized and laid out at 1 GHz with
+the constraints of 1.3 to 1.5 in 1.0's outline, and 1.4's spare stage runs on 1.6's own
+placement. The stages of 1.1 and 1.5 stay in the repository and run at commit adc3be6.
+
+Verification
+~~~~~~~~~~~~
+
+The reference model resolves the slots that land before a core reset from the tap port
+at edges c+1 to c+4, like any other slot, and expects ``tap_valid`` and ``tap_data`` at
+0 from c+4, so the bench checks the port at every edge across each reset. A case in
+runs ``core_reset`` and ``test_mode`` adapts context 864 (set 27, condition 0) in every
+slot, drops ``rst_n`` at six phases against ``clk`` for 31 to 50 ns, and after the
+configuration has been sent again reads the context back. The last update of the
+context must come from the slot that merged at c-1, and its taps must equal the
+step-up of the read-back coefficients. On the 1.5 RTL the case fails all three checks.
