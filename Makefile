@@ -268,24 +268,16 @@ equiv-final: $(FINAL).odb $(SYNTH_NETLIST)
 	$(EQUIV_ENV) $(if $(USED_SPARES),USED_SPARES=$(USED_SPARES)) $(EQUIV) $(FINAL).v $(PNR_DIR)/equiv_final $(SYNTH_NETLIST); status=$$?; \
 	echo "equiv-final: $$(( $$(date +%s) - start )) s"; exit $$status
 
-# ECO of release 1.1
-# The patches of eco/ act on copies of the RTL and the bench under $(ECO_B). The
-# patched RTL is synthesized as the 1.0 RTL is, and flow/eco.tcl brings the changed
-# registers' cones into the routed 1.0 database, timed first on sign-off's parasitics
-# of the 1.0 layout. The project's checks then run on the ECO layout through a second
-# make with the ECO's paths.
+# Release 1.1 RTL
+# The patches of eco/ act on copies of the RTL and the bench under $(ECO_B), the sources
+# of releases 1.2 to 1.4. The ECO stage that brought them into the routed 1.0 database
+# (flow/eco.tcl, scripts/eco_cones.py, eco/registers.txt) is no longer built; the
+# Makefile of commit adc3be6 runs it.
 ECO_B := $(B)/eco
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_B)/rtl/%,$(RTL_FILES))
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
-ECO_FINAL := $(ECO_B)/pnr/8_eco
-ECO_PARASITICS := $(B)/signoff/npa/parasitics
-ECO_SIGNOFF_CONFIG := signoff/npa_eco.toml
-ECO_MAKE = $(MAKE) --no-print-directory B=$(ECO_B) RTL_FILES="$(ECO_RTL_FILES)" FINAL=$(ECO_FINAL) \
-    PLACED=$(ECO_FINAL) FLOORPLAN_DIR=$(PNR_DIR) SIGNOFF_OUT=$(B)/signoff/npa_eco
-CELL_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
-    asap7sc7p5t_28_R_1x_220121a.lef fakeregfile_128x64.lef)
 
-.PHONY: eco-sources eco-synth eco eco-bench eco-lef-pins eco-picture bench-periods bench-review missed-edges $(GRADES:%=missed-edges-%)
+.PHONY: eco-sources bench-periods bench-review missed-edges $(GRADES:%=missed-edges-%)
 eco-sources: $(ECO_B)/rtl/npa.sv
 
 $(ECO_B)/sources.sha: FORCE
@@ -297,41 +289,7 @@ $(ECO_B)/rtl/npa.sv: $(ECO_B)/sources.sha
 	for patch in $(ECO_PATCHES); do patch --no-backup-if-mismatch -s -p1 -d $(ECO_B) < $$patch || exit 1; done
 	touch $@
 
-eco-synth: eco-sources
-	$(ECO_MAKE) synth
-
-$(ECO_B)/stage.sha: FORCE | eco-synth $(FINAL).odb
-	@for spef in $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef; do \
-	    test -s $$spef || { echo "eco: $$spef is missing; the stage starts from sign-off's parasitics of the 1.0 layout"; exit 1; }; \
-	done
-	@$(call stamp,$(ECO_B)/synth/npa.v $(SYNTH_NETLIST) $(FINAL).odb $(FINAL).v $(SCAN_CHAINS) \
-	    $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef eco/registers.txt scripts/eco_cones.py flow/eco.tcl \
-	    $(FLOW_SHARED) $(SDC_FILES),$(PNR_SETTINGS))
-
-$(ECO_FINAL).odb: $(ECO_B)/stage.sha
-	@mkdir -p $(ECO_B)/pnr/reports
-	python3 scripts/eco_cones.py $(ECO_B)/synth/npa.v $(SYNTH_NETLIST) $(FINAL).v eco/registers.txt \
-	    $(ECO_B)/cones.tcl $(CELL_LEFS)
-	DB_IN=$(FINAL).odb SIGNOFF_PARASITICS=$(ECO_PARASITICS) CONES=$(ECO_B)/cones.tcl CHAINS_IN=$(SCAN_CHAINS) \
-	RESULTS=$(ECO_B)/pnr/reports DB_OUT=$@ DEF_OUT=$(ECO_FINAL).def GDS_OUT=$(ECO_FINAL).gds \
-	$(call pnr_run,flow/eco.tcl,$(ECO_FINAL).log) || { tail -n 30 $(ECO_FINAL).log; exit 1; }
-	@test -s $@ && test -s $(ECO_FINAL).def && touch $@
-	@grep -v "^  removed" $(ECO_B)/pnr/reports/eco.rpt
-
-eco: $(ECO_FINAL).odb
-
-# Pictures of the ECO layout with its cells marked
-eco-picture: $(ECO_B)/pnr/8_eco.png
-
-$(ECO_B)/pnr/8_eco.png: $(ECO_FINAL).odb flow/marked_picture.py
-	klayout -zz -r flow/marked_picture.py -rd marks=eco -rd gds_file=$(ECO_FINAL).gds -rd def_file=$(ECO_FINAL).def \
-	    -rd macro_lef=$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef -rd image=$@ -rd zoom_image=$(ECO_B)/pnr/8_eco_zoom.png
-
-# The testbench on the patched RTL, as CI runs it for 1.0
-eco-bench: eco-sources
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench
-
-# The ECO's abstract keeps every pin of 1.0: the pin sections of the two LEFs are equal
+# A layout's abstract keeps every pin of 1.0: the pin sections of the two LEFs are equal
 # $(1) the target's name, $(2) the build folder whose views/npa.lef must have 1.0's pins
 define lef_pins_equal
 @diff <(sed -n '/^  PIN /,/^  END /p' $(VIEWS_DIR)/npa.lef) <(sed -n '/^  PIN /,/^  END /p' $(2)/views/npa.lef) > $(2)/lef_pins.diff \
@@ -339,11 +297,6 @@ define lef_pins_equal
 @test "$$(grep -c '^  PIN ' $(2)/views/npa.lef)" -gt 0 || { echo "$(1): no pin in $(2)/views/npa.lef"; exit 1; }
 @echo "$(1): $$(grep -c '^  PIN ' $(2)/views/npa.lef) pins equal to 1.0's"
 endef
-
-eco-lef-pins:
-	@$(ECO_MAKE) $(ECO_B)/views/npa.lef > /dev/null
-	@$(MAKE) --no-print-directory $(VIEWS_DIR)/npa.lef > /dev/null
-	$(call lef_pins_equal,eco-lef-pins,$(ECO_B))
 
 # Speed grades: releases 1.2 (900 MHz) and 1.3 (1 GHz)
 # Release 1.1's RTL (the copy of eco-sources) laid out afresh with a grade's constraints
@@ -430,17 +383,10 @@ endef
 
 # Each grade's own final layout at its clock
 $(foreach grade,$(GRADES),$(eval $(call class_tables,g$(grade)-classes,$(B)/g$(grade)_classes,constraints/npa_$(grade)_,$(B)/g$(grade)/pnr/7_final,npa_$(grade))))
-# Release 1.1 at 1.111 ns before the 900 MHz grade, and at 1.25 ns with 1.0's
-# constraints, where its worst slacks are sign-off's figures of 1.1. Both need make eco
-# and the sign-off of npa_eco first.
-$(eval $(call class_tables,g900-start,$(B)/g900_start,constraints/npa_900_,$(ECO_FINAL),npa_eco))
-$(eval $(call class_tables,g900-start-check,$(B)/g900_start/check_1250,constraints/npa_,$(ECO_FINAL),npa_eco))
 # Release 1.2 at 1.0 ns before the 1 GHz grade: it needs the sign-off of npa_900 first
 $(eval $(call class_tables,g1000-start,$(B)/g1000_start,constraints/npa_1000_,$(G900_FINAL),npa_900))
 # Release 1.4 at 1.0 ns, beside 1.3's tables: it needs the sign-off of npa_spare first
 $(eval $(call class_tables,spare-classes,$(B)/spare_classes,constraints/npa_1000_,$(B)/spare/pnr/7_final,npa_spare))
-# Release 1.5 at 1.0 ns: it needs the sign-off of npa_metal first
-$(eval $(call class_tables,metal-classes,$(B)/metal_classes,constraints/npa_1000_,$(B)/metal/pnr/8_metal,npa_metal))
 
 # Release 1.4: spare cells in the 1 GHz grade
 # The 1 GHz grade's synthesis and placed database, the spare stage, then the clock tree,
@@ -502,114 +448,76 @@ check-spares-faults: $(PLACED).odb $(PLACED).v
 	    echo "check-spares-faults: spare_flops.py passed spare flops with D off the tie net"; exit 1; fi
 	@echo "check-spares-faults: flop_input_on_logic: $$(grep -c FAIL $(PNR_DIR)/spare_fault_tied_off.log) findings, first: $$(head -n 1 $(PNR_DIR)/spare_fault_tied_off.log)"
 
-# Free spares of one cell, nearest first: make find-spare CELL=NAND2x2 AT="X Y", and DOMAIN=clk or pclk for a flop
-find-spare:
+# Free spares of release 1.6, the base of the next metal-only fix, one cell nearest first:
+# make find-spare CELL=NAND2x2 AT="X Y", and DOMAIN=clk or pclk for a flop
+find-spare: reset-sources
 	@test -n "$(CELL)" && test -n "$(AT)" || { echo "find-spare: give CELL and AT, for example CELL=NAND2x2 AT=\"100 50\""; exit 1; }
-	@$(spare_make) $(SPARE_FINAL).odb > /dev/null
-	DB_IN=$(SPARE_FINAL).odb CELL=$(CELL) DOMAIN=$(DOMAIN) AT="$(AT)" $(call pnr_run,scripts/find_spare.tcl,$(SPARE_B)/find_spare.log) \
-	    || { tail -n 5 $(SPARE_B)/find_spare.log; exit 1; }
-	@grep -h "^find_spare" $(SPARE_B)/find_spare.log
+	@$(reset_make) $(RESET_FINAL).odb > /dev/null
+	DB_IN=$(RESET_FINAL).odb CELL=$(CELL) DOMAIN=$(DOMAIN) AT="$(AT)" $(call pnr_run,scripts/find_spare.tcl,$(RESET_B)/find_spare.log) \
+	    || { tail -n 5 $(RESET_B)/find_spare.log; exit 1; }
+	@grep -h "^find_spare" $(RESET_B)/find_spare.log
 
-# Release 1.5: a metal-only fix on release 1.4
-# The 1.1 RTL and bench with the patches of metal/ under $(METAL_B). flow/metal.tcl wires
-# the fix into 1.4's routed database from its spares, timed first on sign-off's parasitics
-# of 1.4; the patched RTL is synthesized only for the proofs and the early checks. The
-# project's checks then run on the fixed layout through a second make with its paths.
-METAL_B := $(B)/metal
-METAL_RTL_FILES := $(patsubst rtl/%,$(METAL_B)/rtl/%,$(RTL_FILES))
-METAL_PATCHES := $(ECO_PATCHES) metal/rtl.patch metal/tb.patch
-METAL_FINAL := $(METAL_B)/pnr/8_metal
-SPARE_PARASITICS := $(B)/signoff/npa_spare/parasitics
-METAL_USED := $(METAL_B)/pnr/reports/used_spares.txt
-# Layers that the fix changes, as the specification plans them
-METAL_LAYERS := M1 V1 M2 V2 M3 V3 M4
-metal_make = $(MAKE) --no-print-directory B=$(METAL_B) RTL_FILES="$(METAL_RTL_FILES)" SDC_PREFIX=constraints/npa_1000_ \
-    SDC_COMMON=$(GRADE_SDC_COMMON) SIGNOFF_CONFIG=signoff/npa_metal.toml SIGNOFF_OUT=$(B)/signoff/npa_metal \
-    CORE_SIZE="$(GRADE_CORE_SIZE)" FINAL=$(METAL_FINAL) PLACED=$(METAL_FINAL) FLOORPLAN_DIR=$(B)/g1000/pnr \
-    USED_SPARES=$(abspath $(METAL_USED))
+# Release 1.5's metal-only fix on the routed 1.4 database (flow/metal.tcl, the used-spare
+# list checks and scripts/gds_layers.py) is no longer built; the Makefile of commit
+# adc3be6 runs it. Release 1.6 carries its RTL change.
 
-.PHONY: metal-sources metal-synth metal metal-bench metal-ci metal-outline metal-lef-pins metal-layers metal-picture
-metal-sources: $(METAL_B)/rtl/npa.sv
+# Release 1.6: tap updates of every landed write across a core reset
+# The 1.5 RTL and bench with the patches of reset/ under $(RESET_B), synthesized and laid
+# out afresh at 1 GHz in 1.0's outline by the stage scripts, with 1.4's spare stage on its
+# own placement, through a second make.
+RESET_B := $(B)/reset
+RESET_RTL_FILES := $(patsubst rtl/%,$(RESET_B)/rtl/%,$(RTL_FILES))
+RESET_PATCHES := $(ECO_PATCHES) metal/rtl.patch metal/tb.patch reset/rtl.patch reset/tb.patch
+RESET_FINAL := $(RESET_B)/pnr/7_final
+reset_make = $(MAKE) --no-print-directory B=$(RESET_B) RTL_FILES="$(RESET_RTL_FILES)" SDC_PREFIX=constraints/npa_1000_ \
+    SDC_COMMON=$(GRADE_SDC_COMMON) SIGNOFF_CONFIG=signoff/npa_reset.toml SIGNOFF_OUT=$(B)/signoff/npa_reset \
+    CORE_SIZE="$(GRADE_CORE_SIZE)" SPARES=1
 
-$(METAL_B)/sources.sha: FORCE
-	@$(call stamp,$(wildcard rtl/*.sv tb/*.sv tb/models/*.sv) $(METAL_PATCHES),)
+.PHONY: reset-sources reset-synth reset-place reset reset-bench reset-ci reset-outline reset-lef-pins reset-picture
+reset-sources: $(RESET_B)/rtl/npa.sv
 
-$(METAL_B)/rtl/npa.sv: $(METAL_B)/sources.sha
-	rm -rf $(METAL_B)/rtl $(METAL_B)/tb
-	cp -r rtl tb $(METAL_B)/
-	for patch in $(METAL_PATCHES); do patch --no-backup-if-mismatch -s -p1 -d $(METAL_B) < $$patch || exit 1; done
+$(RESET_B)/sources.sha: FORCE
+	@$(call stamp,$(wildcard rtl/*.sv tb/*.sv tb/models/*.sv) $(RESET_PATCHES),)
+
+$(RESET_B)/rtl/npa.sv: $(RESET_B)/sources.sha
+	rm -rf $(RESET_B)/rtl $(RESET_B)/tb
+	cp -r rtl tb $(RESET_B)/
+	for patch in $(RESET_PATCHES); do patch --no-backup-if-mismatch -s -p1 -d $(RESET_B) < $$patch || exit 1; done
 	touch $@
 
-metal-synth: metal-sources
-	$(metal_make) synth
+reset-synth: reset-sources
+	$(reset_make) synth
 
-$(METAL_B)/stage.sha: FORCE | spare
-	@for spef in $(SPARE_PARASITICS)/SS.spef $(SPARE_PARASITICS)/FF.spef; do \
-	    test -s $$spef || { echo "metal: $$spef is missing; the stage starts from sign-off's parasitics of the 1.4 layout"; exit 1; }; \
-	done
-	@$(call stamp,$(SPARE_FINAL).odb $(SPARE_B)/pnr/reports/scan_chains.txt $(SPARE_PARASITICS)/SS.spef \
-	    $(SPARE_PARASITICS)/FF.spef flow/metal.tcl $(FLOW_SHARED) constraints/npa_1000_func.sdc $(GRADE_SDC_COMMON),$(PNR_SETTINGS))
+reset-place: reset-sources
+	$(reset_make) place
 
-$(METAL_FINAL).odb: $(METAL_B)/stage.sha
-	@mkdir -p $(METAL_B)/pnr/reports
-	DB_IN=$(SPARE_FINAL).odb SIGNOFF_PARASITICS=$(SPARE_PARASITICS) CHAINS_IN=$(SPARE_B)/pnr/reports/scan_chains.txt \
-	SDC=constraints/npa_1000_func.sdc RESULTS=$(METAL_B)/pnr/reports DB_OUT=$@ DEF_OUT=$(METAL_FINAL).def GDS_OUT=$(METAL_FINAL).gds \
-	$(call pnr_run,flow/metal.tcl,$(METAL_FINAL).log) || { tail -n 30 $(METAL_FINAL).log; exit 1; }
-	@test -s $@ && test -s $(METAL_FINAL).def && touch $@
-	@grep -v "^  disturbed" $(METAL_B)/pnr/reports/metal.rpt
+reset: reset-sources
+	$(reset_make) final
 
-metal: $(METAL_FINAL).odb metal-synth
+reset-bench: reset-sources
+	signoff run signoff/npa_reset.toml --only lock,design,bench,mutants,coverage
 
-# Lock, design, bench, mutants and coverage of the 1.5 RTL
-metal-bench: metal-sources
-	signoff run signoff/npa_metal.toml --only lock,design,bench,mutants,coverage
+# What CI runs of release 1.6: its bench, mutants and coverage, and the flow through the
+# spare stage with the placed checks of 1.4
+reset-ci: reset-bench
+	$(reset_make) synth place check-placed check-spares-faults equiv equiv-placed early check-floorplan
 
-# What CI runs of release 1.5: its bench, mutants and coverage, and the early checks on its
-# synthesized netlist (the fix itself needs 1.4's routed layout, which CI does not build)
-metal-ci: metal-bench
-	$(metal_make) synth
-	signoff run signoff/npa_metal.toml --early $(METAL_B)/synth/npa.v
+reset-outline: reset
+	$(call outline_equal,reset-outline,$(RESET_FINAL).def,$(RESET_B))
 
-metal-outline: metal
-	$(call outline_equal,metal-outline,$(METAL_FINAL).def,$(METAL_B))
-
-metal-lef-pins: metal
-	@$(metal_make) $(METAL_B)/views/npa.lef > /dev/null
+reset-lef-pins: reset
+	@$(reset_make) $(RESET_B)/views/npa.lef > /dev/null
 	@$(MAKE) --no-print-directory $(VIEWS_DIR)/npa.lef > /dev/null
-	$(call lef_pins_equal,metal-lef-pins,$(METAL_B))
+	$(call lef_pins_equal,reset-lef-pins,$(RESET_B))
 
-# The fix's GDS against 1.4's, layer by layer: exactly the planned layers differ
-# The same with M4 left out of the plan must fail
-metal-layers: metal
-	klayout -zz -r scripts/gds_layers.py -rd before=$(SPARE_FINAL).gds -rd after=$(METAL_FINAL).gds -rd expect="$(METAL_LAYERS)"
-	@if klayout -zz -r scripts/gds_layers.py -rd before=$(SPARE_FINAL).gds -rd after=$(METAL_FINAL).gds \
-	    -rd expect="$(filter-out M4,$(METAL_LAYERS))" > $(METAL_B)/gds_layers_fault.log 2>&1; then \
-	    echo "metal-layers: gds_layers.py passed a plan without M4"; exit 1; fi
-	@echo "metal-layers: a plan without M4: $$(grep FAIL $(METAL_B)/gds_layers_fault.log)"
+# Picture of the final layout with the spares marked, and the copy for runs/
+reset-picture: reset
+	klayout -zz -r flow/marked_picture.py -rd marks=spare -rd gds_file=$(RESET_FINAL).gds -rd def_file=$(RESET_FINAL).def \
+	    -rd macro_lef=$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef -rd image=$(RESET_B)/pnr/spares.png
+	convert $(RESET_B)/pnr/spares.png -resize 640x -colors 256 PNG8:$(RESET_B)/pnr/layout_reset.png
 
-# The spare check and the proofs' spare handling on damaged lists of used spares: each must fail
-.PHONY: metal-spares-faults
-metal-spares-faults: metal
-	@mkdir -p $(METAL_B)/faults
-	@{ cat $(METAL_USED); echo "spare_apb_XOR2x2_0 unused -"; } > $(METAL_B)/faults/free_listed.txt
-	@head -n -1 $(METAL_USED) > $(METAL_B)/faults/used_unlisted.txt
-	@for fault in free_listed used_unlisted; do \
-	    log=$(METAL_B)/faults/check_spares_$$fault.log; \
-	    if DB_IN=$(METAL_FINAL).odb USED_SPARES=$(METAL_B)/faults/$$fault.txt $(call pnr_run,scripts/check_spares.tcl,$$log); then \
-	        echo "metal-spares-faults: check_spares passed the list with fault $$fault"; exit 1; fi; \
-	    grep -q "^check_spares: [0-9]* findings" $$log || { echo "metal-spares-faults: $$log ends without findings"; exit 1; }; \
-	    echo "metal-spares-faults: $$fault: $$(grep -c '^check_spares: FAIL' $$log) findings, first: $$(grep -m 1 '^check_spares: FAIL' $$log)"; \
-	done
-	@sed 's|u_ctrl/k_sat$$|u_ctrl/k_saturated|' $(METAL_USED) > $(METAL_B)/faults/register_misnamed.txt
-	@if python3 scripts/spare_flops.py $(METAL_FINAL).v /dev/null $(METAL_B)/faults/register_misnamed.txt $(METAL_B)/synth/npa.v \
-	    > $(METAL_B)/faults/spare_flops.log; then echo "metal-spares-faults: spare_flops.py passed a misnamed register"; exit 1; fi
-	@echo "metal-spares-faults: register_misnamed: $$(grep -c FAIL $(METAL_B)/faults/spare_flops.log) findings, first: $$(head -n 1 $(METAL_B)/faults/spare_flops.log)"
-
-# Picture of the fixed layout with the fix's cells and wires marked, and the copy for runs/
-metal-picture: metal
-	klayout -zz -r flow/marked_picture.py -rd marks=metal -rd gds_file=$(METAL_FINAL).gds -rd def_file=$(METAL_FINAL).def \
-	    -rd macro_lef=$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef -rd used_spares=$(METAL_USED) -rd image=$(METAL_B)/pnr/metal.png
-	convert $(METAL_B)/pnr/metal.png -resize 640x -colors 256 PNG8:$(METAL_B)/pnr/layout_metal.png
+# Timing by path class at 1.0 ns: it needs the sign-off of npa_reset first
+$(eval $(call class_tables,reset-classes,$(B)/reset_classes,constraints/npa_1000_,$(RESET_FINAL),npa_reset))
 
 # The testbench at other core periods
 # Sign-off runs the bench at the 1.25 ns of design.json only. These runs repeat every
@@ -671,7 +579,7 @@ ci:
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-jobs
 
 .PHONY: ci-jobs
-ci-jobs: tool-check bench eco-bench metal-ci bench-review missed-edges sram-model four-state synth place check-placed equiv equiv-placed early check-floorplan g900-ci g1000-ci spare-ci
+ci-jobs: tool-check bench reset-ci bench-review missed-edges sram-model four-state synth place check-placed equiv equiv-placed early check-floorplan g900-ci g1000-ci spare-ci
 
 # The project's own checks run after sign-off even where it or another check fails,
 # so that one failure hides none of the others. make still fails at the end if any did.
@@ -683,16 +591,6 @@ signoff: $(FINAL).odb
 	for script in $(SIGNOFF_SCRIPTS); do \
 	    if $(MAKE) --no-print-directory $$script; then results+=("PASS $$script"); else results+=("FAIL $$script"); failed=1; fi; \
 	done; \
-	if $(MAKE) --no-print-directory eco; then \
-	    results+=("PASS eco stage"); \
-	    if signoff run $(ECO_SIGNOFF_CONFIG); then results+=("PASS signoff run npa_eco"); else results+=("FAIL signoff run npa_eco"); failed=1; fi; \
-	    for script in $(SIGNOFF_SCRIPTS); do \
-	        if $(ECO_MAKE) $$script; then results+=("PASS eco $$script"); else results+=("FAIL eco $$script"); failed=1; fi; \
-	    done; \
-	    for script in eco-lef-pins eco-picture; do \
-	        if $(MAKE) --no-print-directory $$script; then results+=("PASS $$script"); else results+=("FAIL $$script"); failed=1; fi; \
-	    done; \
-	else results+=("FAIL eco stage"); failed=1; fi; \
 	for grade in $(GRADES); do \
 	    if $(MAKE) --no-print-directory g$${grade}; then \
 	        results+=("PASS g$${grade} layout"); \
@@ -714,23 +612,25 @@ signoff: $(FINAL).odb
 	    if $(spare_make) PLACED=$(SPARE_FINAL) check-spares; then results+=("PASS spare check-spares final"); \
 	    else results+=("FAIL spare check-spares final"); failed=1; fi; \
 	else results+=("FAIL spare layout"); failed=1; fi; \
-	if $(MAKE) --no-print-directory metal; then \
-	    results+=("PASS metal stage"); \
-	    if signoff run signoff/npa_metal.toml --record; then results+=("PASS signoff run npa_metal"); \
-	    else results+=("FAIL signoff run npa_metal"); failed=1; fi; \
+	if $(MAKE) --no-print-directory reset; then \
+	    results+=("PASS reset layout"); \
+	    if signoff run signoff/npa_reset.toml --record; then results+=("PASS signoff run npa_reset"); \
+	    else results+=("FAIL signoff run npa_reset"); failed=1; fi; \
 	    for script in $(SIGNOFF_SCRIPTS) check-spares; do \
-	        if $(metal_make) $$script; then results+=("PASS metal $$script"); else results+=("FAIL metal $$script"); failed=1; fi; \
+	        if $(reset_make) $$script; then results+=("PASS reset $$script"); else results+=("FAIL reset $$script"); failed=1; fi; \
 	    done; \
-	else results+=("FAIL metal stage"); failed=1; fi; \
+	    if $(reset_make) PLACED=$(RESET_FINAL) check-spares; then results+=("PASS reset check-spares final"); \
+	    else results+=("FAIL reset check-spares final"); failed=1; fi; \
+	else results+=("FAIL reset layout"); failed=1; fi; \
 	for script in missed-edges bench-periods $(call grade_targets,-outline -lef-pins -picture) $(GRADES:%=missed-edges-%) \
-	    spare-outline spare-lef-pins spare-picture metal-outline metal-lef-pins metal-layers metal-spares-faults metal-picture; do \
+	    spare-outline spare-lef-pins spare-picture reset-outline reset-lef-pins reset-picture; do \
 	    if $(MAKE) --no-print-directory $$script; then results+=("PASS $$script"); else results+=("FAIL $$script"); failed=1; fi; \
 	done; \
 	printf 'signoff: %s\n' "$${results[@]}"; \
 	exit $$failed
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(VIEWS_DIR) $(VIEWS_WORK) $(ECO_B) $(addprefix $(B)/g,$(GRADES)) $(SPARE_B) $(METAL_B)
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(VIEWS_DIR) $(VIEWS_WORK) $(ECO_B) $(addprefix $(B)/g,$(GRADES)) $(SPARE_B) $(RESET_B)
 
 # Test of the two-port SRAM model
 .PHONY: sram-model four-state
