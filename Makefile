@@ -430,12 +430,14 @@ check-spares: $(PLACED).odb
 	    || { grep -h "^check_spares" $(PNR_DIR)/check_spares_$(notdir $(PLACED)).log; tail -n 5 $(PNR_DIR)/check_spares_$(notdir $(PLACED)).log; exit 1; }
 	@grep -h "^check_spares" $(PNR_DIR)/check_spares_$(notdir $(PLACED)).log
 
-# The spare checks on damaged copies of the spare stage's database: each must fail
+# The spare checks on damaged copies of the spare stage's database: each must fail.
+# The island removed is one whose cells no other island covers.
 SPARE_FAULTS := input_on_logic island_removed
+SPARE_FAULT_ISLAND := hazard
 .PHONY: check-spares-faults
 check-spares-faults: $(PLACED).odb $(PLACED).v
 	@for fault in $(SPARE_FAULTS); do \
-	    DB_IN=$(PLACED).odb FAULT=$$fault DB_OUT=$(PNR_DIR)/spare_fault_$$fault.odb \
+	    DB_IN=$(PLACED).odb FAULT=$$fault FAULT_ISLAND=$(SPARE_FAULT_ISLAND) DB_OUT=$(PNR_DIR)/spare_fault_$$fault.odb \
 	        $(call pnr_run,tests/spares/spare_fault.tcl,$(PNR_DIR)/spare_fault_$$fault.log) || { tail -n 5 $(PNR_DIR)/spare_fault_$$fault.log; exit 1; }; \
 	    log=$(PNR_DIR)/check_spares_fault_$$fault.log; \
 	    if DB_IN=$(PNR_DIR)/spare_fault_$$fault.odb $(call pnr_run,scripts/check_spares.tcl,$$log); then \
@@ -471,7 +473,7 @@ RESET_PATCHES := $(ECO_PATCHES) metal/rtl.patch metal/tb.patch reset/rtl.patch r
 RESET_FINAL := $(RESET_B)/pnr/7_final
 reset_make = $(MAKE) --no-print-directory B=$(RESET_B) RTL_FILES="$(RESET_RTL_FILES)" SDC_PREFIX=constraints/npa_1000_ \
     SDC_COMMON=$(GRADE_SDC_COMMON) SIGNOFF_CONFIG=signoff/npa_reset.toml SIGNOFF_OUT=$(B)/signoff/npa_reset \
-    CORE_SIZE="$(GRADE_CORE_SIZE)" SPARES=1
+    CORE_SIZE="$(GRADE_CORE_SIZE)" SPARES=1 SPARE_FAULT_ISLAND=mouth_south_1
 
 .PHONY: reset-sources reset-synth reset-place reset reset-bench reset-ci reset-outline reset-lef-pins reset-picture
 reset-sources: $(RESET_B)/rtl/npa.sv

@@ -128,17 +128,17 @@ edge t+20, so the receiver captures it at edge t+21: the latency is 21 cycles fr
 edge that captured ``det_*`` (for an initialization, the edge whose delivery it
 replaces). ``tap_valid`` is high for exactly one cycle per adaptation or initialization
 slot. With every delivery valid and nothing frozen, one update leaves every cycle.
-``tap_data`` holds the last update while ``tap_valid`` is low and is 0 after
-``rst_n``.
+``tap_data`` holds the last update while ``tap_valid`` is low.
 
 Every slot whose write lands in the store sends its tap update, also across a core
 reset (from release 1.6), so that after any reset the detector's table equals the
 step-up of the store. If edge e is the first ``clk`` edge that samples ``rst_n`` low,
 the writes of slots t = e-18 to e-15 still land (section "Resets"), and their tap
 updates are registered at edges t+20 = e+2 to e+5 as usual. ``tap_valid`` and
-``tap_data`` are 0 from edge e+6 until the first update after the reset. In releases
-1.0 to 1.5 the tap output cleared at edge e+2 with the rest of the core, so that the
-updates of those four slots were lost.
+``tap_data`` are 0 from edge e+6 until the first update after the reset. A fall of
+``rst_n`` close to a ``clk`` edge may be taken at that edge or the next, which moves all
+of these edges together. In releases 1.0 to 1.5 the tap output cleared at edge e+2 with
+the rest of the core, so that the updates of those four slots were lost.
 
 The read of slot t happens at the macro edge t+4 and its write at edge t+17, so reads
 and writes of one context are exactly 13 edges apart. A read returns the contents
@@ -352,7 +352,7 @@ reaches a data pin or a macro's write enable unsynchronized, and the reset paths
 timed like any other. A reset must therefore be held low for at least three ``pclk``
 cycles (30 ns), so that both domains see it. Logic behind a port does not accept a transfer while it is in reset: the core
 discards ``det_*`` until it holds a configuration again, ``tap_valid`` is 0 in reset
-once the updates of the writes that landed have left (four edges after the core clears),
+once the updates of the writes that landed have left (edge e+6 below),
 and ``apb_pready`` stays low until ``presetn`` has been released through its
 synchronizer. An access that starts as ``presetn`` rises therefore sees up to three
 wait states.

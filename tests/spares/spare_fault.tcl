@@ -33,9 +33,13 @@ switch $env(FAULT) {
   }
   island_removed {
     # Every cell of one island goes; its flops' chain neighbours get their scan input back
-    set island_cells [spares_of spare_hazard_*]
+    set island hazard
+    if {[info exists env(FAULT_ISLAND)] && $env(FAULT_ISLAND) ne ""} {
+      set island $env(FAULT_ISLAND)
+    }
+    set island_cells [spares_of spare_${island}_*]
     if {![llength $island_cells]} {
-      puts "spare_fault: no island named hazard"
+      puts "spare_fault: no island named $island"
       exit 1
     }
     foreach inst $island_cells {
@@ -61,7 +65,7 @@ switch $env(FAULT) {
     foreach inst $island_cells {
       odb::dbInst_destroy $inst
     }
-    puts "spare_fault: [llength $island_cells] cells of island hazard removed"
+    puts "spare_fault: [llength $island_cells] cells of island $island removed"
   }
   default {
     puts "spare_fault: unknown fault $env(FAULT)"
