@@ -39,6 +39,8 @@ outline goal r9            6041306  sign-off        +134   0       +10.9  0     
 `metal fix`_ m2            (draft)  sign-off        +43.5  0       +8.0   0         0        6,257
 `metal fix`_ m3            0ad423d  sign-off        +43.5  0       +8.0   0         0        6,257
 `metal fix`_ release 1.5   adc3be6  sign-off        +43.5  0       +8.0   0         0        6,257
+`tap reset`_ t0            d078448  sign-off        +56.9  0       +10.1  0         0        6,259
+`tap reset`_ release 1.6   b7428d2  sign-off        +56.9  0       +10.1  0         0        6,259
 =========================  =======  ==============  =====  ======  =====  ========  =======  =========
 
 Run r9 is the first whole sign-off against the limits with the outline goal (die
@@ -107,6 +109,13 @@ patch and ``--record``, wrote the first rows of ``npa_metal``. The release 1.5 r
 ``make signoff`` in a fresh clone of adc3be6, which signs off all six layouts and gave
 m3's figures again.
 
+The tap reset rows are release 1.6, the 1.5 RTL with the step-up unit's late reset,
+laid out afresh at 1 GHz with its own spares. Run t0, with ``--record`` and still the 1.5
+bench, passed every layout, timing, crossing, equivalence, DRC and LVS check and failed
+the bench and gate simulation on the new tap behaviour; its rows were taken back. The
+release 1.6 run is ``make signoff`` in a fresh clone of b7428d2, which signs off 1.0,
+1.2, 1.3, 1.4 and 1.6, wrote the first rows of ``npa_reset`` and gave t0's figures.
+
 The synthesis slack is the tool's plain report, with ideal clocks and wires by
 fan-out, before any repair. Its layout estimate met the clock with 9 ps to spare.
 
@@ -127,3 +136,4 @@ fan-out, before any repair. Its layout estimate met the clock with 9 ps to spare
 .. _1 GHz: grade_1000.rst
 .. _spares: spare.rst
 .. _metal fix: metal.rst
+.. _tap reset: reset.rst

@@ -94,6 +94,25 @@ npa_metal,setup_slack_ns,0.043463
 npa_metal,synth_cells,34232
 npa_metal,timed_endpoints,39064
 npa_metal,wire_length_um,292785
+npa_reset,adaptations_per_us,1000
+npa_reset,bench_adapt_per_kcycle,1000
+npa_reset,bench_latency_cycles,21
+npa_reset,bench_rw_distance,13
+npa_reset,bench_traffic_end_ns,7167
+npa_reset,bench_traffic_start_ns,1667
+npa_reset,cell_area_um2,6259.19
+npa_reset,core_area_um2,22931.7
+npa_reset,die_area_um2,24370.5
+npa_reset,excepted_endpoints,2066
+npa_reset,exceptions,10
+npa_reset,hold_slack_ns,0.010131
+npa_reset,max_delays_ns,6
+npa_reset,period_ns,1
+npa_reset,power_mw,101.401
+npa_reset,setup_slack_ns,0.056946
+npa_reset,synth_cells,34203
+npa_reset,timed_endpoints,39098
+npa_reset,wire_length_um,300013
 npa_spare,adaptations_per_us,1000
 npa_spare,bench_adapt_per_kcycle,1000
 npa_spare,bench_latency_cycles,21
