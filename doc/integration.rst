@@ -594,5 +594,83 @@ stage_2                OR2x2_0
 The other 608 spares stay free. Every island keeps at least one spare of each type,
 except for the AND2x2 and OA21x2 of apb, the OA21x2 of cover_5 and the OR2x2 of cover_7,
 mouth_south_5 and stage_2. A neighbouring island holds each of these within 20 um.
-``make find-spare`` queries 1.4's database, so a fix on 1.5 skips the spares listed
-above.
+``make find-spare`` at commit adc3be6 queries 1.4's database, so a fix on 1.5 skips the
+spares listed above.
+
+Release 1.6, tap updates across a core reset
+--------------------------------------------
+
+Release 1.6 is the 1.5 RTL with the tap updates of every landed write kept across a
+core reset, laid out afresh at 1 GHz with its own spares. It drops into the same slot:
+``make reset-outline`` finds its die area, rows and macro places equal to 1.0's and
+``make reset-lef-pins`` its 194 pins, so the pin table, orientations and supply straps
+above hold. Its hand-off set is written to ``build/reset/views/``. Figures in this section
+come from ``npa_reset`` in the release run of commit b7428d2 (run record "Release 1.6
+tap updates across a core reset").
+
+=====================  ===================================================================
+item                   release 1.6
+=====================  ===================================================================
+``clk``                1.0 ns, as in 1.3 to 1.5, with the same port budgets
+setup, hold            +56.9 ps at SS, +10.1 ps at FF (functional mode)
+tap port after         updates of the slots that wrote before the reset leave up to edge
+``rst_n``              e+5, and the port is 0 from e+6 (e+3 and e+4 in test mode)
+scan chains            chains 0 to 6 with 1,204 to 1,222 flops and chain 7 (``pclk``)
+                       with 391, spare flops included. Take ``npa_scan_chains.txt`` of
+                       this release, since the layout is new
+power                  101.4 mW on the workload at 1.0 ns, 76.1 mW of it in the macros,
+                       leakage 3.2 mW, an estimate
+IR drop                1.03% (7.2 mV) on ``VSS`` and 0.93% on ``VDD``, an estimate, so the
+                       top keeps 1.97% for its own drop
+=====================  ===================================================================
+
+The detector must keep taking ``tap_*`` while ``rst_n`` is low, up to edge e+5 after its
+fall, or it drops the updates that 1.6 now sends.
+
+Spare map of 1.6
+~~~~~~~~~~~~~~~~
+
+Every island holds the mix of 1.4, and the five islands marked ``pclk`` also hold three
+``pclk`` scan flops, 666 spares in all. Centres are the mean place of the island's cells
+in um, from ``spares.rpt`` of the release run. No spare is used yet, and ``make
+find-spare`` queries this layout.
+
+=====================  ===============  ====  ======================================
+island                 centre           pclk  serves
+=====================  ===============  ====  ======================================
+input_selector         (9.1, 38.9)            input selector, channel west of bank 0
+mouth_south_1          (41.3, 38.9)           stage-1 bank channel
+mouth_south_2          (69.5, 39.0)     yes   stage-1 bank channel
+hazard                 (80.8, 38.9)           hazard logic, stage-1 bank channel
+stage_2                (109.1, 38.9)          stage-2 datapath, centre channel
+mouth_south_5          (151.3, 38.9)          stage-3 bank channel
+mouth_south_6          (162.5, 38.9)          stage-3 bank channel
+mouth_south_7          (193.8, 39.0)          stage-3 bank channel
+mouth_south_8          (221.9, 38.9)          channel east of stage-3 bank
+control_apb            (53.5, 65.1)     yes   core control and APB registers
+mouth_north_10         (96.8, 65.2)     yes   stage-2 bank channel
+merge                  (121.1, 65.0)          merge and history
+mouth_north_12         (150.3, 65.1)          stage-2 bank channel
+mouth_north_13         (162.5, 65.1)          stage-2 bank channel
+stage_1                (29.5, 55.6)           stage-1 lattice and gradient
+stage_3                (194.4, 62.6)          stage-3 datapath
+step_up                (224.4, 79.4)          step-up conversion
+tap_outputs            (221.8, 54.3)          tap outputs
+cover_0                (10.4, 94.5)           north-west corner
+cover_1                (182.9, 95.7)          north-east corner
+cover_2                (40.6, 92.3)     yes   north-west corner, APB side
+cover_3                (7.0, 73.4)            west edge
+cover_4                (118.9, 44.2)          band, stage 2
+cover_5                (140.4, 59.3)    yes   band, stage 2 and readback
+cover_6                (62.8, 41.9)           band, stage 1
+cover_7                (174.4, 47.7)          band, stage 3
+cover_8                (172.0, 45.1)          band, stage 3
+cover_9                (218.0, 96.2)          north-east corner
+cover_10               (117.8, 44.7)          band, stage 2
+cover_11               (199.8, 93.0)          north-east corner
+cover_12               (144.1, 58.6)          band, stage 2 and merge
+=====================  ===============  ====  ======================================
+
+The steps under "Metal-only fix on this base" hold for 1.6, with 1.6's routed database
+(``build/reset/pnr/7_final``) and sign-off parasitics as the start. Those steps ran for
+1.5 through ``flow/metal.tcl``, which works on 1.4's database and is no longer built.

@@ -6,18 +6,24 @@ that every release drops into the same slot of the read-channel strip. Release 1
 the RTL in ``rtl/``, which is locked. Release 1.1 changes the command handshake as a
 functional ECO on the routed 1.0 database. Releases 1.2 and 1.3 are speed grades: release
 1.1's function laid out afresh for a 900 MHz and a 1 GHz core clock. Release 1.4 is the
-1 GHz layout with spare cells designed in, the base for metal-only fixes. Every release
-stays buildable, and ``make signoff`` builds and signs off all five (configurations
-``npa``, ``npa_eco``, ``npa_900``, ``npa_1000`` and ``npa_spare``).
+1 GHz layout with spare cells designed in, the base for metal-only fixes, and release 1.5
+adds a status flag to it on metal only. Release 1.6 keeps the tap updates of every
+landed write across a core reset and is laid out afresh at 1 GHz with its own spares.
+``make signoff`` builds and signs off 1.0, 1.2, 1.3, 1.4 and 1.6 (configurations
+``npa``, ``npa_900``, ``npa_1000``, ``npa_spare`` and ``npa_reset``). The ECO stage of
+1.1 and the metal-only stage of 1.5 are no longer part of the build, since 1.6 carries
+both changes in its RTL. Their scripts stay in the repository, and ``make signoff`` at
+commit adc3be6 builds and signs off all six releases up to 1.5.
 
 After each sign-off ``make signoff`` runs the project's own checks on that layout: the
 four-state run, the scan shift through all eight chains, latency and read-to-write
 distance on the routed netlist, the proofs of the synthesized netlist against the RTL and
 of the final netlist against the synthesized one, the floorplan check, clock skew and
 insertion, the SLVT share, the hand-off views, and the check that the delivered SDCs
-reproduce sign-off's port slacks with only the delivered views. For 1.1 and the grades it
-also checks that the abstract's pins equal 1.0's, for the grades and 1.4 that die area,
-rows and macro places equal 1.0's, and for 1.4 the spares on the final layout.
+reproduce sign-off's port slacks with only the delivered views. For the grades, 1.4 and
+1.6 it also checks that the abstract's pins, the die area, the rows and the macro places
+equal 1.0's. It checks the spares of 1.4 on its final layout and those of 1.6 on its
+placed and final layouts.
 
 Figures below name the run that made them. Run records are in ``runs/``, with one row per
 run in the run table there.
@@ -276,10 +282,71 @@ the fix's wires orange), as ``make metal-picture`` draws it:
 
 .. image:: ../runs/layout_metal.png
 
+Release 1.6
+-----------
+
+Release 1.6 sends the tap update of every slot whose write lands in the store, also
+across a core reset. In 1.0 to 1.5 the tap output cleared with the rest of the core, two
+edges after ``rst_n`` was first sampled low, while the writes of the four slots before
+still landed, so the detector could keep older taps than the store. The step-up unit now
+takes the core reset through four flops of its own, and the updates of those slots leave
+at edges e+2 to e+5 (interface document, sections "Tap update timing" and "Resets"). The
+RTL and bench of 1.6 are those of 1.5 with the patches in ``reset/``. The specification
+(section "Release 1.6: tap updates across a core reset") gives the reasoning, and why the
+release is a new layout and not a second metal-only fix.
+
+``make reset`` synthesizes the 1.6 RTL and lays it out at 1 GHz in 1.0's outline with the
+1 GHz constraints and 1.4's spare stage on its own placement (666 spares in 31 islands),
+under ``build/reset/``, and ``signoff/npa_reset.toml`` signs it off against the 1 GHz
+grade's locked limits. ``make find-spare`` now queries 1.6's database, the base of the
+next metal-only fix.
+
+The bench patch lets the reference model resolve the landed slots from the tap port, so
+the bench checks the port at every edge across each reset, and adds a case in runs
+``core_reset`` and ``test_mode`` that adapts one context in every slot, drops ``rst_n`` at
+six phases against ``clk`` and compares the context's last taps with the step-up of the
+word read back. The case fails on the 1.5 RTL. Run t0 signed off the first layout with
+the 1.5 bench, and run t1 the bench part with the patch (run record "Release 1.6 tap
+updates across a core reset").
+
+``make signoff`` in a fresh clone of commit b7428d2, with an empty ``build/``, built and
+signed off 1.0, 1.2, 1.3, 1.4 and 1.6 in 91 minutes. It gave ``SIGNOFF PASS`` for
+``npa`` (30 checks), ``npa_900``, ``npa_1000``, ``npa_spare`` and ``npa_reset`` (28 each),
+the last four with ``--record``, and all 78 own-check lines passed. 1.6 has setup +56.9
+ps at SS and hold +10.1 ps at FF. The ``--record`` runs left the rows of the earlier
+releases unchanged, and the final DEFs of 1.2 to 1.4 kept their sums from the 1.4 record.
+
+The layout with its spares marked, as ``make reset-picture`` draws it:
+
+.. image:: ../runs/layout_reset.png
+
 Open points
 -----------
 
 These are open, have little margin, or are not checked.
+
+Release 1.6:
+
+* The missed-edge check does not run on 1.6, as on 1.5: its models and monitor know
+  neither the ``K_SAT`` synchronizer nor the late clear of the tap port. The bench runs
+  at 1.0 ns only, and the bench at other periods repeats the 1.1 bench.
+* The bench instantiates the default ``ORDER`` only. The one-context reset case passed at
+  ``ORDER`` = 2 on 1.6, and failed on 1.5, in a scratch copy only.
+* Its reset phases lean on the simulator's event order for the falls 2 and 4 ps before a
+  ``clk`` edge, and no case keeps traffic running after ``READY`` returns. The model
+  resolves the landed slots from the port, so a wrong update that matches a pending
+  command or configuration change could pass, as elsewhere in the bench.
+* The late reset also holds the tap port four edges longer after release. No slot can
+  reach the port then, and the interface document does not mention it.
+* Two pairs of coverage islands stand within 4 um of each other (cover_4 with cover_10,
+  cover_7 with cover_8), so about 42 spares are more than the rules need. The spare
+  stage is shared with 1.4 and was left as it is.
+* The SLVT share is 7.1% of the cells, against 3.7% in 1.4, and hold at FF is +10.1 ps
+  on a scan hop into the merge stage, with the SRAM inputs at +10 ps.
+* The ECO stage of 1.1 and the metal-only stage of 1.5 are no longer built. Their scripts
+  and checks run at commit adc3be6 only, and their layouts are not rebuilt by later
+  release runs.
+* Mutant 93 of the 1.1 RTL survives sign-off's mutant check of the 1.6 RTL as well.
 
 Release 1.5:
 
@@ -297,8 +364,9 @@ Release 1.5:
 * Around the APB block, the apb, cover_5 and cover_7 islands have used their only
   AND2x2, OA21x2 or OR2x2, so the next fix there reaches about 13 to 18 um further for
   these types.
-* ``make find-spare`` queries 1.4's database, so a fix on 1.5 must skip the spares that
-  1.5 uses (listed in the integration notes).
+* A fix on 1.5 must skip the spares that 1.5 uses (listed in the integration notes).
+  ``make find-spare`` at commit adc3be6 queries 1.4's database, and from 1.6 on it
+  queries 1.6's.
 * Mutant 93 of the 1.1 RTL survives sign-off's mutant check of the 1.5 RTL as well.
 
 Release 1.4:
