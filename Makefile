@@ -567,6 +567,29 @@ GRADE_PERIOD_1000 := 1.0
 $(GRADES:%=missed-edges-%): missed-edges-%: eco-sources
 	SIM_CMD="$(call bench_sim,npa_tb)" python3 tests/missed_edge/missed_edge.py --periods $(GRADE_PERIOD_$*) --jobs 4 --out $(B)/missed_edge_$*
 
+# Step sizes with one context adapted in every slot. The bench runs whose STEP changes
+# only with adaptation stopped first tie the model of scripts/step_range.py to the bench's
+# reference model, which the bench checks against the RTL; then the model runs the table
+# of the run record "Step sizes with one context in every slot".
+STEP_DIR := $(B)/step_range
+STEP_CHECK_RUNS := workload,+seed=1 hazards,+seed=2 rw_sweep,+seed=3 arithmetic,+seed=4 gaps,+seed=9
+
+.PHONY: step-range
+step-range:
+	@mkdir -p $(STEP_DIR)
+	@rm -f $(STEP_DIR)/*.log
+	@for run in $(STEP_CHECK_RUNS); do \
+	    log=$(STEP_DIR)/$${run%%,*}.log; \
+	    echo "$(call bench_sim,npa_tb) $(BENCH_FILES_1.0) +test=$$(echo $$run | tr ',' ' ') +debug > $$log 2>&1 || echo 'run failed' >> $$log"; \
+	done | xargs -P 4 -I {} sh -c '{}'
+	@failed=0; for run in $(STEP_CHECK_RUNS); do \
+	    log=$(STEP_DIR)/$${run%%,*}.log; \
+	    if ! grep -q "^BENCH PASS" $$log || grep -q "BENCH FAIL\|^run failed" $$log; then echo "FAIL bench $${run%%,*}"; failed=1; fi; \
+	    python3 scripts/step_range.py check $$log || failed=1; \
+	done; exit $$failed
+	python3 scripts/step_range.py run --slots 1000000 --seeds 4 --jobs $(THREADS) > $(STEP_DIR)/table.txt
+	cat $(STEP_DIR)/table.txt
+
 # Sign-off
 SIGNOFF_CONFIG := signoff/npa.toml
 
