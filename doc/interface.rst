@@ -68,7 +68,10 @@ A delivery is the value of ``det_*`` captured at a ``clk`` edge with ``det_valid
 high. A delivery is accepted when the core holds a configuration. The core's own
 loaded flag is cleared only by ``rst_n`` and set when the first configuration after it
 arrives. Deliveries captured while it is clear are discarded as if ``det_valid`` were
-low. ``STATUS.READY`` shows the same condition as seen from the APB side.
+low, and so is the one captured at the edge that loads the configuration; deliveries
+captured after that edge are accepted. ``STATUS.READY`` shows the same condition as
+seen from the APB side, except after ``presetn`` alone, which clears ``READY`` until the
+defaults reach the core while the core goes on accepting deliveries.
 
 The four samples of consecutive accepted deliveries form one sample stream, sample 0
 before sample 3. The phase counts accepted deliveries modulo 4 and is 0 for the first
@@ -153,7 +156,10 @@ command. A refused ``COMMAND`` write has no wait state either. ``apb_pready``,
 (``apb_psel`` and ``apb_penable`` high). ``apb_prdata`` is 0 outside the access phase
 of a read, and ``apb_pslverr`` is 0 unless ``apb_pready`` is high. Addresses that
 are not listed read 0 and ignore writes, with OKAY. Writes to read-only registers are
-ignored, with OKAY.
+ignored, with OKAY. A transfer is decided at the ``pclk`` edge that ends its setup
+phase, or, if it starts while the APB side is in reset, at the first edge after
+``presetn`` has passed its synchronizer: a read captures its data there, and a
+``COMMAND`` write checks ``OP`` and ``CORE_RESET`` there.
 
 =======  ==============  ======  ==========  ============================================
 offset   name            access  reset       fields
@@ -175,24 +181,29 @@ offset   name            access  reset       fields
 0x034    ``RB3_HI``      ro      0           stage 3 word bits 57:32 in 25:0
 =======  ==============  ======  ==========  ============================================
 
-Unused bits read 0. A stage word holds k in bits 17:0 (signed), Pf in 37:18 and Pb in
-57:38 (unsigned).
+Unused bits read 0 and are ignored by writes. A stage word holds k in bits 17:0
+(signed), Pf in 37:18 and Pb in 57:38 (unsigned). With ``ORDER`` = 2 (specification,
+section "Step-up conversion") no adaptation changes the stage-3 word, so ``RB3_LO`` and
+``RB3_HI`` return what the last initialization wrote.
 
 ``STEP``: each field is a shift, so the step size is 2^-MU and the power averaging
 weight is 2^-LAMBDA. A write with any field below 4 is refused: the transfer ends with
 ``apb_pslverr`` high and the register keeps its value. The reason is the stability
 bound derived in the specification.
 
-``INIT_POWER``: a write of 0 is refused in the same way, because powers are kept at
-1 or more.
+``INIT_POWER``: a write whose bits 19:0 are 0 is refused in the same way, because
+powers are kept at 1 or more.
 
 ``STATUS``: ``CORE_RESET`` is the core reset as seen in the ``pclk`` domain.
 ``CFG_PENDING`` is 1 from an accepted configuration write (or a reset of either side)
 until the core has taken the new configuration. ``READY`` is set when a configuration
-transfer is acknowledged and cleared by either reset. After ``presetn`` alone the
-register reads 0x2 (0xA once a clamp after the core's release has set ``K_SAT``, in
-release 1.5) until the defaults have reached the core, although the core goes on
-working with its old copy meanwhile.
+transfer is acknowledged and cleared by either reset. ``READY`` rises, and
+``CFG_PENDING`` falls unless a later write is pending, at the third or fourth ``pclk``
+edge after the ``clk`` edge that loads the configuration. Either reset clears ``READY``
+and sets ``CFG_PENDING`` one ``pclk`` edge after ``CORE_RESET`` rises, or with the other
+APB registers. After ``presetn`` alone the register reads 0x2 (0xA once a clamp after
+the core's release has set ``K_SAT``, in release 1.5) until the defaults have reached
+the core, although the core goes on working with its old copy meanwhile.
 
 ``K_SAT`` (release 1.5) tells software that an adaptation has driven a reflection
 coefficient to its clamp, which usually means that a step size in ``STEP`` is too large
@@ -202,33 +213,35 @@ written. It stays set until the core clears it, which happens at the edge where 
 loads a configuration and while either reset acts in the core. Any accepted write of
 ``CTRL``, ``STEP``, ``FREEZE`` or ``INIT_POWER`` therefore clears it once the transfer
 reaches the core. A clamp whose edge t+17 is the load edge itself is not recorded, and
-one at the next edge is. Slots in flight keep the configuration they started with, so
-a clamp can set ``K_SAT`` again shortly after a load: software changes ``STEP`` with
+one at the next edge is. Slots in flight may still use the old ``STEP`` in some stages
+(see "Configuration transfer"), also when the defaults load after ``presetn``, so a
+clamp can set ``K_SAT`` again shortly after a load: software changes ``STEP`` with
 ``ENABLE`` low or with no traffic, as for every change of ``STEP``.
 
 ``K_SAT`` reaches ``STATUS`` through a two-flop synchronizer in ``pclk`` without a
-reset. A read captures ``STATUS`` at the ``pclk`` edge that ends its setup phase. If
-the flag changes at ``clk`` edge c, and P1, P2, ... are the ``pclk`` edges after c, a
+reset. A read captures ``STATUS`` at the edge where its transfer is decided (see above).
+If the flag changes at ``clk`` edge c, and P1, P2, ... are the ``pclk`` edges after c, a
 read captured at P2 or earlier returns the old value, one captured at P4 or later the
 new one, and one captured at P3 either, depending on whether the synchronizer's first
-flop takes the change at P1 or at P2. An initialization or readback slot never sets
-the flag, and neither does an adaptation that adds no step (see Merge in the
-specification).
+flop takes the change at P1 or at P2. An initialization or readback slot never sets the
+flag, and neither does an adaptation that adds no step (see Merge in the specification).
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The core works on its own copy of ``CTRL``, ``STEP``, ``FREEZE`` and
-``INIT_POWER``. An accepted write to any of them marks the configuration pending.
-When a configuration is pending, the handshake is idle and the core is out of reset,
-the APB side takes a snapshot of all four registers, holds it and raises the
-request. The core loads the snapshot into its copy at one ``clk`` edge and
-acknowledges, the APB side drops the request, and the core drops the acknowledge.
-Writes during a transfer are carried by the next one. A change takes effect for the
-slots that pass the arbitration (edge t+2) after that edge. Slots in flight keep
-running. A change of ``STEP`` or ``INIT_POWER`` while slots are in flight may be seen
-by some of them in some stages and not in others, so software changes them with
-``ENABLE`` low or with no traffic.
+The core works on its own copy of ``CTRL``, ``STEP``, ``FREEZE`` and ``INIT_POWER``. An
+accepted write to any of them marks the configuration pending. When a configuration is
+pending, the handshake is idle and the core is out of reset, the APB side takes a
+snapshot of all four registers, holds it and raises the request, at the ``pclk`` edge
+after the write completes or after the previous transfer's acknowledge has fallen. The
+core loads the snapshot into its copy at one ``clk`` edge, two or three ``clk`` cycles
+after that ``pclk`` edge, through the same synchronizer as a command request, and
+acknowledges, the APB side drops the request, and the core drops the acknowledge. Writes
+during a transfer are carried by the next one. A change takes effect for the slots that
+pass the arbitration (edge t+2) after that edge. Slots in flight keep running. A change
+of ``STEP`` or ``INIT_POWER`` while slots are in flight may be seen by some of them in
+some stages and not in others, so software changes them with ``ENABLE`` low or with no
+traffic.
 
 Commands
 ~~~~~~~~
@@ -247,15 +260,17 @@ A ``COMMAND`` write holds ``apb_pready`` low until the command is done:
 1. The APB side waits until no configuration transfer is pending or in flight and the
    command handshake is idle. A command therefore always sees every earlier
    configuration write.
-2. It raises the command request with ``OP`` and ``CONTEXT`` held.
+2. It raises the command request with ``OP`` and ``CONTEXT`` held, at the edge after
+   the one that ends the write's setup phase, or, if step 1 waits, at the edge after
+   the wait ends.
 3. The core issues the command's slots at consecutive edges, starting with the first
    arbitration edge after the request is seen through its synchronizer. Each slot
    drops that cycle's adaptation, if there is one. The exact edge depends on the
    synchronizer (two or three ``clk`` cycles after the request's ``pclk`` edge).
 4. The core acknowledges once its last slot has passed the merge stage: for an
    initialization, at the macro edge that writes the last context (edge t+17 of the
-   last slot t); for a readback, once the word has been captured at the merge stage
-   (14 cycles after its slot is issued).
+   last slot t); for a readback, at edge t+17 of its slot, where the core's readback
+   register takes the merged word (15 cycles after the slot is issued).
 5. ``apb_pready`` rises with OKAY at the third or fourth ``pclk`` edge after the
    ``clk`` edge that raises the acknowledge. The acknowledge passes a two-flop
    synchronizer, and the response is registered at the edge after it. Because the
@@ -388,7 +403,9 @@ wait states.
 
 * returns every APB register to its reset value and ends any transfer in progress;
 * is seen by the core, which drops its half of both handshakes and issues no further
-  slot of a command in progress (slots already issued complete);
+  slot of a command in progress (slots already issued complete): the last command slot
+  is arbitrated at edge e+1, e being the first ``clk`` edge that samples ``presetn``
+  low;
 * the defaults then reach the core through the configuration transfer. Until then
   the core keeps working with its old copy;
 * clears ``K_SAT``. The core's synchronizer of ``presetn`` holds it clear from the

@@ -55,12 +55,24 @@ error x(t) = k(t) - k_opt then follows::
 whose characteristic polynomial is z^14 - z^13 + beta. Its roots stay inside the unit
 circle for 0 < beta < 2 sin(pi / 54) = 0.1163 (largest root 0.968 at beta = 0.0625,
 1.0038 at beta = 0.125). The power update has the same form with beta = 2^-lambda.
-The step register holds shifts, so the largest stable step is 2^-4 = 0.0625, which
-leaves a factor of 1.86 for the spread of (ef^2 + eb^2) / (Pf + Pb) around its mean.
-``MU1`` to ``MU3`` and ``LAMBDA`` therefore accept 4 to 15, and the APB side refuses
-0 to 3. The upper end is the field width. Contexts that are hit less often see a
-longer effective delay only in wall-clock time, not in slots of their own, so the
+The step register holds shifts, so 2^-4 = 0.0625 is the largest step whose mean error
+decays. ``MU1`` to ``MU3`` and ``LAMBDA`` therefore accept 4 to 15, and the APB side
+refuses 0 to 3. The upper end is the field width. Contexts that are hit less often see
+a longer effective delay only in wall-clock time, not in slots of their own, so the
 bound holds for them too.
+
+The bound covers the mean only. The gain of one update spreads around its mean: for
+white Gaussian input (ef^2 + eb^2) / (Pf + Pb) is near an exponential of mean 1 and
+exceeds 1.86 in about 16% of the updates. The run record "Step sizes with one context in
+every slot" (section "Results") takes the worst case above from an initialized context
+on, for 10^6 slots, with one value in ``MU1`` to ``MU3`` and ``LAMBDA``. At 4 the
+coefficients stay bounded and the stage-1 mean settles at its optimum for white and
+AR(1) input (pole 0.6), but k clamps in 2.8 to 2.9% and 4.7 to 4.8% of the adaptations,
+so once the run has settled ``K_SAT`` is set again within 1,357 slots of any clear. For
+AR(2) input with poles at radius 0.95 (k2 = -0.90), 29% clamp and the mean of k2 settles
+at -0.56. Such traffic stays clear of the clamp from 6 for the white and AR(1) input
+(after slot 29) and only from 8 for the AR(2) input (after slot 56; 0.25% clamped at 6).
+A ``LAMBDA`` below the ``MU`` fields adds clamps.
 
 Arithmetic
 ----------
@@ -137,9 +149,9 @@ shift mu (``MUm``) and ``LAMBDA``::
 
 ``RECIP`` has 64 entries from 254 down to 128. It is 256 / (1 + (i + 0.5) / 64)
 rounded down, the midpoint of each mantissa interval, so r * 2^-(L+8) approximates
-1 / Ptot to within 0.8%. The scaling follows from dk = mu * num * 2^(G+17) / Ptot in
-coefficient LSBs. Ptot is at least 2, so L is 1 to 20 and s ranges from -9 to 21 in
-stage 1 and from -5 to 25 in stages 2 and 3.
+1 / Ptot to within -1.13% and +0.77%. The scaling follows from
+dk = mu * num * 2^(G+17) / Ptot in coefficient LSBs. Ptot is at least 2, so L is 1 to
+20 and s ranges from -9 to 21 in stage 1 and from -5 to 25 in stages 2 and 3.
 
 Ranges: num fits 22 bits signed, p fits 30 bits signed. dPf and dPb lie within
 [-2^16, 2^15] for LAMBDA >= 4 and need no saturation. dk is saturated to 18 bits,
@@ -182,7 +194,8 @@ The taps are 12-bit signed with two integer bits (Q2.9). Every coefficient has a
 magnitude of at most 1, so a1 and a2 stay within +/-3 and a3 within +/-1. The rounded
 taps therefore stay within [-1536, 1536] and cannot wrap. For example k1 = 0.8, k2 = -0.5, k3 = 0 gives a1 = -1.2 (tap1 = -614),
 which a fractional tap could not hold. With ``ORDER`` = 2 the taps come from a1p and
-a2p and tap3 is 0.
+a2p and tap3 is 0. No adaptation then changes the stage-3 word, so ``RB3`` returns what
+the last initialization wrote.
 
 Pipeline
 --------

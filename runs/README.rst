@@ -116,6 +116,10 @@ the bench and gate simulation on the new tap behaviour; its rows were taken back
 release 1.6 run is ``make signoff`` in a fresh clone of b7428d2, which signs off 1.0,
 1.2, 1.3, 1.4 and 1.6, wrote the first rows of ``npa_reset`` and gave t0's figures.
 
+The record `step sizes`_ is a run without a layout: a model of the arithmetic, tied to
+the bench's reference model, counts the clamps of k with one context adapted in every
+slot (commit 74f6175).
+
 The synthesis slack is the tool's plain report, with ideal clocks and wires by
 fan-out, before any repair. Its layout estimate met the clock with 9 ps to spare.
 
@@ -137,3 +141,4 @@ fan-out, before any repair. Its layout estimate met the clock with 9 ps to spare
 .. _spares: spare.rst
 .. _metal fix: metal.rst
 .. _tap reset: reset.rst
+.. _step sizes: step_range.rst

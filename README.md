@@ -126,6 +126,9 @@ lists the free spares of 1.6 nearest to a point. The ECO stage of 1.1 (`flow/eco
 (`flow/metal.tcl`, `scripts/gds_layers.py`, `signoff/npa_eco.toml`, `signoff/npa_metal.toml`)
 stay in the repository but are no longer built, since 1.6 carries both changes in its
 RTL; `make signoff` at commit adc3be6 builds and signs off them with the rest.
+`make step-range` ties a model of the arithmetic to the bench's reference model and
+counts the clamps of k with one context in every slot, for the specification's
+step-size ranges (run record "Step sizes with one context in every slot").
 
 The flow needs the machine's `signoff` command, OpenROAD, OpenSTA, the synthesis, layout,
 simulation and equivalence tools listed with their versions in [tools/](tools/README.rst),
@@ -143,7 +146,7 @@ the ASAP7 platform under `$FLOW_HOME`, and make, Tcl, Python 3 and the GNU tools
 | `tests/` | own simulations (four-state, scan shift, netlist figures, SRAM model, missed edges), planted faults, damaged spare layouts |
 | `constraints/` | SDC for the functional and scan-shift modes, of 1.0 and of the speed grades |
 | `flow/` | floorplan, scan, power grid, placement, spare, clock tree, routing, finishing and hand-off stages, and the ECO and metal-only stages of 1.1 and 1.5 (no longer built) |
-| `scripts/` | own checks, the ECO's cone extraction, timing by path class, spare query, the spare flops' step before the proofs and the GDS layer comparison |
+| `scripts/` | own checks, the ECO's cone extraction, timing by path class, spare query, the spare flops' step before the proofs, the GDS layer comparison and the step-size model |
 | `signoff/` | sign-off configurations and locked limits |
 | `doc/` | specification, interface, integration notes, design review, release notes |
 | `runs/` | run table, run records and layout pictures |
