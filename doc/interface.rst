@@ -234,8 +234,8 @@ accepted write to any of them marks the configuration pending. When a configurat
 pending, the handshake is idle and the core is out of reset, the APB side takes a
 snapshot of all four registers, holds it and raises the request, at the ``pclk`` edge
 after the write completes or after the previous transfer's acknowledge has fallen. The
-core loads the snapshot into its copy at one ``clk`` edge, two or three ``clk`` cycles
-after that ``pclk`` edge, through the same synchronizer as a command request, and
+core loads the snapshot into its copy at one ``clk`` edge, the third or fourth ``clk``
+edge after that ``pclk`` edge, through the same synchronizer as a command request, and
 acknowledges, the APB side drops the request, and the core drops the acknowledge. Writes
 during a transfer are carried by the next one. A change takes effect for the slots that
 pass the arbitration (edge t+2) after that edge. Slots in flight keep running. A change
@@ -266,7 +266,7 @@ A ``COMMAND`` write holds ``apb_pready`` low until the command is done:
 3. The core issues the command's slots at consecutive edges, starting with the first
    arbitration edge after the request is seen through its synchronizer. Each slot
    drops that cycle's adaptation, if there is one. The exact edge depends on the
-   synchronizer (two or three ``clk`` cycles after the request's ``pclk`` edge).
+   synchronizer (the third or fourth ``clk`` edge after the request's ``pclk`` edge).
 4. The core acknowledges once its last slot has passed the merge stage: for an
    initialization, at the macro edge that writes the last context (edge t+17 of the
    last slot t); for a readback, at edge t+17 of its slot, where the core's readback
