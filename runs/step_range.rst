@@ -16,9 +16,9 @@ writes up to slot t-14 and merges it onto the write of slot t-1. One context is
 adapted in every slot from its initialized word (k = 0, Pf = Pb = 0x400, the
 ``INIT_POWER`` default) for 1,000,000 slots, 1.25 ms at 800 MHz. Deliveries stream
 without gaps, delivery d adapts on its sample of phase d mod 4, and the same ``MU``
-goes into all three stages. The inputs are the bench's three stationary noises, drawn
-from a Gaussian generator, rounded and clipped to 8 bits, after 1,000 samples of
-settling:
+goes into all three stages. The inputs are the processes and levels of the bench's
+three stationary noises, drawn here from a Gaussian generator, rounded and clipped to 8
+bits, after 1,000 samples of settling:
 
 =====  =========================================================  ========================
 input  process                                                    k1, k2, k3 at optimum
@@ -62,12 +62,17 @@ gaps        9     5555        3,120       1,024           6,240, 0
 ==========  ====  ==========  ==========  ==============  ===============
 
 Run ``arithmetic`` contains the case itself at ``MU`` = ``LAMBDA`` = 4: context 480
-adapted in every slot for 3,000 slots. The check recomputes no slot within 30 edges
-before a configuration load, because which ``STEP`` such a slot used depends on the
-synchronizer, and prints their number, which was 0 in all five runs. The other bench
-runs change ``STEP`` or ``FREEZE`` while slots stream, refuse writes or cut commands
-short with a reset, which the check does not follow, so they are not used. The check
-failed, as it should, on three edited traces: one latest word with a bit changed (2
+adapted in 5,110 consecutive slots but the ten of its readbacks. The check recomputes
+no slot within 30 edges before a configuration load, because which ``STEP`` such a slot
+used depends on the synchronizer, compares no word against such a slot's write, and
+prints both numbers, which were 0 in all five runs. The other seven runs of
+``design.json`` are not used: they load configurations while slots stream, write
+registers that are refused or that the traced configuration task does not print, or
+cut commands short with a reset, which the check does not follow. On runs ``soak`` and
+``test_mode`` it passes with 347 and 87 slots left out, on runs ``commands`` and
+``registers`` it differs at initialization words and ``STEP`` values that it did not
+see, and runs ``apb_reset``, ``core_reset`` and ``review`` stop it at an initialization
+cut short. The check failed, as it should, on three edited traces: one latest word with a bit changed (2
 words differ), the ``STEP`` of run ``rw_sweep`` written as 5444 (1,551 differ), and
 one initialization command line removed (2 differ). It also fails on a missing trace,
 on a slot line it cannot parse and when it compares nothing.
@@ -116,7 +121,7 @@ Reading
   input, whose k2 of -0.90 lies close to the rail, 29% clamp and the means stay away
   from the optimum (k2 at -0.56).
 * With ``LAMBDA`` = ``MU`` the clamp share falls by a factor of 6 to over 1,000 per step
-  of ``MU``, and a ``LAMBDA`` below ``MU`` raises it (noisier powers): ``MU`` = 6 clamps 0.04 to 0.06% of
+  of ``MU``, and a ``LAMBDA`` below ``MU`` raises it: ``MU`` = 6 clamps 0.04 to 0.06% of
   the AR(1) adaptations with ``LAMBDA`` = 4 and none after slot 29 with ``LAMBDA`` = 6.
 * Traffic stays clear of the clamp from ``MU`` = ``LAMBDA`` = 6 for white and AR(1)
   input, after slot 29 of the run. For the AR(2) input ``MU`` = ``LAMBDA`` = 6 still

@@ -341,7 +341,9 @@ def check(log):
         context, x, read, latest = slots[t]
         step = step_at(loads, t)
         if step is None:
+            # Its write is unknown, and so is every comparison against it
             skipped += 1
+            history.setdefault(context, []).append((t, None, False))
             continue
         mu = (step & 15, (step >> 4) & 15, (step >> 8) & 15)
         lam = (step >> 12) & 15
@@ -350,7 +352,7 @@ def check(log):
         history.setdefault(context, []).append((t, word, False))
     for writes in history.values():
         writes.sort(key=lambda w: w[0])
-    compared = 0
+    compared = unknown = 0
     errors = []
     for t in sorted(slots):
         context, _, read, latest = slots[t]
@@ -360,6 +362,9 @@ def check(log):
         for name, seen, expect in (("latest", latest, before), ("read", read, old)):
             if not expect:
                 continue
+            if expect[-1][1] is None:
+                unknown += 1
+                continue
             compared += 1
             if seen != expect[-1][1]:
                 errors.append(f"slot {t} context {context:03x}: {name} {seen}, slot {expect[-1][0]} "
@@ -368,8 +373,9 @@ def check(log):
         print(f"step_range: {e}")
     steps = sorted({f"{s:04X}" for _, s, _ in loads})
     print(f"step_range: {len(slots)} adaptation slots ({skipped} within 30 edges of a load not "
-          f"recomputed), {len(inits)} initialization slots, STEP {', '.join(steps)}: "
-          f"{compared} read and latest words compared, {len(errors)} differ")
+          f"recomputed, {unknown} words behind them not compared), {len(inits)} initialization "
+          f"slots, STEP {', '.join(steps)}: {compared} read and latest words compared, "
+          f"{len(errors)} differ")
     if compared == 0:
         print("step_range: nothing to compare")
         return 1
