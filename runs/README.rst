@@ -118,7 +118,7 @@ release 1.6 run is ``make signoff`` in a fresh clone of b7428d2, which signs off
 
 The record `step sizes`_ is a run without a layout: a model of the arithmetic, tied to
 the bench's reference model, counts the clamps of k with one context adapted in every
-slot (commit 74f6175).
+slot (commit a1b0b46).
 
 The synthesis slack is the tool's plain report, with ideal clocks and wires by
 fan-out, before any repair. Its layout estimate met the clock with 9 ps to spare.

@@ -80,9 +80,9 @@ on a slot line it cannot parse and when it compares nothing.
 Results
 -------
 
-Run of commit 74f6175, ``make step-range``, 2 min 40 s at eight jobs. The table is the
-output of ``scripts/step_range.py run``, columns abridged to fit (a share of 0 means that
-no adaptation clamped, 0.000 that some did):
+Run of commit a1b0b46, ``make step-range``, 2 min 55 s at eight jobs (commit 74f6175
+gave the same table). The table is the output of ``scripts/step_range.py run``, columns
+abridged to fit (a share of 0 means that no adaptation clamped, 0.000 that some did):
 
 =====  ==  ======  ================  ================  ======  =======  =======  ======================
 input  MU  LAMBDA  clamped, all %    last quarter %    first   last     longest  mean k1, k2, k3
