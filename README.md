@@ -112,8 +112,8 @@ netlist, the early sign-off and the floorplan check. Release 1.6 adds the lock, 
 bench, mutant and coverage checks of its RTL and its own synthesis, placement and spare
 stage with the same checks and both proofs. Mutants and coverage of the 1.1 RTL, which
 both grades and 1.4 share, run once, in the 900 MHz grade's job (and for every
-configuration in `make signoff`). On a clean clone of commit 5c87d66, with an empty HOME
-and nothing else running, CI passed in 10 min 1 s.
+configuration in `make signoff`). On a clean clone of commit 67b05a2, with an empty HOME
+and nothing else running, CI passed in 8 min 23 s.
 
 `make signoff` builds 1.0 to GDS and its hand-off set, signs off `npa` and runs the
 project's own checks on it, then does the same for `npa_900`, `npa_1000`, `npa_spare` and
